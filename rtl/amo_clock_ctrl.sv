@@ -28,10 +28,63 @@ module amo_clock_ctrl (
   output logic linebuf_enable_next
 );
 
-  assign clk_ingress = '0;
-  assign clk_tracker = '0;
-  assign clk_linebuf = '0;
-  assign clk_cpl = '0;
-  assign linebuf_enable_next = '0;
+  // wake flops on the fabric inputs
+  logic wake_snoop;
+  logic wake_fill;
+
+  always_ff @(posedge core_clk) begin
+    wake_snoop <= fab_snp_valid;
+    wake_fill <= fab_fill_valid;
+  end
+
+  // enables for the next edge; every gate is open while any core reset is asserted
+  logic force_open;
+  logic line_activity;
+  logic enable_ingress;
+  logic enable_tracker;
+  logic enable_linebuf;
+  logic enable_cpl;
+
+  assign force_open = rst || port_rst || queue_rst || !ctrl_gate_en;
+  assign line_activity = dispatch_busy || tracker_busy || issue_busy || line_buffer_busy || fabric_busy || wake_snoop || wake_fill;
+
+  // the fabric ready flops drop before the gate closes, so they stay out of their own enable
+  assign linebuf_enable_next = force_open || line_activity;
+
+  always_ff @(posedge core_clk) begin
+    enable_ingress <= force_open || dispatch_busy || iq_retire_busy;
+    enable_tracker <= force_open || line_activity || fabric_ready_high;
+    enable_linebuf <= force_open || line_activity || fabric_ready_high;
+    enable_cpl <= force_open || completion_busy || issue_busy || dispatch_busy;
+  end
+
+  // regional gates
+  amo_clock_gate u_gate_ingress (
+    .clk         (core_clk),
+    .enable      (enable_ingress),
+    .test_enable (scan_en),
+    .gated_clk   (clk_ingress)
+  );
+
+  amo_clock_gate u_gate_tracker (
+    .clk         (core_clk),
+    .enable      (enable_tracker),
+    .test_enable (scan_en),
+    .gated_clk   (clk_tracker)
+  );
+
+  amo_clock_gate u_gate_linebuf (
+    .clk         (core_clk),
+    .enable      (enable_linebuf),
+    .test_enable (scan_en),
+    .gated_clk   (clk_linebuf)
+  );
+
+  amo_clock_gate u_gate_cpl (
+    .clk         (core_clk),
+    .enable      (enable_cpl),
+    .test_enable (scan_en),
+    .gated_clk   (clk_cpl)
+  );
 
 endmodule

@@ -16,7 +16,7 @@ module amo_completion
 
   // x0 completion fields from the operand word
   input  logic                      x0_valid,
-  input  logic [OPERAND_WIDTH-1:0]  iq_opd_rdata,
+  input  logic [31:0]               opd_fields,
 
   // w0 completion
   input  logic                      w0_cpl_valid,
@@ -45,15 +45,89 @@ module amo_completion
   output logic                      completion_busy
 );
 
-  assign cpl_avail_one = '0;
-  assign cpl_avail_two = '0;
-  assign cq_wr_en = '0;
-  assign cq_wr_data = '0;
-  assign iq_done_valid = '0;
-  assign iq_done_slot = '0;
-  assign iq_done_pair = '0;
-  assign ev_cpl_written = '0;
-  assign ev_cpl_status = '0;
-  assign completion_busy = '0;
+  // reservations, released two cycles after the write so that cq_free has caught up
+  logic [6:0] free_seen;
+  logic [6:0] reserved;
+  logic [1:0] release_delay;
+  logic [7:0] available;
+
+  always_ff @(posedge clk) begin
+    free_seen <= cq_free;
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_rst) begin
+      release_delay <= 2'b00;
+    end else begin
+      release_delay <= {release_delay[0], cq_wr_en};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_rst) begin
+      reserved <= 7'd0;
+    end else begin
+      reserved <= reserved + 7'(reserve_d2) + 7'(reserve_issue) - 7'(release_delay[1]);
+    end
+  end
+
+  assign available = {1'b0, free_seen} - {1'b0, reserved};
+  assign cpl_avail_one = !available[7] && (available[6:0] != 7'd0);
+  assign cpl_avail_two = !available[7] && (available[6:1] != 6'd0);
+
+  // requester fields follow the operation from x0 to w0
+  logic [31:0] fields_x1;
+  logic [31:0] fields_x2;
+  logic [31:0] fields_w0;
+  logic        valid_x1;
+  logic        valid_x2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_x1 <= 1'b0;
+      valid_x2 <= 1'b0;
+    end else begin
+      valid_x1 <= x0_valid;
+      valid_x2 <= valid_x1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (x0_valid) begin
+      fields_x1 <= opd_fields;
+    end
+    if (valid_x1) begin
+      fields_x2 <= fields_x1;
+    end
+    if (valid_x2) begin
+      fields_w0 <= fields_x2;
+    end
+  end
+
+  // completion word
+  logic [11:0] attr;
+  logic [15:0] requester;
+  logic [7:0]  tag;
+  logic        returns_data;
+  logic [63:0] header;
+
+  assign attr = fields_w0[11:0];
+  assign requester = fields_w0[27:12];
+  assign tag = {fields_w0[31:28], w0_tag};
+  assign returns_data = (w0_status == STATUS_SUCCESS) && (w0_op != OP_WRITE);
+
+  assign header = {ctrl_completer_id, ring_station, w0_offset, w0_op, w0_size, w0_status, attr, requester, tag};
+
+  assign cq_wr_en = w0_cpl_valid;
+  assign cq_wr_data = {header, returns_data ? w0_old : {CPL_DATA_WIDTH{1'b0}}};
+
+  assign iq_done_valid = w0_cpl_valid;
+  assign iq_done_slot = w0_slot;
+  assign iq_done_pair = w0_pair;
+
+  assign ev_cpl_written = w0_cpl_valid;
+  assign ev_cpl_status = w0_status;
+
+  assign completion_busy = (reserved != 7'd0) || (release_delay != 2'b00) || valid_x1 || valid_x2;
 
 endmodule

@@ -76,32 +76,505 @@ module amo_fabric
   output logic                   fabric_ready_high
 );
 
-  assign fab_own_valid = '0;
-  assign fab_own_addr = '0;
-  assign fab_own_id = '0;
-  assign fab_own_op = '0;
-  assign fab_fill_ready = '0;
-  assign fab_wb_valid = '0;
-  assign fab_wb_addr = '0;
-  assign fab_wb_kind = '0;
-  assign fab_wb_half = '0;
-  assign fab_wb_data = '0;
-  assign fab_snp_ready = '0;
-  assign own_ready = '0;
-  assign fill_valid = '0;
-  assign fill_id = '0;
-  assign fill_half = '0;
-  assign fill_data = '0;
-  assign wbm_ready = '0;
-  assign wb_done_valid = '0;
-  assign wb_done_entry = '0;
-  assign wbr_valid = '0;
-  assign wbr_half = '0;
-  assign wbr_entry = '0;
-  assign snp_valid = '0;
-  assign snp_addr = '0;
-  assign snp_op = '0;
-  assign fabric_busy = '0;
-  assign fabric_ready_high = '0;
+  // ownership requests: pin register behind a two-entry skid
+  logic                   own_skid_valid [2];
+  logic [LINE_WIDTH-1:0]  own_skid_addr [2];
+  logic [ENTRY_WIDTH-1:0] own_skid_id [2];
+  logic [1:0]             own_skid_op [2];
+  logic                   own_push;
+  logic                   own_pin_load;
+  logic [1:0]             own_count;
+
+  assign own_push = own_valid && own_ready;
+
+  // the pin ready only enables the pin register, which must refill in the cycle of a transfer
+  assign own_pin_load = !fab_own_valid || fab_own_ready;
+
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      fab_own_valid <= 1'b0;
+    end else if (own_pin_load) begin
+      fab_own_valid <= own_skid_valid[0] || own_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (own_pin_load) begin
+      if (own_skid_valid[0]) begin
+        fab_own_addr <= own_skid_addr[0];
+        fab_own_id <= own_skid_id[0];
+        fab_own_op <= own_skid_op[0];
+      end else begin
+        fab_own_addr <= own_addr;
+        fab_own_id <= own_id;
+        fab_own_op <= own_op;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      own_skid_valid[0] <= 1'b0;
+      own_skid_valid[1] <= 1'b0;
+    end else if (own_pin_load) begin
+      own_skid_valid[0] <= own_skid_valid[1] || (own_skid_valid[0] && own_push);
+      own_skid_valid[1] <= own_skid_valid[1] && own_push;
+    end else begin
+      own_skid_valid[0] <= own_skid_valid[0] || own_push;
+      own_skid_valid[1] <= own_skid_valid[1] || (own_skid_valid[0] && own_push);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (own_pin_load) begin
+      own_skid_addr[0] <= own_skid_valid[1] ? own_skid_addr[1] : own_addr;
+      own_skid_id[0] <= own_skid_valid[1] ? own_skid_id[1] : own_id;
+      own_skid_op[0] <= own_skid_valid[1] ? own_skid_op[1] : own_op;
+      own_skid_addr[1] <= own_addr;
+      own_skid_id[1] <= own_id;
+      own_skid_op[1] <= own_op;
+    end else if (!own_skid_valid[0]) begin
+      own_skid_addr[0] <= own_addr;
+      own_skid_id[0] <= own_id;
+      own_skid_op[0] <= own_op;
+    end else begin
+      own_skid_addr[1] <= own_addr;
+      own_skid_id[1] <= own_id;
+      own_skid_op[1] <= own_op;
+    end
+  end
+
+  // one request a cycle while at least one place stays free after this cycle
+  assign own_count = 2'(fab_own_valid) + 2'(own_skid_valid[0]) + 2'(own_skid_valid[1]) + 2'(own_push);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      own_ready <= 1'b0;
+    end else begin
+      own_ready <= (own_count < 2'd3);
+    end
+  end
+
+  // fill pins, registered with no logic
+  logic                   fill_pin_valid;
+  logic [ENTRY_WIDTH-1:0] fill_pin_id;
+  logic                   fill_pin_half;
+  logic [HALF_WIDTH-1:0]  fill_pin_data;
+  logic                   fill_ready_sampled;
+
+  always_ff @(posedge clk) begin
+    fill_pin_valid <= fab_fill_valid;
+    fill_pin_id <= fab_fill_id;
+    fill_pin_half <= fab_fill_half;
+    fill_pin_data <= fab_fill_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      fill_ready_sampled <= 1'b0;
+    end else begin
+      fill_ready_sampled <= fab_fill_ready;
+    end
+  end
+
+  // fill skid
+  logic                   fill_taken;
+  logic                   fill_skid_valid [2];
+  logic [ENTRY_WIDTH-1:0] fill_skid_id [2];
+  logic                   fill_skid_half [2];
+  logic [HALF_WIDTH-1:0]  fill_skid_data [2];
+  logic                   fill_pop;
+  logic [1:0]             fill_count;
+
+  assign fill_taken = fill_pin_valid && fill_ready_sampled;
+  assign fill_pop = fill_skid_valid[0] && fill_ready;
+
+  assign fill_valid = fill_skid_valid[0];
+  assign fill_id = fill_skid_id[0];
+  assign fill_half = fill_skid_half[0];
+  assign fill_data = fill_skid_data[0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_skid_valid[0] <= 1'b0;
+      fill_skid_valid[1] <= 1'b0;
+    end else if (fill_pop) begin
+      fill_skid_valid[0] <= fill_skid_valid[1] || fill_taken;
+      fill_skid_valid[1] <= fill_skid_valid[1] && fill_taken;
+    end else begin
+      fill_skid_valid[0] <= fill_skid_valid[0] || fill_taken;
+      fill_skid_valid[1] <= fill_skid_valid[1] || (fill_skid_valid[0] && fill_taken);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_pop) begin
+      if (fill_skid_valid[1]) begin
+        fill_skid_id[0] <= fill_skid_id[1];
+        fill_skid_half[0] <= fill_skid_half[1];
+        fill_skid_data[0] <= fill_skid_data[1];
+      end else begin
+        fill_skid_id[0] <= fill_pin_id;
+        fill_skid_half[0] <= fill_pin_half;
+        fill_skid_data[0] <= fill_pin_data;
+      end
+      fill_skid_id[1] <= fill_pin_id;
+      fill_skid_half[1] <= fill_pin_half;
+      fill_skid_data[1] <= fill_pin_data;
+    end else if (fill_taken) begin
+      if (!fill_skid_valid[0]) begin
+        fill_skid_id[0] <= fill_pin_id;
+        fill_skid_half[0] <= fill_pin_half;
+        fill_skid_data[0] <= fill_pin_data;
+      end else begin
+        fill_skid_id[1] <= fill_pin_id;
+        fill_skid_half[1] <= fill_pin_half;
+        fill_skid_data[1] <= fill_pin_data;
+      end
+    end
+  end
+
+  // a beat can still arrive at the edge after ready falls, so ready needs two places
+  assign fill_count = 2'(fill_skid_valid[0]) + 2'(fill_skid_valid[1]) + 2'(fill_taken) - 2'(fill_pop);
+
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      fab_fill_ready <= 1'b0;
+    end else begin
+      fab_fill_ready <= (fill_count < 2'd2) && linebuf_enable_next;
+    end
+  end
+
+  // snoop pins, registered with no logic
+  logic                   snp_pin_valid;
+  logic [LINE_WIDTH-1:0]  snp_pin_addr;
+  logic [1:0]             snp_pin_op;
+  logic                   snp_ready_sampled;
+
+  always_ff @(posedge clk) begin
+    snp_pin_valid <= fab_snp_valid;
+    snp_pin_addr <= fab_snp_addr;
+    snp_pin_op <= fab_snp_op;
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      snp_ready_sampled <= 1'b0;
+    end else begin
+      snp_ready_sampled <= fab_snp_ready;
+    end
+  end
+
+  // snoop skid
+  logic                   snp_taken;
+  logic                   snp_skid_valid [2];
+  logic [LINE_WIDTH-1:0]  snp_skid_addr [2];
+  logic [1:0]             snp_skid_op [2];
+  logic                   snp_pop;
+  logic [1:0]             snp_count;
+
+  assign snp_taken = snp_pin_valid && snp_ready_sampled;
+  assign snp_pop = snp_skid_valid[0] && snp_take;
+
+  assign snp_valid = snp_skid_valid[0];
+  assign snp_addr = snp_skid_addr[0];
+  assign snp_op = snp_skid_op[0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      snp_skid_valid[0] <= 1'b0;
+      snp_skid_valid[1] <= 1'b0;
+    end else if (snp_pop) begin
+      snp_skid_valid[0] <= snp_skid_valid[1] || snp_taken;
+      snp_skid_valid[1] <= snp_skid_valid[1] && snp_taken;
+    end else begin
+      snp_skid_valid[0] <= snp_skid_valid[0] || snp_taken;
+      snp_skid_valid[1] <= snp_skid_valid[1] || (snp_skid_valid[0] && snp_taken);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (snp_pop) begin
+      snp_skid_addr[0] <= snp_skid_valid[1] ? snp_skid_addr[1] : snp_pin_addr;
+      snp_skid_op[0] <= snp_skid_valid[1] ? snp_skid_op[1] : snp_pin_op;
+      snp_skid_addr[1] <= snp_pin_addr;
+      snp_skid_op[1] <= snp_pin_op;
+    end else if (snp_taken) begin
+      if (!snp_skid_valid[0]) begin
+        snp_skid_addr[0] <= snp_pin_addr;
+        snp_skid_op[0] <= snp_pin_op;
+      end else begin
+        snp_skid_addr[1] <= snp_pin_addr;
+        snp_skid_op[1] <= snp_pin_op;
+      end
+    end
+  end
+
+  assign snp_count = 2'(snp_skid_valid[0]) + 2'(snp_skid_valid[1]) + 2'(snp_taken) - 2'(snp_pop);
+
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      fab_snp_ready <= 1'b0;
+    end else begin
+      fab_snp_ready <= (snp_count < 2'd2) && linebuf_enable_next;
+    end
+  end
+
+  // writeback message sequencer
+  logic                   message_valid;
+  logic [1:0]             message_kind;
+  logic [LINE_WIDTH-1:0]  message_addr;
+  logic [ENTRY_WIDTH-1:0] message_entry;
+  logic                   message_tracked;
+  logic                   message_data;
+
+  assign message_data = (message_kind == WB_EVICT_DIRTY) || (message_kind == WB_SNOOP_DATA);
+
+  // beats of read data in flight from the line buffer, two cycles from grant to register
+  logic                   read_stage_valid [2];
+  logic                   read_stage_half [2];
+  logic                   read_stage_tracked [2];
+  logic [1:0]             read_stage_kind [2];
+  logic [LINE_WIDTH-1:0]  read_stage_addr [2];
+  logic [ENTRY_WIDTH-1:0] read_stage_entry [2];
+
+  // beats queued for the pins
+  logic                   wb_skid_valid [2];
+  logic [LINE_WIDTH-1:0]  wb_skid_addr [2];
+  logic [1:0]             wb_skid_kind [2];
+  logic                   wb_skid_half [2];
+  logic [HALF_WIDTH-1:0]  wb_skid_data [2];
+  logic                   wb_skid_last [2];
+  logic                   wb_skid_tracked [2];
+  logic [ENTRY_WIDTH-1:0] wb_skid_entry [2];
+  logic                   wb_pin_last;
+  logic                   wb_pin_tracked;
+  logic [ENTRY_WIDTH-1:0] wb_pin_entry;
+
+  logic [2:0]             wb_held;
+  logic [2:0]             wb_inflight;
+  logic                   wb_room;
+
+  assign wb_held = 3'(fab_wb_valid) + 3'(wb_skid_valid[0]) + 3'(wb_skid_valid[1]);
+  assign wb_inflight = 3'(wbr_valid) + 3'(read_stage_valid[0]) + 3'(read_stage_valid[1]);
+  assign wb_room = (wb_held + wb_inflight) < 3'd3;
+
+  // beat offered for the queue in this cycle
+  logic                   beat_valid;
+  logic [LINE_WIDTH-1:0]  beat_addr;
+  logic [1:0]             beat_kind;
+  logic                   beat_half;
+  logic [HALF_WIDTH-1:0]  beat_data;
+  logic                   beat_last;
+  logic                   beat_tracked;
+  logic [ENTRY_WIDTH-1:0] beat_entry;
+  logic                   single_push;
+
+  assign single_push = message_valid && !message_data && !wbr_valid && !read_stage_valid[0] && !read_stage_valid[1] && wb_room;
+
+  always_comb begin
+    if (read_stage_valid[1]) begin
+      beat_valid = 1'b1;
+      beat_addr = read_stage_addr[1];
+      beat_kind = read_stage_kind[1];
+      beat_half = read_stage_half[1];
+      beat_data = read_stage_half[1] ? lb_rdata_h1 : lb_rdata_h0;
+      beat_last = read_stage_half[1];
+      beat_tracked = read_stage_tracked[1];
+      beat_entry = read_stage_entry[1];
+    end else begin
+      beat_valid = single_push;
+      beat_addr = message_addr;
+      beat_kind = message_kind;
+      beat_half = 1'b0;
+      beat_data = '0;
+      beat_last = 1'b1;
+      beat_tracked = message_tracked;
+      beat_entry = message_entry;
+    end
+  end
+
+  // read requests, half 0 then half 1
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wbr_valid <= 1'b0;
+    end else if (wbr_valid) begin
+      wbr_valid <= !wbr_grant || (!wbr_half && wb_room);
+    end else begin
+      wbr_valid <= message_valid && message_data && wb_room;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wbr_half <= 1'b0;
+    end else if (wbr_valid && wbr_grant) begin
+      wbr_half <= !wbr_half;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!wbr_valid) begin
+      wbr_entry <= message_entry;
+    end
+  end
+
+  // message register
+  logic message_done;
+
+  assign message_done = single_push || (wbr_valid && wbr_grant && wbr_half);
+  assign wbm_ready = !message_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      message_valid <= 1'b0;
+    end else if (wbm_valid && wbm_ready) begin
+      message_valid <= 1'b1;
+    end else if (message_done) begin
+      message_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wbm_valid && wbm_ready) begin
+      message_kind <= wbm_kind;
+      message_addr <= wbm_addr;
+      message_entry <= wbm_entry;
+      message_tracked <= wbm_tracked;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_stage_valid[0] <= 1'b0;
+      read_stage_valid[1] <= 1'b0;
+    end else begin
+      read_stage_valid[0] <= wbr_valid && wbr_grant;
+      read_stage_valid[1] <= read_stage_valid[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_stage_half[0] <= wbr_half;
+    read_stage_kind[0] <= message_kind;
+    read_stage_addr[0] <= message_addr;
+    read_stage_entry[0] <= message_entry;
+    read_stage_tracked[0] <= message_tracked;
+    read_stage_half[1] <= read_stage_half[0];
+    read_stage_kind[1] <= read_stage_kind[0];
+    read_stage_addr[1] <= read_stage_addr[0];
+    read_stage_entry[1] <= read_stage_entry[0];
+    read_stage_tracked[1] <= read_stage_tracked[0];
+  end
+
+  // writeback pin register and skid
+  logic wb_pin_load;
+
+  // as on the ownership channel, the pin ready enables the pin register
+  assign wb_pin_load = !fab_wb_valid || fab_wb_ready;
+
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      fab_wb_valid <= 1'b0;
+    end else if (wb_pin_load) begin
+      fab_wb_valid <= wb_skid_valid[0] || beat_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wb_pin_load) begin
+      if (wb_skid_valid[0]) begin
+        fab_wb_addr <= wb_skid_addr[0];
+        fab_wb_kind <= wb_skid_kind[0];
+        fab_wb_half <= wb_skid_half[0];
+        fab_wb_data <= wb_skid_data[0];
+        wb_pin_last <= wb_skid_last[0];
+        wb_pin_tracked <= wb_skid_tracked[0];
+        wb_pin_entry <= wb_skid_entry[0];
+      end else begin
+        fab_wb_addr <= beat_addr;
+        fab_wb_kind <= beat_kind;
+        fab_wb_half <= beat_half;
+        fab_wb_data <= beat_data;
+        wb_pin_last <= beat_last;
+        wb_pin_tracked <= beat_tracked;
+        wb_pin_entry <= beat_entry;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wb_skid_valid[0] <= 1'b0;
+      wb_skid_valid[1] <= 1'b0;
+    end else if (wb_pin_load) begin
+      wb_skid_valid[0] <= wb_skid_valid[1] || (wb_skid_valid[0] && beat_valid);
+      wb_skid_valid[1] <= wb_skid_valid[1] && beat_valid;
+    end else begin
+      wb_skid_valid[0] <= wb_skid_valid[0] || beat_valid;
+      wb_skid_valid[1] <= wb_skid_valid[1] || (wb_skid_valid[0] && beat_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wb_pin_load) begin
+      if (wb_skid_valid[1]) begin
+        wb_skid_addr[0] <= wb_skid_addr[1];
+        wb_skid_kind[0] <= wb_skid_kind[1];
+        wb_skid_half[0] <= wb_skid_half[1];
+        wb_skid_data[0] <= wb_skid_data[1];
+        wb_skid_last[0] <= wb_skid_last[1];
+        wb_skid_tracked[0] <= wb_skid_tracked[1];
+        wb_skid_entry[0] <= wb_skid_entry[1];
+      end else begin
+        wb_skid_addr[0] <= beat_addr;
+        wb_skid_kind[0] <= beat_kind;
+        wb_skid_half[0] <= beat_half;
+        wb_skid_data[0] <= beat_data;
+        wb_skid_last[0] <= beat_last;
+        wb_skid_tracked[0] <= beat_tracked;
+        wb_skid_entry[0] <= beat_entry;
+      end
+      wb_skid_addr[1] <= beat_addr;
+      wb_skid_kind[1] <= beat_kind;
+      wb_skid_half[1] <= beat_half;
+      wb_skid_data[1] <= beat_data;
+      wb_skid_last[1] <= beat_last;
+      wb_skid_tracked[1] <= beat_tracked;
+      wb_skid_entry[1] <= beat_entry;
+    end else if (!wb_skid_valid[0]) begin
+      wb_skid_addr[0] <= beat_addr;
+      wb_skid_kind[0] <= beat_kind;
+      wb_skid_half[0] <= beat_half;
+      wb_skid_data[0] <= beat_data;
+      wb_skid_last[0] <= beat_last;
+      wb_skid_tracked[0] <= beat_tracked;
+      wb_skid_entry[0] <= beat_entry;
+    end else begin
+      wb_skid_addr[1] <= beat_addr;
+      wb_skid_kind[1] <= beat_kind;
+      wb_skid_half[1] <= beat_half;
+      wb_skid_data[1] <= beat_data;
+      wb_skid_last[1] <= beat_last;
+      wb_skid_tracked[1] <= beat_tracked;
+      wb_skid_entry[1] <= beat_entry;
+    end
+  end
+
+  // last beat of a message about a tracked line taken at the pins
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wb_done_valid <= 1'b0;
+    end else begin
+      wb_done_valid <= fab_wb_valid && fab_wb_ready && wb_pin_last && wb_pin_tracked;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wb_done_entry <= wb_pin_entry;
+  end
+
+  assign fabric_busy = fab_own_valid || own_skid_valid[0] || fill_pin_valid || fill_skid_valid[0] || snp_pin_valid || snp_skid_valid[0] || message_valid || (wb_inflight != 3'd0) || (wb_held != 3'd0) || wb_done_valid;
+  assign fabric_ready_high = fab_fill_ready || fab_snp_ready;
 
 endmodule

@@ -48,6 +48,7 @@ module amo_issue
   // line buffer read port
   input  logic [1:0]                    xfer_wait,
   output logic                          lb_rd_en,
+  output logic                          lb_rd_second,
   output logic                          lb_rd_half,
   output logic [ENTRY_WIDTH-1:0]        lb_rd_entry,
 
@@ -57,7 +58,7 @@ module amo_issue
   output logic [1:0]                    x1_pick,
   output logic [1:0]                    x1_op,
   output logic [2:0]                    x1_size,
-  output logic [4:0]                    x1_offset,
+  output logic [4:2]                    x1_offset,
   output logic                          x2_feedback,
 
   // w0 line write
@@ -87,6 +88,7 @@ module amo_issue
   assign iq_opd_ren = '0;
   assign iq_opd_raddr = '0;
   assign lb_rd_en = '0;
+  assign lb_rd_second = '0;
   assign lb_rd_half = '0;
   assign lb_rd_entry = '0;
   assign x0_valid = '0;
