@@ -2,13 +2,29 @@
 
 BUILD := build
 TOP := sundowner_amo
+CONFIG := signoff/$(TOP).toml
 JOBS ?= 8
 
 .DEFAULT_GOAL := all
-.PHONY: all
+.PHONY: all ci ci-function ci-flow ci-equiv ci-early ci-floorplan
 
 include tools/tools.mk
 -include tools/sim.mk tools/flow.mk tools/equiv.mk
 -include tb/bench.mk model/model.mk flow/flow.mk scripts/checks.mk
 
 all: bench
+
+# continuous integration
+ci:
+	bash .ci/run
+
+ci-function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out $(BUILD)/ci/function
+
+ci-flow: place-global
+
+ci-equiv: equiv
+
+ci-early: early
+
+ci-floorplan: check-floorplan
