@@ -1,0 +1,200 @@
+Design review of sundowner_amo
+==============================
+
+Before design work the plan was given, with the requirements alone, to
+reviewers who had no part in it. They worked concrete cases through it and
+recomputed its budgets, and each finding below has a case that fails. Findings
+are grouped as ordinary operation (O), limits, errors and mode changes (L) and
+budgets (B). A second reading of the fixed plan gave R1 to R5. Every finding
+was taken into the plan (Plan of sundowner_amo), and the design handles each as
+the plan states.
+
+Testbench runs are named by their plusargs (``+test=NAME``). The Murphi models
+run under ``make model`` and their counterexamples are cases of ``+test=cex``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 33 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - O1
+     - serious
+     - Two back-to-back misses to one cold line. The second is in D1 while the
+       first allocates in D2, so its match vector misses and it takes a second
+       entry. Two ownership requests and two copies follow, and an update is
+       lost. The same happens against an entry that D2 evicts.
+     - The match vector is corrected as it is registered. A compare of the D1
+       and D2 lines sets the bit that D2 allocates. A request that hits an
+       EVICTING entry waits in D2.
+     - ``+test=same_line``, ``+test=fabric_stress``, ``+test=cex``, pipeline
+       model
+   * - O2
+     - serious
+     - Issue to OWNED lines alone gives one same-line atomic every five
+       cycles. Issue to BUSY lines with a bypass of two results returns a stale
+       value for an operation three or four cycles behind an older one on the
+       same half, and a chain on one line holds a snoop for ever.
+     - The head may issue to an OWNED line or a BUSY line with no snoop held. A
+       held snoop stops issue to its line at once. X1 takes the newest result
+       from W0, W1 and W2, and the ALU takes the X2 result directly.
+     - ``+test=same_line`` (distances 1 to 4 on one half, values checked by the
+       model), ``+test=snoop`` (snoop during a chain), same_line_cycles_per_atomic
+       in ``+test=workload``
+   * - O3, L1
+     - serious
+     - At the rated owned load on one half every cycle of that macro is used,
+       so fills, eviction reads and snoop answers never get one. The snoop skid
+       fills and ``fab_snp_ready`` stays low for every line.
+     - A waiting fill write or writeback read is given a cycle by holding back
+       issue on its half. The owned rate is stated with no fabric transfer
+       waiting. R3 extends the rule to covered operations.
+     - ``+test=snoop`` (snoop and fill during a one-half stream, answer time
+       bounded), ``+test=fabric_stress``
+   * - O4
+     - serious
+     - At depth 32 each miss in a full tracker waits about five cycles for a
+       dirty victim while dispatch stays in order, so the cold rate is about
+       75% against 85%. At depth 48 the line-buffer ports and the 64 queue
+       entries set the rate, not the tracker.
+     - Background eviction keeps two entries FREE. The first waiter after a
+       fill takes its half from the fill register. cold_rate_pct is measured on
+       single-beat atomics with dirty victims at the chosen depth, and the plan
+       derives the rate of line writes.
+     - cold_rate_pct in ``+test=workload``
+   * - O5
+     - serious
+     - The last credit is spent on beat 0 of a line write to an owned line.
+       Beat 0 locks the line and beat 1 waits for a credit that returns only
+       after a cold fill, so a snoop to the line blocks the snoop channel for a
+       whole round trip.
+     - A line write is dispatched only when both beats are in the queue.
+     - ``+test=ops`` (line write with its second beat held back by credits)
+   * - L2
+     - serious
+     - Two completers pass a contended line back and forth. Each fill is
+       snooped away before any waiter issues, for example while the completion
+       queue is full, and neither completes anything.
+     - The head's completion entry is reserved with the ownership request, and
+       the fill takes the line from PENDING straight to BUSY for it. The message
+       model checks that every grant performs an operation.
+     - message model, ``+test=cex``, ``+test=snoop`` (snoop in the cycle after
+       a fill completes)
+   * - L3
+     - serious
+     - A region whose gate is closed sees no edge during a synchronous reset.
+       After power-up, after a core reset of an idle block or after scan shift
+       it keeps stale or unknown state, and dirty lines survive a core reset.
+     - Every clock gate of a domain is forced open while a reset of that domain
+       is in its port step, and the minimum reset length counts those edges.
+     - four-state reset simulation, ``+test=reset_core`` (idle block with dirty
+       lines), ``+test=reset_all`` (random start state)
+   * - L4
+     - serious
+     - ``core_rst_n`` alone returns the core control shadows to defaults while
+       the ring keeps written values. ``link_rst_n`` alone clears the block's
+       completion credit count while the transaction layer still counts its
+       grants, so completions stop after 64 operations.
+     - Shadows request a full copy of the registers on leaving reset, before
+       ``tl_ready`` rises. After ``tl_ready`` rises the transaction layer grants
+       its full completion credit count against a block count of zero.
+     - ``+test=reset_link``, ``+test=reset_core``, ``+test=reset_ring`` (each
+       in mid-traffic with non-default CONTROL, and an access in the first
+       cycle after it ends)
+   * - L5
+     - serious
+     - A reset asserted between edges reaches the port ready flops at the same
+       edge as the logic behind them, so a snoop, fill or credited beat is
+       taken at that edge and lost.
+     - Port valid, ready and credit flops enter reset one edge before the rest
+       of their domain and leave it one edge after. The transfer taken before
+       the internal reset is listed as lost.
+     - ``+test=reset_link``, ``+test=reset_core``, ``+test=reset_ring`` (reset
+       asserted in each cycle of a transfer, at the minimum length)
+   * - B1
+     - serious
+     - The grid passes at 2.9% measured from whole M9 straps, and the
+       processor's grid adds its own drop, so a cell sees more than 3%.
+     - M9 is the kit's top metal, so the drop is analysed from bump sites on
+       the M9 straps at a 50 um pitch for each rail, covering the whole on-die
+       path. At least one M9 pair crosses every 64x64 macro.
+     - sign-off IR check with its feed points at the bump sites
+   * - B2
+     - minor
+     - The plan claimed over 550 ps inside the port budgets. The port register
+       allowance and clock OCV leave about 500 ps on tl\_ and 530 ps on fab\_.
+     - Figures corrected.
+     - sign-off slack and port skew
+   * - B3
+     - minor
+     - The outline estimate used 0.124 um2 a cell. A realistic mix gives a core
+       of about 213 by 107 um, and the stacked line-buffer column needs at
+       least 101.6 um plus its halo.
+     - Estimate corrected, and a side-by-side arrangement is given for a lower
+       core.
+     - floorplan check in CI
+   * - B4
+     - minor
+     - The enable window of the regional gates is about 0.9 ns, not 1.05 ns,
+       once the gate's delay, its setup and OCV are counted.
+     - Figure corrected.
+     - sign-off gating slack
+   * - R1
+     - serious
+     - Entry 5 holds line L dirty and is chosen for eviction in the cycle in
+       which a request for L is in D1. Clearing bit 5 at once lets the request
+       allocate a second entry and fetch L before the dirty data is written
+       back, so completed atomics are lost. A snoop that frees entry 5 in that
+       cycle, with no correction, lets the request hit a FREE entry.
+     - The bit stays set while the entry is EVICTING and is cleared only when
+       the entry becomes FREE, whatever the cause. A request that hits an
+       EVICTING entry waits in D2. The pipeline model covers the rule.
+     - ``+test=fabric_stress`` (request in D1 at the eviction choice and at a
+       snoop that frees the entry), ``+test=cex``, assertion that no line is
+       held by two entries
+   * - R2
+     - serious
+     - The reset synchronizers assert asynchronously, and their outputs fed
+       synchronous logic at once. A ``link_rst_n`` pulse that falls near a
+       core edge while D2 allocates resets part of the logic in one cycle and
+       the rest in the next, for example leaving ``fab_own_valid`` set for a
+       FREE entry. Tracker entries survive this reset, so the damage stays.
+     - Each synchronizer output passes two plain flops in the receiving domain
+       before any logic, enable or gate uses it, and the minimum reset lengths
+       count these edges.
+     - ``+test=reset_link`` (reset falling in each cycle of an allocation),
+       assertion that ``fab_own_valid`` has a PENDING entry behind it
+   * - R3
+     - serious
+     - Continuous fetch-adds to one address in half 0 issue one per cycle.
+       Their reads are covered, but each writes macro 0 in W0. A snoop answer
+       for dirty line C in that macro never gets a cycle, because issue held
+       back only reads.
+     - A waiting fabric transfer holds back every operation on its half,
+       covered or not, and takes the W0 cycle that this leaves free.
+     - ``+test=snoop`` (snoop to a dirty line during a same-address stream on
+       its half, answer time bounded)
+   * - R4
+     - serious
+     - Requests to different owned lines, all in half 0, with dispatch at one
+       per cycle and issue at one per two. Writes take the port ahead of reads,
+       so the fifth request completes 10 cycles after its header read and the
+       ninth 14. A waiting fill or the retiming stage adds one more.
+     - Header reads go only as fast as issue accepts requests. Reads go ahead
+       of W0 writes through a write buffer of one half-line per macro, which
+       the bypass also searches. The latency budget counts a fabric slot.
+     - owned_latency_cycles in ``+test=workload``, ``+test=fabric_stress``
+       (one-half stream with fills waiting)
+   * - R5
+     - serious
+     - A link reset drops the only waiter of a PENDING entry and its completion
+       reservation. The fill then makes the line BUSY for no one, and a later
+       snoop is held for ever. A new atomic that joins before the fill becomes
+       head without a reservation and can issue into a full completion queue.
+     - A fill with no reserved head makes the line OWNED. A head on a kept
+       PENDING entry reserves its own completion entry before it issues.
+     - ``+test=reset_link`` (reset with a PENDING atomic, then the fill and a
+       snoop, and a new atomic before the fill with the completion queue full)
