@@ -313,7 +313,9 @@ eviction in progress                held until the eviction's last beat is
 
 While a snoop is held the block may hold ``fab_snp_ready`` at 0. Every
 ownership grant therefore performs at least one operation before the line
-can be taken away again.
+can be taken away again, unless a link reset has dropped every request that
+waited for it. Such a line is held clean once both fill beats have arrived,
+and a held snoop is then answered.
 
 Ordering rules for the fabric
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
