@@ -172,8 +172,8 @@ occupancy, which is 0 on an idle block.
 
 After a core reset the fabric must drop its record of this block's lines and
 its fills in flight. The block answers any later snoop with SNOOP_ACK. After a
-link reset the transaction layer restarts its credits as the interface states
-for a fall of ``tl_ready``.
+link or core reset the transaction layer restarts its credits as the interface
+states for a fall of ``tl_ready``.
 
 Resets asserted together lose the union of what each loses. They may be
 asserted and released in any order, and each domain leaves reset on its own
@@ -187,7 +187,8 @@ A link reset keeps the tracker but removes every waiter and every completion
 reservation, so a kept entry can be left with no request. These rules apply:
 
 * An operation already issued writes its line in W0. Its completion-queue write
-  and its slot release are dropped while ``core_queue_rst`` is asserted.
+  and its slot release are dropped, because the queue reset lasts longer than
+  the four cycles from issue to W0.
 * A BUSY entry becomes OWNED once its issued operations have written the line.
 * A PENDING entry stays PENDING. When both fill beats have been written and the
   entry has no waiter, it becomes OWNED and clean, and a held snoop is answered
@@ -238,8 +239,8 @@ amo_ingress_queue  link, core  INGRESS  six 64x64 two-clock macros, 64 entries o
 amo_dispatch       core        INGRESS  reads the header at the queue head, decodes, sends
                                         the line address to the tracker
 amo_tracker        core        TRACKER  entries with line, state, dirty bit, waiter list and
-                                        age; address match for dispatch and snoops; snoop
-                                        hold; eviction choice
+                                        age, address match for dispatch and snoops, snoop
+                                        hold, eviction choice
 amo_issue          core        TRACKER  picks the next operation, schedules the line-buffer
                                         ports, reads operands, keeps the result registers
 amo_alu            core        TRACKER  fetch-add, swap, compare-and-swap, byte-enable merge,
@@ -280,19 +281,19 @@ as a plain synchronous active-high input (``core_rst``, ``core_port_rst``,
 Signal              From   Meaning
 =================== ====== =====================================================
 iq_wptr[6:0]        queue  link write pointer, modulo 128, synchronized through
-                           Gray code; slots before it hold complete beats
+                           Gray code, with complete beats in the slots before it
 iq_hdr_ren,         core   header read at D0; ``iq_hdr_rdata[63:0]`` is valid in
 iq_hdr_raddr[5:0]          the next cycle
 iq_opd_ren,         core   operand read at issue; ``iq_opd_rdata[319:0]`` from the
 iq_opd_raddr[5:0]          five operand macros is valid in the next cycle
 iq_done_valid,      core   the request in the slot (and the next slot when
-iq_done_slot[5:0],         ``iq_done_pair`` is 1) has finished; slots retire in
-iq_done_pair               arrival order and each returns one credit
+iq_done_slot[5:0],         ``iq_done_pair`` is 1) has finished, and slots retire
+iq_done_pair               in arrival order, each returning one credit
 iq_retire_busy      queue  a finished slot is not yet retired
 cq_wr_en,           core   completion-queue write, header in bits 191:128, data
 cq_wr_data[191:0]          in bits 127:0
-cq_free[6:0]        queue  free completion entries as the core sees them; may lag
-                           but never overstates
+cq_free[6:0]        queue  free completion entries as the core sees them, which
+                           may lag but never overstates
 ctrl_dispatch_en,   ring   core shadows of CONTROL
 ctrl_gate_en,
 ctrl_free_target,
@@ -333,14 +334,15 @@ Stage  Work
 D0     read the header macro at the queue head
 D1     decode, check size and alignment, compare the line with every tracker
        entry
-D2     register the corrected match vector; hit, allocate, enqueue, retry or
-       reject; issue; launch the operand read and the half-line read
+D2     register the corrected match vector, then hit, allocate, enqueue, retry
+       or reject, issue, and launch the operand read and the half-line read
 X0     register both macro outputs (and the write-buffer word carried with the
        read)
-X1     select the operand lanes; pick the newest older result of the same entry
-       and half
+X1     select the operand lanes and pick the newest older result of the same
+       entry and half
 X2     ALU, one cycle, into the result register
-W0     write the half-line through the write buffer; write the completion queue
+W0     write the half-line through the write buffer and write the completion
+       queue
 ====== ========================================================================
 
 An operation that issues from its waiter list instead of from D2 starts at the
@@ -365,10 +367,10 @@ EVICTING a writeback or invalidating snoop answer is being sent
 From     Event                                      To        Action
 ======== ========================================== ========= ======================================
 FREE     miss in D2 takes the entry                 PENDING   ownership request with the entry as
-                                                              ``fab_own_id``; head reserves a
-                                                              completion entry
+                                                              ``fab_own_id``, and the head
+                                                              reserves a completion entry
 PENDING  second fill beat written, head reserved    BUSY      head issues in that cycle
-PENDING  second fill beat written, no reserved head OWNED     clean; after a link reset only
+PENDING  second fill beat written, no reserved head OWNED     clean, only after a link reset
 OWNED    head issues                                BUSY
 BUSY     head issues again                          BUSY      allowed while no snoop is held
 BUSY     last issued operation written (5 cycles    OWNED     dirty when any operation wrote
@@ -380,7 +382,7 @@ OWNED    SNP_INV or SNP_INV_DATA                    EVICTING  answer sent, line 
 OWNED    chosen for eviction (no waiters)           EVICTING  EVICT_DIRTY or EVICT_CLEAN
 EVICTING last beat taken, no waiters                FREE      match bit cleared
 EVICTING last beat taken, waiters                   PENDING   new ownership request after the
-                                                              answer; head reserves
+                                                              answer, and the head reserves
 ======== ========================================== ========= ======================================
 
 A snoop to a PENDING line is held until both fill beats have been written and
@@ -559,18 +561,18 @@ writer had to decide. Its counterexamples are testbench cases.
 
 These races have a fixed outcome:
 
-* A snoop and a fill of one line: the snoop is held until both beats have been
+* A snoop that meets a fill of its line is held until both beats have been
   written and the head has performed its operation.
-* A snoop and an eviction of one line: the snoop is held until the eviction's
-  last beat is taken and is answered with SNOOP_ACK.
-* A request and an eviction of its line: the request waits in D2, and its
-  ownership request leaves after the eviction's last beat.
-* A snoop that invalidates a line with waiters: the waiters ask for ownership
+* A snoop that meets an eviction of its line is held until the eviction's last
+  beat is taken, and is answered with SNOOP_ACK.
+* A request that meets an eviction of its line waits in D2, and its ownership
+  request leaves after the eviction's last beat.
+* When a snoop invalidates a line with waiters, the waiters ask for ownership
   again once the answer's last beat is taken.
-* A snoop during a same-line chain: no operation issues on the line after the
-  snoop is taken, and the answer follows the writes of those already issued.
-* A snoop between the beats of a line write: answered after both halves are
-  written.
+* A snoop taken during a same-line chain stops issue on the line, and the answer
+  follows the writes of the operations already issued.
+* A snoop taken between the beats of a line write is answered after both halves
+  are written.
 * The writeback channel carries one message at a time. When a snoop answer and
   an eviction are ready in one cycle, the snoop answer goes first.
 * Snoops are answered one at a time in arrival order, and ``fab_snp_ready`` is
@@ -716,8 +718,8 @@ core at 53% utilization                        22,700 um2
 ============================================== =========
 
 With the south edge twice the height, the first estimate of the core is about
-213 by 107 um. The outline is fixed at RTL freeze from the measured cell area.
-The die outline and the measured figures are set at the first synthesis.
+213 by 107 um. The die outline is set from the cell area measured at the first
+synthesis and is fixed at RTL freeze.
 
 Pins
 ~~~~
@@ -758,8 +760,8 @@ INGRESS   west half, north of   six ingress macros in three back-to-back pairs,
           the link band         dispatch
 TRACKER   centre                tracker, issue, ALU
 LINEBUF   east                  two 64x256 macros stacked at the east edge facing
-                                west toward the ALU; fabric channel registers
-                                along the south-east band
+                                west toward the ALU, with the fabric channel
+                                registers along the south-east band
 ring      north, middle         ring station and registers
 ========= ===================== ==================================================
 
@@ -784,10 +786,10 @@ Line-buffer column
 
 The stacked column needs a core of at least 8 + 2 x 46.8 + 2 = 103.6 um
 (south keep-out, two macros, halo at the top). The estimated core of 107 um
-leaves 3.4 um. A core lower than 103.6 um has less than 21,470 um2, which at 53%
-utilization means a measured cell area under about 6,160 um2. In that case both macros
-stand side by side along the north edge of the east half, both facing west,
-with at least 10 um between them. That row is 76.5 um wide and fits the 106 um
+leaves 3.4 um. A core lower than 103.6 um has less than 21,470 um2, which at
+53% utilization means a measured cell area under about 6,160 um2. In that case
+both macros stand side by side along the north edge of the east half, both
+facing west, with at least 10 um between them. That row is 76.5 um wide and fits the 106 um
 east half.
 
 Power grid and IR drop
