@@ -107,7 +107,9 @@ belongs to a queue slot. ``link_queue_rst`` clears the link side of both queues
 and the credit state. The two sides of each crossing of the control and status
 registers are cleared by the reset of either side, synchronized into each
 side's clock the same way. The core and link gates are forced open while any
-reset synchronized into their domain is in its port step.
+reset synchronized into their domain is asserted. A gate latches its enable
+while the clock is low, so an enable forced in the cycle before a reset acts
+opens the gate for that reset's first edge.
 
 Reset timing
 ~~~~~~~~~~~~
