@@ -58,30 +58,30 @@ Each channel is a valid/ready channel. A transfer happens at an edge where
 both valid and ready are 1. A sender holds valid and the payload until the
 transfer.
 
-=================== === ===================================================
-Port                Dir Function
-=================== === ===================================================
-fab_own_valid       out ownership request present
-fab_own_ready       in  fabric takes the ownership request
-fab_own_addr[45:0]  out line address (physical address bits 51:6)
-fab_own_id[5:0]     out tracker entry that asks, returned with the fill
-fab_own_op[1:0]     out kind of request behind it, table below
-fab_fill_valid      in  fill beat present
-fab_fill_ready      out block takes the fill beat
-fab_fill_id[5:0]    in  tracker entry of the ownership request
-fab_fill_half       in  half-line of the beat (0 bytes 0 to 31, 1 bytes 32 to 63)
-fab_fill_data[255:0] in data of that half-line
-fab_wb_valid        out writeback or snoop answer beat present
-fab_wb_ready        in  fabric takes the beat
-fab_wb_addr[45:0]   out line address
-fab_wb_kind[1:0]    out kind of message, table below
-fab_wb_half         out half-line of the beat
-fab_wb_data[255:0]  out data of that half-line
-fab_snp_valid       in  snoop present
-fab_snp_ready       out block takes the snoop
-fab_snp_addr[45:0]  in  line address
-fab_snp_op[1:0]     in  snoop kind, table below
-=================== === ===================================================
+==================== === ===================================================
+Port                 Dir Function
+==================== === ===================================================
+fab_own_valid        out ownership request present
+fab_own_ready        in  fabric takes the ownership request
+fab_own_addr[45:0]   out line address (physical address bits 51:6)
+fab_own_id[5:0]      out tracker entry that asks, returned with the fill
+fab_own_op[1:0]      out kind of request behind it, table below
+fab_fill_valid       in  fill beat present
+fab_fill_ready       out block takes the fill beat
+fab_fill_id[5:0]     in  tracker entry of the ownership request
+fab_fill_half        in  half-line of the beat (0 bytes 0 to 31, 1 bytes 32 to 63)
+fab_fill_data[255:0] in  data of that half-line
+fab_wb_valid         out writeback or snoop answer beat present
+fab_wb_ready         in  fabric takes the beat
+fab_wb_addr[45:0]    out line address
+fab_wb_kind[1:0]     out kind of message, table below
+fab_wb_half          out half-line of the beat
+fab_wb_data[255:0]   out data of that half-line
+fab_snp_valid        in  snoop present
+fab_snp_ready        out block takes the snoop
+fab_snp_addr[45:0]   in  line address
+fab_snp_op[1:0]      in  snoop kind, table below
+==================== === ===================================================
 
 Register ring (ring_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~
