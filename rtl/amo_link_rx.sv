@@ -1,6 +1,6 @@
 module amo_link_rx (
   input  logic         link_clk,
-  input  logic         link_queue_port_rst,
+  input  logic         link_port_rst,
   input  logic         link_queue_rst,
   input  logic         scan_en,
   input  logic         link_gate_en,
@@ -27,6 +27,7 @@ module amo_link_rx (
   logic [31:0]  request_enables;
   logic [255:0] request_data;
   logic         request_gate_enable;
+  logic         request_gate_open;
   logic         request_clk;
   logic [6:0]   credit_pointer;
   logic [6:0]   credit_limit;
@@ -34,7 +35,7 @@ module amo_link_rx (
 
   // port registers
   always_ff @(posedge link_clk) begin
-    if (link_queue_port_rst) begin
+    if (link_port_rst) begin
       request_valid <= 1'b0;
     end else begin
       request_valid <= tl_req_valid;
@@ -49,12 +50,15 @@ module amo_link_rx (
 
   // the beat registers clock only while the transaction layer holds a credit
   always_ff @(posedge link_clk) begin
-    request_gate_enable <= (credit_pointer != write_pointer) || !link_gate_en || link_queue_rst;
+    request_gate_enable <= (credit_pointer != write_pointer) || !link_gate_en;
   end
+
+  // reset opens the gate for its own first edge
+  assign request_gate_open = request_gate_enable || link_port_rst;
 
   amo_clock_gate u_gate_request (
     .clk(link_clk),
-    .enable(request_gate_enable),
+    .enable(request_gate_open),
     .test_enable(scan_en),
     .gated_clk(request_clk)
   );
@@ -71,7 +75,7 @@ module amo_link_rx (
   assign credit_due = ready && (credit_pointer != credit_limit);
 
   always_ff @(posedge link_clk) begin
-    if (link_queue_port_rst) begin
+    if (link_port_rst) begin
       tl_req_credit <= 1'b0;
     end else begin
       tl_req_credit <= credit_due;

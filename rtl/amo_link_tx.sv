@@ -1,6 +1,6 @@
 module amo_link_tx (
   input  logic         link_clk,
-  input  logic         link_queue_port_rst,
+  input  logic         link_port_rst,
   input  logic         link_queue_rst,
   input  logic         scan_en,
   input  logic         link_gate_en,
@@ -27,11 +27,12 @@ module amo_link_tx (
   logic       send;
   logic       send_delayed;
   logic       completion_gate_enable;
+  logic       completion_gate_open;
   logic       completion_clk;
 
   // ready once the queues are out of reset and both copies have arrived
   always_ff @(posedge link_clk) begin
-    if (link_queue_port_rst) begin
+    if (link_port_rst) begin
       tl_ready <= 1'b0;
       ready_delayed <= 1'b0;
     end else begin
@@ -44,7 +45,7 @@ module amo_link_tx (
 
   // completion credits
   always_ff @(posedge link_clk) begin
-    if (link_queue_port_rst) begin
+    if (link_port_rst) begin
       credit_granted <= 1'b0;
     end else begin
       credit_granted <= tl_cpl_credit;
@@ -75,7 +76,7 @@ module amo_link_tx (
   end
 
   always_ff @(posedge link_clk) begin
-    if (link_queue_port_rst) begin
+    if (link_port_rst) begin
       tl_cpl_valid <= 1'b0;
     end else begin
       tl_cpl_valid <= send_delayed;
@@ -83,12 +84,15 @@ module amo_link_tx (
   end
 
   always_ff @(posedge link_clk) begin
-    completion_gate_enable <= send || !link_gate_en || link_queue_rst;
+    completion_gate_enable <= send || !link_gate_en;
   end
+
+  // reset opens the gate for its own first edge
+  assign completion_gate_open = completion_gate_enable || link_port_rst;
 
   amo_clock_gate u_gate_completion (
     .clk(link_clk),
-    .enable(completion_gate_enable),
+    .enable(completion_gate_open),
     .test_enable(scan_en),
     .gated_clk(completion_clk)
   );

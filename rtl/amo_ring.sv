@@ -5,6 +5,8 @@ module amo_ring #(
   input  logic        ring_clk,
   input  logic        ring_port_rst,
   input  logic        ring_rst,
+  input  logic        ring_core_rst,
+  input  logic        ring_link_rst,
   input  logic        ring_in_valid,
   input  logic [47:0] ring_in_data,
   output logic        ring_out_valid,
@@ -15,6 +17,7 @@ module amo_ring #(
   input  logic        core_clk,
   input  logic        core_rst,
   input  logic        core_queue_rst,
+  input  logic        core_ring_rst,
   output logic        ctrl_dispatch_en,
   output logic        ctrl_gate_en,
   output logic [3:0]  ctrl_free_target,
@@ -29,6 +32,7 @@ module amo_ring #(
   // link domain
   input  logic        link_clk,
   input  logic        link_rst,
+  input  logic        link_ring_rst,
   output logic        ctrl_link_gate_en,
   output logic        copies_ready
 );
@@ -64,7 +68,6 @@ module amo_ring #(
   logic [15:0] core_copy_held;
   logic        core_copy_acknowledge;
   logic        core_copy_acknowledge_ring;
-  logic        core_copy_wanted_ring;
   logic        core_copy_launch;
   logic        core_copy_request_core;
   logic        core_copy_wanted;
@@ -76,7 +79,6 @@ module amo_ring #(
   logic        link_copy_held;
   logic        link_copy_acknowledge;
   logic        link_copy_acknowledge_ring;
-  logic        link_copy_wanted_ring;
   logic        link_copy_launch;
   logic        link_copy_request_link;
   logic        link_copy_wanted;
@@ -177,16 +179,11 @@ module amo_ring #(
     .data_out(core_copy_acknowledge_ring)
   );
 
-  amo_sync u_sync_core_wanted (
-    .clk(ring_clk),
-    .data_in(core_copy_wanted),
-    .data_out(core_copy_wanted_ring)
-  );
-
-  assign core_copy_launch = (core_copy_acknowledge_ring == core_copy_request) && (core_copy_pending || core_copy_wanted_ring);
+  // both sides of the crossing leave reset together, and the ring side then sends a full copy
+  assign core_copy_launch = (core_copy_acknowledge_ring == core_copy_request) && core_copy_pending;
 
   always_ff @(posedge ring_clk) begin
-    if (ring_rst) begin
+    if (ring_core_rst) begin
       core_copy_request <= 1'b0;
       core_copy_pending <= 1'b1;
     end else begin
@@ -196,7 +193,7 @@ module amo_ring #(
   end
 
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst && core_copy_launch) begin
+    if (!ring_core_rst && core_copy_launch) begin
       core_copy_held <= {control_completer_id, control_free_target, control_gate_en, control_dispatch_en};
     end
   end
@@ -209,12 +206,18 @@ module amo_ring #(
   );
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (core_ring_rst) begin
       core_copy_acknowledge <= 1'b0;
+    end else begin
+      core_copy_acknowledge <= core_copy_request_core;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
       core_copy_wanted <= 1'b1;
       {ctrl_completer_id, ctrl_free_target, ctrl_gate_en, ctrl_dispatch_en} <= CORE_DEFAULT;
-    end else if (core_copy_request_core != core_copy_acknowledge) begin
-      core_copy_acknowledge <= core_copy_request_core;
+    end else if (!core_ring_rst && core_copy_request_core != core_copy_acknowledge) begin
       core_copy_wanted <= 1'b0;
       {ctrl_completer_id, ctrl_free_target, ctrl_gate_en, ctrl_dispatch_en} <= core_copy_held;
     end
@@ -231,16 +234,10 @@ module amo_ring #(
     .data_out(link_copy_acknowledge_ring)
   );
 
-  amo_sync u_sync_link_wanted (
-    .clk(ring_clk),
-    .data_in(link_copy_wanted),
-    .data_out(link_copy_wanted_ring)
-  );
-
-  assign link_copy_launch = (link_copy_acknowledge_ring == link_copy_request) && (link_copy_pending || link_copy_wanted_ring);
+  assign link_copy_launch = (link_copy_acknowledge_ring == link_copy_request) && link_copy_pending;
 
   always_ff @(posedge ring_clk) begin
-    if (ring_rst) begin
+    if (ring_link_rst) begin
       link_copy_request <= 1'b0;
       link_copy_pending <= 1'b1;
     end else begin
@@ -250,7 +247,7 @@ module amo_ring #(
   end
 
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst && link_copy_launch) begin
+    if (!ring_link_rst && link_copy_launch) begin
       link_copy_held <= control_link_gate_en;
     end
   end
@@ -263,12 +260,18 @@ module amo_ring #(
   );
 
   always_ff @(posedge link_clk) begin
-    if (link_rst) begin
+    if (link_ring_rst) begin
       link_copy_acknowledge <= 1'b0;
+    end else begin
+      link_copy_acknowledge <= link_copy_request_link;
+    end
+  end
+
+  always_ff @(posedge link_clk) begin
+    if (link_rst) begin
       link_copy_wanted <= 1'b1;
       ctrl_link_gate_en <= 1'b1;
-    end else if (link_copy_request_link != link_copy_acknowledge) begin
-      link_copy_acknowledge <= link_copy_request_link;
+    end else if (!link_ring_rst && link_copy_request_link != link_copy_acknowledge) begin
       link_copy_wanted <= 1'b0;
       ctrl_link_gate_en <= link_copy_held;
     end
@@ -286,7 +289,7 @@ module amo_ring #(
 
   // completion counters
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (core_ring_rst) begin
       event_written <= 1'b0;
     end else begin
       event_written <= ev_cpl_written;
@@ -298,7 +301,7 @@ module amo_ring #(
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (core_ring_rst) begin
       count_completions <= 32'd0;
       count_retries <= 32'd0;
       count_unsupported <= 32'd0;
@@ -323,7 +326,7 @@ module amo_ring #(
   );
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (core_ring_rst) begin
       status_request <= 1'b0;
     end else if (status_acknowledge_core == status_request) begin
       status_request <= !status_request;
@@ -331,7 +334,7 @@ module amo_ring #(
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst && status_acknowledge_core == status_request) begin
+    if (!core_ring_rst && status_acknowledge_core == status_request) begin
       status_held <= {count_unsupported, count_retries, count_completions, cq_used, iq_used, stat_snoop_held, stat_entries_used};
     end
   end
@@ -344,7 +347,7 @@ module amo_ring #(
   );
 
   always_ff @(posedge ring_clk) begin
-    if (ring_rst) begin
+    if (ring_core_rst) begin
       status_acknowledge <= 1'b0;
       status_copy <= 21'd0;
       completions_copy <= 32'd0;

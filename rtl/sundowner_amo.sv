@@ -58,32 +58,46 @@ module sundowner_amo
   input  logic [2:0]   ring_station
 );
 
-  // resets
+  // reset chains, one per pin and receiving domain
   logic       core_reset_sync_n;
   logic       link_reset_core_sync_n;
-  logic [1:0] core_reset_stage_n;
-  logic [1:0] link_reset_core_stage_n;
-  logic       core_merged_reset;
-  logic       core_port_rst;
-  logic       core_rst;
-  logic       core_queue_rst_early;
-  logic       core_queue_rst;
+  logic       ring_reset_core_sync_n;
   logic       link_reset_sync_n;
   logic       core_reset_link_sync_n;
+  logic       ring_reset_link_sync_n;
+  logic       ring_reset_sync_n;
+  logic       core_reset_ring_sync_n;
+  logic       link_reset_ring_sync_n;
+  logic [1:0] core_reset_stage_n;
+  logic [1:0] link_reset_core_stage_n;
+  logic [1:0] ring_reset_core_stage_n;
   logic [1:0] link_reset_stage_n;
   logic [1:0] core_reset_link_stage_n;
-  logic       link_merged_reset;
-  logic       link_rst;
-  logic       link_queue_port_rst;
-  logic       link_queue_rst;
-  logic       ring_reset_sync_n;
+  logic [1:0] ring_reset_link_stage_n;
   logic [1:0] ring_reset_stage_n;
-  logic       ring_port_rst;
-  logic       ring_rst;
-  logic       core_queue_rst_link;
-  logic       link_queue_rst_core;
-  logic       core_clear;
-  logic       link_clear;
+  logic [1:0] core_reset_ring_stage_n;
+  logic [1:0] link_reset_ring_stage_n;
+
+  // domain resets
+  logic core_rst;
+  logic core_port_hold;
+  logic core_port_rst;
+  logic core_queue_rst;
+  logic core_ring_rst;
+  logic link_rst;
+  logic link_queue_rst;
+  logic link_port_hold;
+  logic link_port_rst;
+  logic link_ring_rst;
+  logic ring_rst;
+  logic ring_port_hold;
+  logic ring_port_rst;
+  logic ring_core_rst;
+  logic ring_link_rst;
+  logic core_queue_rst_link;
+  logic link_queue_rst_core;
+  logic core_clear;
+  logic link_clear;
 
   // regional clocks
   logic clk_ingress;
@@ -239,7 +253,7 @@ module sundowner_amo
   // scan chains are stitched after placement
   assign scan_out = '0;
 
-  // core domain resets
+  // reset synchronizers in the core domain
   amo_reset_sync u_core_reset (
     .clk(core_clk),
     .reset_in_n(core_rst_n),
@@ -252,23 +266,30 @@ module sundowner_amo
     .reset_out_n(link_reset_core_sync_n)
   );
 
+  amo_reset_sync u_ring_reset_core (
+    .clk(core_clk),
+    .reset_in_n(ring_rst_n),
+    .reset_out_n(ring_reset_core_sync_n)
+  );
+
   // two plain flops make the assertion synchronous too
   always_ff @(posedge core_clk) begin
     core_reset_stage_n <= {core_reset_stage_n[0], core_reset_sync_n};
     link_reset_core_stage_n <= {link_reset_core_stage_n[0], link_reset_core_sync_n};
+    ring_reset_core_stage_n <= {ring_reset_core_stage_n[0], ring_reset_core_sync_n};
   end
 
-  assign core_merged_reset = !core_reset_stage_n[1] || !link_reset_core_stage_n[1];
-
-  // port flops enter reset one edge before the domain and leave it one edge after
+  // the port step leads the domain reset by one edge and trails it by one
   always_ff @(posedge core_clk) begin
-    core_port_rst <= !core_reset_stage_n[1] || core_rst;
-    core_rst <= !core_reset_stage_n[1] && core_port_rst;
-    core_queue_rst_early <= core_merged_reset || core_queue_rst;
-    core_queue_rst <= core_merged_reset && core_queue_rst_early;
+    core_rst <= !core_reset_stage_n[1];
+    core_port_hold <= core_rst;
+    core_queue_rst <= !core_reset_stage_n[1] || !link_reset_core_stage_n[1];
+    core_ring_rst <= !core_reset_stage_n[1] || !ring_reset_core_stage_n[1];
   end
 
-  // link domain resets
+  assign core_port_rst = !core_reset_stage_n[1] || core_port_hold;
+
+  // reset synchronizers in the link domain
   amo_reset_sync u_link_reset (
     .clk(link_clk),
     .reset_in_n(link_rst_n),
@@ -281,36 +302,62 @@ module sundowner_amo
     .reset_out_n(core_reset_link_sync_n)
   );
 
+  amo_reset_sync u_ring_reset_link (
+    .clk(link_clk),
+    .reset_in_n(ring_rst_n),
+    .reset_out_n(ring_reset_link_sync_n)
+  );
+
   always_ff @(posedge link_clk) begin
     link_reset_stage_n <= {link_reset_stage_n[0], link_reset_sync_n};
     core_reset_link_stage_n <= {core_reset_link_stage_n[0], core_reset_link_sync_n};
+    ring_reset_link_stage_n <= {ring_reset_link_stage_n[0], ring_reset_link_sync_n};
   end
-
-  assign link_merged_reset = !link_reset_stage_n[1] || !core_reset_link_stage_n[1];
 
   always_ff @(posedge link_clk) begin
     link_rst <= !link_reset_stage_n[1];
-    link_queue_port_rst <= link_merged_reset || link_queue_rst;
-    link_queue_rst <= link_merged_reset && link_queue_port_rst;
+    link_queue_rst <= !link_reset_stage_n[1] || !core_reset_link_stage_n[1];
+    link_port_hold <= link_queue_rst;
+    link_ring_rst <= !link_reset_stage_n[1] || !ring_reset_link_stage_n[1];
   end
 
-  // ring domain resets
+  assign link_port_rst = !link_reset_stage_n[1] || !core_reset_link_stage_n[1] || link_port_hold;
+
+  // reset synchronizers in the ring domain
   amo_reset_sync u_ring_reset (
     .clk(ring_clk),
     .reset_in_n(ring_rst_n),
     .reset_out_n(ring_reset_sync_n)
   );
 
+  amo_reset_sync u_core_reset_ring (
+    .clk(ring_clk),
+    .reset_in_n(core_rst_n),
+    .reset_out_n(core_reset_ring_sync_n)
+  );
+
+  amo_reset_sync u_link_reset_ring (
+    .clk(ring_clk),
+    .reset_in_n(link_rst_n),
+    .reset_out_n(link_reset_ring_sync_n)
+  );
+
   always_ff @(posedge ring_clk) begin
     ring_reset_stage_n <= {ring_reset_stage_n[0], ring_reset_sync_n};
+    core_reset_ring_stage_n <= {core_reset_ring_stage_n[0], core_reset_ring_sync_n};
+    link_reset_ring_stage_n <= {link_reset_ring_stage_n[0], link_reset_ring_sync_n};
   end
 
   always_ff @(posedge ring_clk) begin
-    ring_port_rst <= !ring_reset_stage_n[1] || ring_rst;
-    ring_rst <= !ring_reset_stage_n[1] && ring_port_rst;
+    ring_rst <= !ring_reset_stage_n[1];
+    ring_port_hold <= ring_rst;
+    ring_core_rst <= !ring_reset_stage_n[1] || !core_reset_ring_stage_n[1];
+    ring_link_rst <= !ring_reset_stage_n[1] || !link_reset_ring_stage_n[1];
   end
 
-  // a queue side clears its pointers once both sides are in reset
+  assign ring_port_rst = !ring_reset_stage_n[1] || ring_port_hold;
+
+  // a queue side clears its pointers only once both sides are in reset
   amo_sync u_sync_core_queue_reset (
     .clk(link_clk),
     .data_in(core_queue_rst),
@@ -329,7 +376,7 @@ module sundowner_amo
   // link band
   amo_link_rx u_link_rx (
     .link_clk(link_clk),
-    .link_queue_port_rst(link_queue_port_rst),
+    .link_port_rst(link_port_rst),
     .link_queue_rst(link_queue_rst),
     .scan_en(scan_en),
     .link_gate_en(ctrl_link_gate_en),
@@ -392,7 +439,7 @@ module sundowner_amo
 
   amo_link_tx u_link_tx (
     .link_clk(link_clk),
-    .link_queue_port_rst(link_queue_port_rst),
+    .link_port_rst(link_port_rst),
     .link_queue_rst(link_queue_rst),
     .scan_en(scan_en),
     .link_gate_en(ctrl_link_gate_en),
@@ -416,6 +463,8 @@ module sundowner_amo
     .ring_clk(ring_clk),
     .ring_port_rst(ring_port_rst),
     .ring_rst(ring_rst),
+    .ring_core_rst(ring_core_rst),
+    .ring_link_rst(ring_link_rst),
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),
     .ring_out_valid(ring_out_valid),
@@ -424,6 +473,7 @@ module sundowner_amo
     .core_clk(core_clk),
     .core_rst(core_rst),
     .core_queue_rst(core_queue_rst),
+    .core_ring_rst(core_ring_rst),
     .ctrl_dispatch_en(ctrl_dispatch_en),
     .ctrl_gate_en(ctrl_gate_en),
     .ctrl_free_target(ctrl_free_target),
@@ -436,6 +486,7 @@ module sundowner_amo
     .cq_free(cq_free),
     .link_clk(link_clk),
     .link_rst(link_rst),
+    .link_ring_rst(link_ring_rst),
     .ctrl_link_gate_en(ctrl_link_gate_en),
     .copies_ready(copies_ready)
   );
