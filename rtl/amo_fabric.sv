@@ -133,11 +133,11 @@ module amo_fabric
       own_skid_addr[1] <= own_addr;
       own_skid_id[1] <= own_id;
       own_skid_op[1] <= own_op;
-    end else if (!own_skid_valid[0]) begin
+    end else if (own_push && !own_skid_valid[0]) begin
       own_skid_addr[0] <= own_addr;
       own_skid_id[0] <= own_id;
       own_skid_op[0] <= own_op;
-    end else begin
+    end else if (own_push) begin
       own_skid_addr[1] <= own_addr;
       own_skid_id[1] <= own_id;
       own_skid_op[1] <= own_op;
@@ -184,7 +184,7 @@ module amo_fabric
   logic                   fill_skid_half [2];
   logic [HALF_WIDTH-1:0]  fill_skid_data [2];
   logic                   fill_pop;
-  logic [1:0]             fill_count;
+  logic [2:0]             fill_count;
 
   assign fill_taken = fill_pin_valid && fill_ready_sampled;
   assign fill_pop = fill_skid_valid[0] && fill_ready;
@@ -234,14 +234,14 @@ module amo_fabric
     end
   end
 
-  // a beat can still arrive at the edge after ready falls, so ready needs two places
-  assign fill_count = 2'(fill_skid_valid[0]) + 2'(fill_skid_valid[1]) + 2'(fill_taken) - 2'(fill_pop);
+  // the beat that the present ready may take is not in the pin register yet, so it is counted
+  assign fill_count = 3'(fill_skid_valid[0]) + 3'(fill_skid_valid[1]) + 3'(fill_taken) + 3'(fab_fill_ready) - 3'(fill_pop);
 
   always_ff @(posedge clk) begin
     if (port_rst) begin
       fab_fill_ready <= 1'b0;
     end else begin
-      fab_fill_ready <= (fill_count < 2'd2) && linebuf_enable_next;
+      fab_fill_ready <= (fill_count < 3'd2) && linebuf_enable_next;
     end
   end
 
@@ -271,7 +271,7 @@ module amo_fabric
   logic [LINE_WIDTH-1:0]  snp_skid_addr [2];
   logic [1:0]             snp_skid_op [2];
   logic                   snp_pop;
-  logic [1:0]             snp_count;
+  logic [2:0]             snp_count;
 
   assign snp_taken = snp_pin_valid && snp_ready_sampled;
   assign snp_pop = snp_skid_valid[0] && snp_take;
@@ -310,13 +310,13 @@ module amo_fabric
     end
   end
 
-  assign snp_count = 2'(snp_skid_valid[0]) + 2'(snp_skid_valid[1]) + 2'(snp_taken) - 2'(snp_pop);
+  assign snp_count = 3'(snp_skid_valid[0]) + 3'(snp_skid_valid[1]) + 3'(snp_taken) + 3'(fab_snp_ready) - 3'(snp_pop);
 
   always_ff @(posedge clk) begin
     if (port_rst) begin
       fab_snp_ready <= 1'b0;
     end else begin
-      fab_snp_ready <= (snp_count < 2'd2) && linebuf_enable_next;
+      fab_snp_ready <= (snp_count < 3'd2) && linebuf_enable_next;
     end
   end
 
@@ -542,7 +542,7 @@ module amo_fabric
       wb_skid_last[1] <= beat_last;
       wb_skid_tracked[1] <= beat_tracked;
       wb_skid_entry[1] <= beat_entry;
-    end else if (!wb_skid_valid[0]) begin
+    end else if (beat_valid && !wb_skid_valid[0]) begin
       wb_skid_addr[0] <= beat_addr;
       wb_skid_kind[0] <= beat_kind;
       wb_skid_half[0] <= beat_half;
@@ -550,7 +550,7 @@ module amo_fabric
       wb_skid_last[0] <= beat_last;
       wb_skid_tracked[0] <= beat_tracked;
       wb_skid_entry[0] <= beat_entry;
-    end else begin
+    end else if (beat_valid) begin
       wb_skid_addr[1] <= beat_addr;
       wb_skid_kind[1] <= beat_kind;
       wb_skid_half[1] <= beat_half;
