@@ -35,12 +35,27 @@
   ],
   "bench": {
     "top": "sundowner_amo_tb",
-    "files": ["tb/sundowner_amo_tb.sv"],
+    "files": [
+      "tb/amo_ref_model.sv",
+      "tb/amo_tl_model.sv",
+      "tb/amo_fabric_model.sv",
+      "tb/amo_ring_master.sv",
+      "tb/sundowner_amo_tb.sv"
+    ],
     "inc": ["tb", "tests/cases"],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=ops",
+      "+test=snoop",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +lines=6",
+      "+test=ring",
+      "+test=reset",
+      "+test=reset_sweep"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/amo_ref_model.sv",

@@ -1,0 +1,179 @@
+// port latency of one request, in core cycles
+function automatic real port_latency(int unsigned id);
+  if (!u_tl.sent_time.exists(id) || !u_tl.completion_time.exists(id)) return -1.0;
+  return (u_tl.completion_time[id] - u_tl.sent_time[id]) / core_period_ns;
+endfunction
+
+task automatic isolated_latency(bit [3:0] op, bit [2:0] size, bit [51:0] address, output real latency);
+  int unsigned id;
+  wait_quiet();
+  core_cycles(40);
+  id = request_counter + 1;
+  if (op == 4'd3) write_half(address, random_data(), $urandom);
+  else atomic(op, size, address, {$urandom, $urandom, $urandom, $urandom}, {$urandom, $urandom, $urandom, $urandom});
+  wait_quiet();
+  latency = port_latency(id);
+endtask
+
+task automatic test_workload();
+  int owned_lines;
+  int unsigned first_id;
+  int unsigned last_id;
+  real latency;
+  real unsupported_min;
+  real owned_max;
+  real stream_max;
+  realtime first_ns;
+  realtime last_ns;
+  realtime idle_start_ns;
+  realtime idle_end_ns;
+  realtime load_start_ns;
+  realtime load_end_ns;
+  int requests;
+  real owned_cycles;
+  real same_line_cycles;
+  real cold_pct;
+  longint cold_start_cycle;
+  realtime cold_start_ns;
+  int cold_requests;
+  int evictions_before;
+  bit [31:0] status;
+
+  owned_lines = 16;
+  u_tl.credit_limit = 64;
+
+  // warm lines, left dirty
+  for (int i = 0; i < owned_lines; i++) begin
+    write_line(address_of(i, 0, 0), random_data(), '1, random_data(), '1);
+  end
+  wait_quiet();
+
+  // port latency of an unsupported request, the crossings' share
+  unsupported_min = 1.0e9;
+  for (int i = 0; i < 8; i++) begin
+    wait_quiet();
+    core_cycles(40 + i);
+    first_id = request_counter + 1;
+    raw_beat(4'd7, 3'd2, 0, address_of(i, 0, 0));
+    wait_quiet();
+    latency = port_latency(first_id);
+    if (latency > 0 && latency < unsupported_min) unsupported_min = latency;
+  end
+
+  // isolated owned-line requests, every operation and both halves
+  owned_max = 0;
+  for (int i = 0; i < 12; i++) begin
+    bit [3:0] op;
+    bit [2:0] size;
+    op = i % 4;
+    size = (op == 4'd2) ? 3'd2 + i % 3 : 3'd2 + i % 2;
+    isolated_latency(op, size, address_of(i, i % 2, (op == 4'd3) ? 5'd0 : 5'd16), latency);
+    if (latency > owned_max) owned_max = latency;
+  end
+
+  // one request every two core cycles, all in half 0 of different lines
+  wait_quiet();
+  core_cycles(40);
+  first_id = request_counter + 1;
+  first_ns = $realtime + 10.0;
+  for (int i = 0; i < 24; i++) begin
+    fetch_add(address_of(i % owned_lines, 0, 5'(8 * (i % 4))), 3'd3, 64'(i + 1), first_ns + i * 2.0 * core_period_ns);
+  end
+  last_id = request_counter;
+  wait_quiet();
+  stream_max = 0;
+  for (int unsigned id = first_id; id <= last_id; id++) begin
+    if (port_latency(id) > stream_max) stream_max = port_latency(id);
+  end
+  if (stream_max > owned_max) owned_max = stream_max;
+
+  // owned-line throughput, mixed operations and halves, no fabric traffic
+  core_cycles(100);
+  evictions_before = u_fab.evictions;
+  requests = 1200;
+  first_id = request_counter + 1;
+  for (int i = 0; i < requests; i++) random_request(owned_lines, 20);
+  last_id = request_counter;
+  wait_quiet(40000);
+  first_ns = 1.0e12;
+  last_ns = 0;
+  for (int unsigned id = first_id; id <= last_id; id++) begin
+    if (u_tl.completion_time.exists(id)) begin
+      if (u_tl.completion_time[id] < first_ns) first_ns = u_tl.completion_time[id];
+      if (u_tl.completion_time[id] > last_ns) last_ns = u_tl.completion_time[id];
+    end
+  end
+  load_start_ns = first_ns;
+  load_end_ns = last_ns;
+  owned_cycles = (last_ns - first_ns) / core_period_ns / (requests - 1);
+  if (u_fab.own_requests != owned_lines || u_fab.evictions != evictions_before) begin
+    model.fail($sformatf("owned-line phase had fabric traffic: %0d ownership requests, %0d evictions",
+                         u_fab.own_requests, u_fab.evictions - evictions_before));
+  end
+
+  // same-line burst: the atomics wait in the queue, then dispatch together
+  u_ring.write_control(32'h0000_0026);
+  first_id = request_counter + 1;
+  for (int i = 0; i < 48; i++) fetch_add(address_of(3, 1, 5'd8), 3'd3, 64'(i * 3 + 1));
+  last_id = request_counter;
+  while (u_tl.queued() > 0) @(negedge link_clk);
+  core_cycles(40);
+  u_ring.write_control(32'h0000_0027);
+  wait_quiet();
+  first_ns = 1.0e12;
+  last_ns = 0;
+  for (int unsigned id = first_id; id <= last_id; id++) begin
+    if (u_tl.completion_time.exists(id)) begin
+      if (u_tl.completion_time[id] < first_ns) first_ns = u_tl.completion_time[id];
+      if (u_tl.completion_time[id] > last_ns) last_ns = u_tl.completion_time[id];
+    end
+  end
+  same_line_cycles = (last_ns - first_ns) / core_period_ns / (last_id - first_id);
+
+  // idle window, lines held and nothing moving
+  wait_quiet();
+  core_cycles(200);
+  idle_start_ns = $realtime;
+  core_cycles(1600);
+  idle_end_ns = $realtime;
+  if (u_fab.traffic_cycle > u_fab.cycle - 1600) model.fail("fabric traffic in the idle window");
+
+  // cold lines: the tracker starts full of dirty lines
+  for (int i = owned_lines; i < model.depth + 4; i++) begin
+    write_half(address_of(i, 1, 0), random_data(), '1);
+  end
+  wait_quiet();
+  core_cycles(50);
+  cold_requests = 5 * model.depth;
+  evictions_before = u_fab.dirty_evictions;
+  first_id = request_counter + 1;
+  for (int i = 0; i < cold_requests; i++) begin
+    fetch_add(address_of(4096 + i, i % 2, 5'd0), 3'd3, 64'(i));
+  end
+  last_id = request_counter;
+  cold_start_cycle = u_fab.cycle;
+  while (u_fab.last_own_cycle < cold_start_cycle) @(negedge core_clk);
+  cold_start_ns = $realtime - core_period_ns;
+  wait_quiet(40000);
+  last_ns = 0;
+  for (int unsigned id = first_id; id <= last_id; id++) begin
+    if (u_tl.completion_time.exists(id) && u_tl.completion_time[id] > last_ns) last_ns = u_tl.completion_time[id];
+  end
+  cold_pct = 100.0 * (cold_requests / ((last_ns - cold_start_ns) / core_period_ns)) * 120.0 / model.depth;
+  if (u_fab.dirty_evictions - evictions_before < cold_requests - model.depth) begin
+    model.fail($sformatf("cold phase had %0d dirty victims for %0d requests", u_fab.dirty_evictions - evictions_before,
+                         cold_requests));
+  end
+
+  $display("FIGURE owned_cycles_per_request %0.3f", owned_cycles);
+  $display("FIGURE same_line_cycles_per_atomic %0.3f", same_line_cycles);
+  $display("FIGURE owned_latency_cycles %0.1f", owned_max - unsupported_min + 2.0);
+  $display("FIGURE owned_port_latency_cycles %0.1f", owned_max);
+  $display("FIGURE unsupported_port_latency_cycles %0.1f", unsupported_min);
+  $display("FIGURE cold_rate_pct %0.1f", cold_pct);
+  $display("FIGURE tracker_depth %0d", model.depth);
+  $display("FIGURE idle_start_ns %0.0f", idle_start_ns);
+  $display("FIGURE idle_end_ns %0.0f", idle_end_ns);
+  $display("FIGURE load_start_ns %0.0f", load_start_ns);
+  $display("FIGURE load_end_ns %0.0f", load_end_ns);
+endtask
