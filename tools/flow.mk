@@ -1,0 +1,38 @@
+# synthesis and layout rules; the tools are named in tools/tools.mk
+
+TRACKER_DEPTH ?= 32
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_DIR := $(BUILD)/synth
+PNR_DIR := $(BUILD)/pnr
+FLOW_LIBRARY := $(wildcard flow/lib/*.tcl) flow/sundowner_amo/setup.tcl
+LAYOUT_ENV := FLOW_ROOT=$(CURDIR) FLOW_OUT=$(CURDIR)/$(PNR_DIR) FLOW_NETLIST=$(CURDIR)/$(SYNTH_DIR)/$(TOP).v
+
+.PHONY: synth floorplan place cell-counts
+
+synth: $(SYNTH_DIR)/$(TOP).v
+floorplan: $(PNR_DIR)/2_floorplan.odb
+place: $(PNR_DIR)/3_place.odb
+
+$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH) --run-record $(SYNTH_DIR)/record.json tools/synth.tcl $(TOP) $(TRACKER_DEPTH) $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E 'FLOW-040|area' $(SYNTH_DIR)/synth.log | head -3
+
+$(PNR_DIR)/2_floorplan.odb: $(SYNTH_DIR)/$(TOP).v $(FLOW_LIBRARY) constraints/func.sdc \
+		flow/sundowner_amo/floorplan.tcl flow/sundowner_amo/pins.tcl flow/sundowner_amo/power.tcl flow/sundowner_amo/clock.tcl
+	mkdir -p $(PNR_DIR)
+	$(LAYOUT_ENV) $(PNR) -exit flow/sundowner_amo/floorplan.tcl > $(PNR_DIR)/2_floorplan.log 2>&1 || (tail -30 $(PNR_DIR)/2_floorplan.log; exit 1)
+	grep -E '^(floorplan|region|pins|clock|scan):' $(PNR_DIR)/2_floorplan.log
+
+$(PNR_DIR)/3_place.odb: $(PNR_DIR)/2_floorplan.odb $(FLOW_LIBRARY) constraints/func.sdc \
+		flow/sundowner_amo/place.tcl flow/sundowner_amo/scan.tcl
+	$(LAYOUT_ENV) $(PNR) -exit flow/sundowner_amo/place.tcl > $(PNR_DIR)/3_place.log 2>&1 || (tail -30 $(PNR_DIR)/3_place.log; exit 1)
+	grep -E '^(scan|stage):' $(PNR_DIR)/3_place.log
+
+# cell counts at each accepted tracker depth
+cell-counts:
+	for depth in 24 32 40 48; do \
+		mkdir -p $(BUILD)/depth/$$depth; \
+		$(SYNTH) tools/synth.tcl $(TOP) $$depth $(BUILD)/depth/$$depth constraints/func.sdc $(RTL_FILES) > $(BUILD)/depth/$$depth/synth.log 2>&1 || exit 1; \
+		echo "depth $$depth: $$(grep -o '[0-9]* cells, [0-9]* of them registers, area [0-9.]*' $(BUILD)/depth/$$depth/synth.log)"; \
+	done
