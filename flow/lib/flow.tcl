@@ -1,0 +1,97 @@
+proc um {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc microns {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc snap {value step} {
+    return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+proc instances_matching {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [$inst getName]]} { lappend found $inst }
+    }
+    return $found
+}
+
+proc macro_instances {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend found $inst }
+    }
+    return $found
+}
+
+proc master_area {master} {
+    expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
+}
+
+# A region is kept as a box for the clock gates and the floorplan check. It
+# is not made a placement region, because the placer closes such a region to
+# every other cell, repair and clock buffers included, which join no group.
+proc make_region {name box patterns} {
+    dict set ::region_boxes $name $box
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} { incr count; break }
+        }
+    }
+    puts "region $name: $count instances for [format {%.1f %.1f %.1f %.1f} {*}$box]"
+}
+
+proc save_stage {name} {
+    write_db $::env(FLOW_OUT)/$name.odb
+    write_def $::env(FLOW_OUT)/$name.def
+}
+
+proc report_stage {name} {
+    set file $::env(FLOW_OUT)/$name.timing.rpt
+    report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 > $file
+    report_checks -path_delay min -group_path_count 1 -digits 1 >> $file
+    foreach clock {core_clk link_clk ring_clk} {
+        set tns 0.0
+        set worst none
+        foreach path [find_timing_paths -path_delay max -path_group $clock -group_path_count 100000 -slack_max 0] {
+            set tns [expr {$tns + [get_property $path slack]}]
+        }
+        set paths [find_timing_paths -path_delay max -path_group $clock -group_path_count 1]
+        if {[llength $paths]} { set worst [get_property [lindex $paths 0] slack] }
+        puts "stage $name clock $clock wns [format %.1f [expr {min(0.0, $worst)}]] tns [format %.1f $tns] worst $worst"
+    }
+    report_design_area
+}
+
+# ports of a bus in bit order, lowest bit first
+proc bus_ports {name} {
+    set bits {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set port [$bterm getName]
+        if {$port eq $name} { return [list $port] }
+        if {[string first "$name\[" $port] == 0 && [regexp {\[(\d+)\]$} $port -> bit]} {
+            lappend bits [list $bit $port]
+        }
+    }
+    if {![llength $bits]} { error "pins: no port $name" }
+    lmap item [lsort -integer -index 0 $bits] { lindex $item 1 }
+}
+
+# pins spread evenly over a stretch of an edge, on alternating layers
+proc place_edge_pins {ports edge from to layers} {
+    set count [llength $ports]
+    set step [expr {($to - $from) / $count}]
+    set die [[ord::get_db_block] getDieArea]
+    set y [expr {$edge eq "south" ? [microns [$die yMin]] : [microns [$die yMax]]}]
+    set index 0
+    foreach port $ports {
+        set layer [lindex $layers [expr {$index % [llength $layers]}]]
+        set x [expr {$from + ($index + 0.5) * $step}]
+        place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
+        incr index
+    }
+    return $step
+}

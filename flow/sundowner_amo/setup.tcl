@@ -1,0 +1,37 @@
+set design sundowner_amo
+set platform $::env(FLOW_HOME)/platforms/asap7
+set nldm $platform/lib/NLDM
+
+set_thread_count 8
+
+# technology and cells
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_64x64.lef
+read_lef $platform/lef/fakeram7_64x256.lef
+
+# slow corner
+foreach vt {LVT SLVT} {
+    read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty [lindex [glob $nldm/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz] 0]
+    }
+}
+read_liberty $nldm/fakeregfile_64x64.lib
+read_liberty $nldm/fakeram7_64x256.lib
+
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set tap_cell TAPCELL_ASAP7_75t_L
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICG* SDFL* DFF*_SL SDF*_SL}
+
+# floorplan targets
+set utilization 0.53
+set aspect 2.0
+set core_margin 1.08
+set south_keepout 8.0
+set macro_halo 2.0
+set signal_layers M1-M7
