@@ -24,6 +24,7 @@ module amo_dispatch
   output logic [LINE_WIDTH-1:0] d2_line,
   output logic [5:0]            d2_slot,
   output logic [1:0]            d2_class,
+  output logic                  d2_pair,
   output logic [3:0]            d2_op,
   output logic [2:0]            d2_size,
   output logic [5:0]            d2_offset,
@@ -202,6 +203,7 @@ module amo_dispatch
       d2_line <= front_addr[51:6];
       d2_slot <= front_slot;
       d2_class <= front_class;
+      d2_pair <= front_pair;
       d2_op <= front_op;
       d2_size <= front_size;
       d2_offset <= front_addr[5:0];

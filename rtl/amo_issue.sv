@@ -11,6 +11,7 @@ module amo_issue
   input  logic                          d2_valid,
   input  logic [5:0]                    d2_slot,
   input  logic [1:0]                    d2_class,
+  input  logic                          d2_pair,
   input  logic [3:0]                    d2_op,
   input  logic [2:0]                    d2_size,
   input  logic [5:0]                    d2_offset,
