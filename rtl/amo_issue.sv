@@ -80,36 +80,409 @@ module amo_issue
   output logic                          issue_busy
 );
 
-  assign issue_valid = '0;
-  assign issue_entry = '0;
-  assign issue_pop = '0;
-  assign issue_direct = '0;
-  assign issue_backlog = '0;
-  assign reserve_issue = '0;
-  assign iq_opd_ren = '0;
-  assign iq_opd_raddr = '0;
-  assign lb_rd_en = '0;
-  assign lb_rd_second = '0;
-  assign lb_rd_half = '0;
-  assign lb_rd_entry = '0;
-  assign x0_valid = '0;
-  assign x1_half = '0;
-  assign x1_pick = '0;
-  assign x1_op = '0;
-  assign x1_size = '0;
-  assign x1_offset = '0;
-  assign x2_feedback = '0;
-  assign w0_valid = '0;
-  assign w0_half = '0;
-  assign w0_entry = '0;
-  assign w0_cpl_valid = '0;
-  assign w0_status = '0;
-  assign w0_op = '0;
-  assign w0_size = '0;
-  assign w0_offset = '0;
-  assign w0_tag = '0;
-  assign w0_slot = '0;
-  assign w0_pair = '0;
-  assign issue_busy = '0;
+  localparam int DEPTH = TRACKER_DEPTH;
+
+  function automatic logic [DEPTH-1:0] lowest(input logic [DEPTH-1:0] vector);
+    logic [DEPTH-1:0] result;
+    result = vector & (~vector + DEPTH'(1));
+    return result;
+  endfunction
+
+  function automatic logic [ENTRY_WIDTH-1:0] index_of(input logic [DEPTH-1:0] onehot);
+    logic [ENTRY_WIDTH-1:0] result;
+    result = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      result = result | (onehot[e] ? ENTRY_WIDTH'(e) : '0);
+    end
+    return result;
+  endfunction
+
+  // operation pipeline, x0 to w0, and the tags of w1 and w2
+  logic                   x0_line;
+  logic                   x0_cpl;
+  logic                   x0_any;
+  logic [ENTRY_WIDTH-1:0] x0_entry;
+  logic                   x0_half;
+  logic [1:0]             x0_status;
+  logic [3:0]             x0_op;
+  logic [2:0]             x0_size;
+  logic [5:0]             x0_offset;
+  logic [3:0]             x0_tag;
+  logic [5:0]             x0_slot;
+  logic                   x0_pair;
+
+  logic                   x1_line;
+  logic                   x1_cpl;
+  logic                   x1_any;
+  logic [ENTRY_WIDTH-1:0] x1_entry;
+  logic [1:0]             x1_status;
+  logic [3:0]             x1_op_full;
+  logic [5:0]             x1_offset_full;
+  logic [3:0]             x1_tag;
+  logic [5:0]             x1_slot;
+  logic                   x1_pair;
+
+  logic                   x2_line;
+  logic                   x2_cpl;
+  logic                   x2_any;
+  logic [ENTRY_WIDTH-1:0] x2_entry;
+  logic                   x2_half;
+  logic [1:0]             x2_status;
+  logic [3:0]             x2_op;
+  logic [2:0]             x2_size;
+  logic [5:0]             x2_offset;
+  logic [3:0]             x2_tag;
+  logic [5:0]             x2_slot;
+  logic                   x2_pair;
+
+  logic                   w0_any;
+  logic                   w1_line;
+  logic [ENTRY_WIDTH-1:0] w1_entry;
+  logic                   w1_half;
+  logic                   w2_line;
+
+  // half-line ports this cycle
+  logic [1:0] w0_on;
+  logic       x2_upper;
+  logic [DEPTH-1:0] covered [2];
+
+  assign x2_upper = x2_line && x2_half;
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      w0_on[half] = w0_valid && (w0_half == half[0]);
+      for (int e = 0; e < DEPTH; e++) begin
+        covered[half][e] = (x0_line && (x0_half == half[0]) && (x0_entry == ENTRY_WIDTH'(e))) || (x1_line && (x1_half == half[0]) && (x1_entry == ENTRY_WIDTH'(e))) || (x2_line && (x2_half == half[0]) && (x2_entry == ENTRY_WIDTH'(e))) || (w0_valid && (w0_half == half[0]) && (w0_entry == ENTRY_WIDTH'(e)));
+      end
+    end
+  end
+
+  // candidates: line heads and the d2 request when its line is free to issue
+  logic             d2_half;
+  logic             d2_line_write;
+  logic [DEPTH-1:0] ready;
+  logic [DEPTH-1:0] half_of;
+  logic [DEPTH-1:0] pair_of;
+  logic [DEPTH-1:0] reserved_of;
+  logic             reserve_free;
+  logic [DEPTH-1:0] eligible;
+
+  assign d2_half = (d2_class == CLASS_LINE) ? 1'b0 : d2_offset[5];
+  assign d2_line_write = (d2_class == CLASS_LINE);
+  assign ready = head_ready | d2_direct;
+  assign half_of = (head_half & ~d2_direct) | (d2_half ? d2_direct : '0);
+  assign pair_of = (head_pair & ~d2_direct) | (d2_line_write ? d2_direct : '0);
+  assign reserved_of = head_reserved & ~d2_direct;
+  assign reserve_free = cpl_avail_two || (cpl_avail_one && !reserve_d2);
+
+  // a waiting fabric transfer holds back every operation on its half
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      logic single_ok;
+      logic pair_ok;
+      single_ok = half_of[e] ? (!xfer_wait[1] && (covered[1][e] || !w0_on[1])) : (!xfer_wait[0] && (covered[0][e] || !w0_on[0]));
+      pair_ok = !xfer_wait[0] && !xfer_wait[1] && (covered[0][e] || !w0_on[0]) && !x2_upper;
+      eligible[e] = ready[e] && (reserved_of[e] || reserve_free) && (pair_of[e] ? pair_ok : single_ok);
+    end
+  end
+
+  // pick: granted heads, then the d2 request, then round robin
+  logic                   second_pending;
+  logic [ENTRY_WIDTH-1:0] second_entry;
+  logic [5:0]             second_slot;
+  logic [ENTRY_WIDTH-1:0] rotate;
+  logic [DEPTH-1:0]       rotate_mask;
+  logic [DEPTH-1:0]       rotate_pick;
+  logic [DEPTH-1:0]       pick;
+  logic                   fire;
+
+  assign rotate_mask = ~((DEPTH'(1) << rotate) - DEPTH'(1));
+  assign rotate_pick = ((eligible & rotate_mask) != '0) ? lowest(eligible & rotate_mask) : lowest(eligible);
+
+  always_comb begin
+    if ((eligible & head_grant) != '0) begin
+      pick = lowest(eligible & head_grant);
+    end else if ((eligible & d2_direct) != '0) begin
+      pick = d2_direct;
+    end else begin
+      pick = rotate_pick;
+    end
+  end
+
+  assign fire = !second_pending && !d2_noline && (eligible != '0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rotate <= '0;
+    end else if (fire && !(|(pick & d2_direct))) begin
+      rotate <= index_of(pick) + ENTRY_WIDTH'(1);
+    end
+  end
+
+  // chosen operation
+  logic [ENTRY_WIDTH-1:0] chosen_entry;
+  logic                   chosen_direct;
+  logic [5:0]             chosen_slot;
+  logic                   chosen_half;
+  logic                   chosen_pair;
+  logic                   chosen_covered;
+  logic [16:0]            slot_info [64];
+  logic [16:0]            chosen_info;
+
+  assign chosen_entry = index_of(pick);
+  assign chosen_direct = |(pick & d2_direct);
+  assign chosen_half = |(pick & half_of);
+  assign chosen_pair = |(pick & pair_of);
+  assign chosen_covered = |(pick & (chosen_half ? covered[1] : covered[0]));
+
+  always_comb begin
+    logic [5:0] head_pick;
+    head_pick = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      head_pick = head_pick | (pick[e] ? head_slot[6*e +: 6] : 6'd0);
+    end
+    chosen_slot = chosen_direct ? d2_slot : head_pick;
+    chosen_info = chosen_direct ? {d2_op, d2_size, d2_offset, d2_tag} : slot_info[head_pick];
+  end
+
+  always_ff @(posedge clk) begin
+    if (d2_valid && d2_accept) begin
+      slot_info[d2_slot] <= {d2_op, d2_size, d2_offset, d2_tag};
+    end
+  end
+
+  // second beat of a line write, forced in the next cycle
+  logic second_covered;
+
+  assign second_covered = (x0_line && x0_half && (x0_entry == second_entry)) || (x1_line && x1_half && (x1_entry == second_entry)) || (x2_line && x2_half && (x2_entry == second_entry)) || (w0_valid && w0_half && (w0_entry == second_entry));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      second_pending <= 1'b0;
+    end else begin
+      second_pending <= fire && chosen_pair;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      second_entry <= chosen_entry;
+      second_slot <= chosen_slot;
+    end
+  end
+
+  // issue outputs
+  assign issue_valid = fire || second_pending;
+  assign issue_entry = second_pending ? second_entry : chosen_entry;
+  assign issue_pop = fire;
+  assign issue_direct = fire && chosen_direct;
+  assign reserve_issue = fire && !(|(pick & reserved_of));
+
+  assign iq_opd_ren = fire || second_pending || d2_noline;
+
+  always_comb begin
+    if (second_pending) begin
+      iq_opd_raddr = second_slot + 6'd1;
+    end else if (d2_noline) begin
+      iq_opd_raddr = d2_slot;
+    end else begin
+      iq_opd_raddr = chosen_slot;
+    end
+  end
+
+  assign lb_rd_en = (fire && !chosen_covered) || (second_pending && !second_covered);
+  assign lb_rd_second = second_pending && !second_covered;
+  assign lb_rd_half = second_pending ? 1'b1 : chosen_half;
+  assign lb_rd_entry = issue_entry;
+
+  // requests left waiting slow the header reads
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_backlog <= 1'b0;
+    end else begin
+      issue_backlog <= (ready & ~(fire ? pick : '0)) != '0;
+    end
+  end
+
+  // x0
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      x0_line <= 1'b0;
+      x0_any <= 1'b0;
+    end else begin
+      x0_line <= fire || second_pending;
+      x0_any <= fire || second_pending || d2_noline;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || queue_rst) begin
+      x0_cpl <= 1'b0;
+    end else begin
+      x0_cpl <= (fire || d2_noline) && !second_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (second_pending) begin
+      x0_entry <= second_entry;
+      x0_half <= 1'b1;
+      x0_status <= STATUS_SUCCESS;
+      x0_op <= OP_WRITE;
+      x0_size <= SIZE_LINE;
+      x0_offset <= 6'h20;
+      x0_slot <= second_slot + 6'd1;
+      x0_pair <= 1'b0;
+    end else if (d2_noline) begin
+      x0_entry <= '0;
+      x0_half <= 1'b0;
+      x0_status <= d2_status;
+      {x0_op, x0_size, x0_offset, x0_tag} <= {d2_op, d2_size, d2_offset, d2_tag};
+      x0_slot <= d2_slot;
+      x0_pair <= d2_pair;
+    end else begin
+      x0_entry <= chosen_entry;
+      x0_half <= chosen_half;
+      x0_status <= STATUS_SUCCESS;
+      {x0_op, x0_size, x0_offset, x0_tag} <= chosen_info;
+      x0_slot <= chosen_slot;
+      x0_pair <= chosen_pair;
+    end
+  end
+
+  // bypass choice for x1, newest result first
+  logic [1:0] pick_next;
+
+  always_comb begin
+    if (x2_line && (x2_entry == x0_entry) && (x2_half == x0_half)) begin
+      pick_next = 2'd1;
+    end else if (w0_valid && (w0_entry == x0_entry) && (w0_half == x0_half)) begin
+      pick_next = 2'd2;
+    end else if (w1_line && (w1_entry == x0_entry) && (w1_half == x0_half)) begin
+      pick_next = 2'd3;
+    end else begin
+      pick_next = 2'd0;
+    end
+  end
+
+  // x1
+  logic [2:0] x1_size_full;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      x1_line <= 1'b0;
+      x1_any <= 1'b0;
+    end else begin
+      x1_line <= x0_line;
+      x1_any <= x0_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || queue_rst) begin
+      x1_cpl <= 1'b0;
+    end else begin
+      x1_cpl <= x0_cpl;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    x1_entry <= x0_entry;
+    x1_half <= x0_half;
+    x1_status <= x0_status;
+    x1_op_full <= x0_op;
+    x1_size_full <= x0_size;
+    x1_offset_full <= x0_offset;
+    x1_tag <= x0_tag;
+    x1_slot <= x0_slot;
+    x1_pair <= x0_pair;
+    x1_pick <= x0_line ? pick_next : 2'd0;
+  end
+
+  assign x1_op = x1_op_full[1:0];
+  assign x1_size = x1_size_full;
+  assign x1_offset = x1_offset_full[4:2];
+
+  // x2, the previous result feeds the alu directly
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      x2_line <= 1'b0;
+      x2_any <= 1'b0;
+    end else begin
+      x2_line <= x1_line;
+      x2_any <= x1_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || queue_rst) begin
+      x2_cpl <= 1'b0;
+    end else begin
+      x2_cpl <= x1_cpl;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    x2_entry <= x1_entry;
+    x2_half <= x1_half;
+    x2_status <= x1_status;
+    x2_op <= x1_op_full;
+    x2_size <= x1_size_full;
+    x2_offset <= x1_offset_full;
+    x2_tag <= x1_tag;
+    x2_slot <= x1_slot;
+    x2_pair <= x1_pair;
+    x2_feedback <= x1_line && x2_line && (x2_entry == x1_entry) && (x2_half == x1_half);
+  end
+
+  // w0
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      w0_valid <= 1'b0;
+      w0_any <= 1'b0;
+    end else begin
+      w0_valid <= x2_line;
+      w0_any <= x2_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || queue_rst) begin
+      w0_cpl_valid <= 1'b0;
+    end else begin
+      w0_cpl_valid <= x2_cpl;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    w0_entry <= x2_entry;
+    w0_half <= x2_half;
+    w0_status <= x2_status;
+    w0_op <= x2_op;
+    w0_size <= x2_size;
+    w0_offset <= x2_offset;
+    w0_tag <= x2_tag;
+    w0_slot <= x2_slot;
+    w0_pair <= x2_pair;
+  end
+
+  // w1 and w2 tags
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      w1_line <= 1'b0;
+      w2_line <= 1'b0;
+    end else begin
+      w1_line <= w0_valid;
+      w2_line <= w1_line;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    w1_entry <= w0_entry;
+    w1_half <= w0_half;
+  end
+
+  assign x0_valid = x0_any;
+  assign issue_busy = second_pending || x0_any || x1_any || x2_any || w0_any || w1_line || w2_line;
 
 endmodule

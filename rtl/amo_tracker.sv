@@ -81,29 +81,527 @@ module amo_tracker
   output logic                          tracker_busy
 );
 
-  assign d2_accept = '0;
-  assign d2_noline = '0;
-  assign d2_status = '0;
-  assign d2_direct = '0;
-  assign head_ready = '0;
-  assign head_half = '0;
-  assign head_pair = '0;
-  assign head_reserved = '0;
-  assign head_grant = '0;
-  assign head_slot = '0;
-  assign reserve_d2 = '0;
-  assign own_valid = '0;
-  assign own_addr = '0;
-  assign own_id = '0;
-  assign own_op = '0;
-  assign snp_take = '0;
-  assign wbm_valid = '0;
-  assign wbm_kind = '0;
-  assign wbm_addr = '0;
-  assign wbm_entry = '0;
-  assign wbm_tracked = '0;
-  assign stat_entries_used = '0;
-  assign stat_snoop_held = '0;
-  assign tracker_busy = '0;
+  localparam int DEPTH = TRACKER_DEPTH;
+
+  // entry records
+  logic [2:0]            state [DEPTH];
+  logic [LINE_WIDTH-1:0] line [DEPTH];
+  logic [1:0]            own_kind [DEPTH];
+  logic [2:0]            busy_count [DEPTH];
+  logic [DEPTH-1:0]      dirty;
+  logic [DEPTH-1:0]      request_due;
+  logic [DEPTH-1:0]      fill_seen;
+  logic [DEPTH-1:0]      filled;
+  logic [DEPTH-1:0]      used;
+
+  // waiter lists
+  logic [DEPTH-1:0]      waiting;
+  logic [5:0]            head [DEPTH];
+  logic [5:0]            tail [DEPTH];
+  logic [1:0]            head_kind [DEPTH];
+  logic [DEPTH-1:0]      head_half_q;
+  logic [DEPTH-1:0]      head_reserved_q;
+  logic [5:0]            next_slot [64];
+  logic [1:0]            slot_kind [64];
+  logic [63:0]           slot_half;
+
+  logic [DEPTH-1:0] is_free;
+  logic [DEPTH-1:0] is_pending;
+  logic [DEPTH-1:0] is_owned;
+  logic [DEPTH-1:0] is_busy;
+  logic [DEPTH-1:0] is_evicting;
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      is_free[e] = (state[e] == STATE_FREE);
+      is_pending[e] = (state[e] == STATE_PENDING);
+      is_owned[e] = (state[e] == STATE_OWNED);
+      is_busy[e] = (state[e] == STATE_BUSY);
+      is_evicting[e] = (state[e] == STATE_EVICTING);
+    end
+  end
+
+  function automatic logic [DEPTH-1:0] lowest(input logic [DEPTH-1:0] vector);
+    logic [DEPTH-1:0] result;
+    result = vector & (~vector + DEPTH'(1));
+    return result;
+  endfunction
+
+  function automatic logic [ENTRY_WIDTH-1:0] index_of(input logic [DEPTH-1:0] onehot);
+    logic [ENTRY_WIDTH-1:0] result;
+    result = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      result = result | (onehot[e] ? ENTRY_WIDTH'(e) : '0);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [1:0] kind_of(input logic [1:0] request_class);
+    logic [1:0] result;
+    case (request_class)
+      CLASS_HALF: result = OWN_HALF;
+      CLASS_LINE: result = OWN_LINE;
+      default:    result = OWN_ATOMIC;
+    endcase
+    return result;
+  endfunction
+
+  // d1 compare against every held line
+  logic [DEPTH-1:0] d1_compare;
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      d1_compare[e] = !is_free[e] && (line[e] == d1_line);
+    end
+  end
+
+  // writeback done and the entries that become free with it
+  logic [DEPTH-1:0] done_onehot;
+  logic [DEPTH-1:0] becoming_free;
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      done_onehot[e] = wb_done_valid && (wb_done_entry == ENTRY_WIDTH'(e));
+    end
+  end
+
+  assign becoming_free = done_onehot & is_evicting & ~waiting;
+
+  // snoop in progress
+  logic                   snoop_valid;
+  logic                   snoop_ready;
+  logic [LINE_WIDTH-1:0]  snoop_line;
+  logic [1:0]             snoop_op;
+  logic [DEPTH-1:0]       snoop_match;
+  logic                   snoop_after_evict;
+  logic [DEPTH-1:0]       snoop_block;
+  logic                   answer_active;
+  logic [ENTRY_WIDTH-1:0] answer_entry;
+  logic [DEPTH-1:0]       answer_block;
+
+  assign snoop_block = snoop_ready ? snoop_match : '0;
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      answer_block[e] = answer_active && (answer_entry == ENTRY_WIDTH'(e));
+    end
+  end
+
+  // lines that a head may issue to
+  logic [DEPTH-1:0] issuable;
+
+  assign issuable = ((is_owned | is_busy) & ~snoop_block & ~answer_block) | (is_pending & filled);
+
+  // d2 decision
+  logic [DEPTH-1:0]       d2_match;
+  logic                   d2_supported;
+  logic                   d2_hit;
+  logic                   d2_hit_evicting;
+  logic                   d2_write;
+  logic                   d2_half;
+  logic [DEPTH-1:0]       free_pick;
+  logic                   free_any;
+  logic                   noline_unsupported;
+  logic                   noline_retry;
+  logic                   d2_wait_free;
+  logic                   d2_alloc_want;
+  logic                   d2_join;
+  logic                   d2_alloc;
+  logic                   d2_enqueue;
+  logic                   d2_can_reserve;
+  logic                   rerequest_reserve;
+
+  assign d2_supported = (d2_class != CLASS_UNSUPPORTED);
+  assign d2_hit = |d2_match;
+  assign d2_hit_evicting = |(d2_match & is_evicting);
+  assign d2_write = (d2_class == CLASS_HALF) || (d2_class == CLASS_LINE);
+  assign d2_half = (d2_class == CLASS_LINE) ? 1'b0 : d2_offset[5];
+  assign free_pick = lowest(is_free);
+  assign free_any = |is_free;
+
+  assign noline_unsupported = d2_valid && !d2_supported;
+  assign noline_retry = d2_valid && d2_supported && !d2_hit && !free_any && d2_write;
+  assign d2_wait_free = d2_valid && d2_supported && !d2_hit && !free_any && !d2_write;
+  assign d2_alloc_want = d2_valid && d2_supported && !d2_hit && free_any;
+  assign d2_join = d2_valid && d2_supported && d2_hit && !d2_hit_evicting;
+
+  // a line given up with waiters reserves for its head first, so d2 waits a cycle
+  assign rerequest_reserve = (|(done_onehot & is_evicting & waiting & ~head_reserved_q)) && cpl_avail_one;
+  assign d2_can_reserve = cpl_avail_one && !rerequest_reserve;
+
+  assign d2_alloc = d2_alloc_want && d2_can_reserve;
+  assign d2_noline = (noline_unsupported || noline_retry) && d2_can_reserve;
+  assign d2_status = noline_unsupported ? STATUS_UNSUPPORTED : STATUS_RETRY;
+  assign d2_accept = d2_join || d2_alloc || d2_noline;
+  assign reserve_d2 = rerequest_reserve || d2_alloc || d2_noline;
+  assign d2_direct = d2_join ? (d2_match & ~waiting & issuable) : '0;
+  assign d2_enqueue = d2_join && !(issue_valid && issue_direct);
+
+  // match vector, corrected as it is registered and in every cycle that d2 holds
+  logic d1_same_line;
+
+  assign d1_same_line = (d1_line == d2_line);
+
+  always_ff @(posedge clk) begin
+    if (d1_advance) begin
+      d2_match <= (d1_compare & ~becoming_free) | ((d2_alloc && d1_same_line) ? free_pick : '0);
+    end else begin
+      d2_match <= d2_match & ~becoming_free;
+    end
+  end
+
+  // heads offered to issue
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      head_slot[6*e +: 6] = head[e];
+      head_pair[e] = (head_kind[e] == OWN_LINE);
+    end
+  end
+
+  assign head_ready = waiting & issuable;
+  assign head_half = head_half_q;
+  assign head_reserved = head_reserved_q;
+  assign head_grant = is_pending & filled;
+
+  // issue and pop
+  logic [DEPTH-1:0] issue_onehot;
+  logic [DEPTH-1:0] pop_onehot;
+  logic [5:0]       pop_next;
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      issue_onehot[e] = issue_valid && (issue_entry == ENTRY_WIDTH'(e));
+    end
+  end
+
+  assign pop_onehot = (issue_pop && !issue_direct) ? issue_onehot : '0;
+
+  always_comb begin
+    logic [5:0] issued_head;
+    issued_head = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      issued_head = issued_head | (issue_onehot[e] ? head[e] : 6'd0);
+    end
+    pop_next = next_slot[issued_head];
+  end
+
+  // snoop answer
+  logic [DEPTH-1:0]       snoop_hit_vector;
+  logic                   snoop_hit;
+  logic [ENTRY_WIDTH-1:0] snoop_entry;
+  logic                   snoop_hold;
+  logic                   snoop_act;
+  logic                   snoop_fire;
+  logic                   snoop_data;
+  logic                   snoop_invalidate;
+  logic                   snoop_tracked;
+  logic [1:0]             snoop_kind;
+
+  assign snoop_hit_vector = snoop_match & ~is_free;
+  assign snoop_hit = |snoop_hit_vector;
+  assign snoop_entry = index_of(snoop_hit_vector);
+
+  // a snoop held on an eviction is answered without data once the eviction is done
+  always_comb begin
+    if (snoop_after_evict) begin
+      snoop_hold = |(snoop_hit_vector & is_evicting);
+    end else begin
+      snoop_hold = |(snoop_hit_vector & (is_pending | is_busy | is_evicting | answer_block));
+    end
+  end
+
+  assign snoop_act = snoop_ready && !snoop_hold;
+  assign snoop_invalidate = snoop_hit && !snoop_after_evict && !snoop_op[0];
+  assign snoop_data = snoop_hit && !snoop_after_evict && ((|(snoop_hit_vector & dirty)) || snoop_op[1]);
+  assign snoop_kind = snoop_data ? WB_SNOOP_DATA : WB_SNOOP_ACK;
+  assign snoop_tracked = snoop_invalidate || snoop_data;
+  assign snoop_fire = snoop_act && wbm_ready;
+  assign snp_take = !snoop_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      snoop_valid <= 1'b0;
+      snoop_ready <= 1'b0;
+      snoop_after_evict <= 1'b0;
+    end else if (!snoop_valid) begin
+      snoop_valid <= snp_valid;
+      snoop_ready <= 1'b0;
+      snoop_after_evict <= 1'b0;
+    end else if (snoop_fire) begin
+      snoop_valid <= 1'b0;
+      snoop_ready <= 1'b0;
+      snoop_after_evict <= 1'b0;
+    end else begin
+      snoop_ready <= 1'b1;
+      snoop_after_evict <= snoop_after_evict || (snoop_ready && (|(snoop_hit_vector & is_evicting)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!snoop_valid) begin
+      snoop_line <= snp_addr;
+      snoop_op <= snp_op;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      snoop_match[e] <= !is_free[e] && (line[e] == snoop_line);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      answer_active <= 1'b0;
+    end else if (snoop_fire && snoop_hit && !snoop_invalidate && snoop_data) begin
+      answer_active <= 1'b1;
+    end else if (answer_active && wb_done_valid && (wb_done_entry == answer_entry)) begin
+      answer_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (snoop_fire) begin
+      answer_entry <= snoop_entry;
+    end
+  end
+
+  assign stat_snoop_held = snoop_ready && snoop_hold;
+
+  // eviction of the least recently used owned line with no waiters
+  logic [DEPTH-1:0]       evict_candidate;
+  logic [DEPTH-1:0]       evict_unused;
+  logic [DEPTH-1:0]       victim;
+  logic                   victim_valid;
+  logic [LINE_WIDTH-1:0]  victim_line;
+  logic [5:0]             free_count;
+  logic [5:0]             evicting_count;
+  logic                   evict_started;
+  logic                   evict_want;
+  logic                   evict_go;
+  logic                   evict_fire;
+
+  assign evict_candidate = is_owned & ~waiting & ~answer_block & ~(snoop_valid ? snoop_match : '0) & ~(d2_valid ? d2_match : '0);
+  assign evict_unused = evict_candidate & ~used;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      victim_valid <= 1'b0;
+    end else begin
+      victim_valid <= |evict_candidate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    victim <= lowest((evict_unused != '0) ? evict_unused : evict_candidate);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_count <= 6'(DEPTH);
+      evicting_count <= 6'd0;
+      evict_started <= 1'b0;
+    end else begin
+      free_count <= 6'($countones(is_free));
+      evicting_count <= 6'($countones(is_evicting));
+      evict_started <= evict_fire;
+    end
+  end
+
+  // entries already on their way out count as free, so the target is not overshot
+  assign evict_want = ((7'(free_count) + 7'(evicting_count) + 7'(evict_started)) < 7'(ctrl_free_target)) || (d2_wait_free && (evicting_count == 6'd0) && !evict_started);
+  assign evict_go = evict_want && victim_valid && (|(victim & evict_candidate));
+
+  always_comb begin
+    victim_line = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      victim_line = victim_line | (victim[e] ? line[e] : '0);
+    end
+  end
+  assign evict_fire = evict_go && !snoop_act && wbm_ready;
+
+  // writeback messages, snoop answers first
+  always_comb begin
+    if (snoop_act) begin
+      wbm_valid = 1'b1;
+      wbm_kind = snoop_kind;
+      wbm_addr = snoop_line;
+      wbm_entry = snoop_entry;
+      wbm_tracked = snoop_tracked;
+    end else begin
+      wbm_valid = evict_go;
+      wbm_kind = (|(victim & dirty)) ? WB_EVICT_DIRTY : WB_EVICT_CLEAN;
+      wbm_addr = victim_line;
+      wbm_entry = index_of(victim);
+      wbm_tracked = 1'b1;
+    end
+  end
+
+  // ownership requests; one for a line that a snoop is about to find not held waits for that answer
+  logic [DEPTH-1:0]       own_pick;
+  logic                   own_blocked;
+
+  assign own_pick = lowest(request_due);
+
+  always_comb begin
+    own_addr = '0;
+    own_op = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      own_addr = own_addr | (own_pick[e] ? line[e] : '0);
+      own_op = own_op | (own_pick[e] ? own_kind[e] : 2'd0);
+    end
+  end
+
+  assign own_blocked = snoop_valid && !(snoop_ready && snoop_hit) && (own_addr == snoop_line);
+  assign own_valid = (request_due != '0) && !own_blocked;
+  assign own_id = index_of(own_pick);
+
+  // slot table
+  always_ff @(posedge clk) begin
+    if (d2_enqueue || d2_alloc) begin
+      slot_kind[d2_slot] <= kind_of(d2_class);
+      slot_half[d2_slot] <= d2_half;
+    end
+  end
+
+  logic [DEPTH-1:0] last_waiter;
+  logic [5:0]       join_tail;
+
+  always_comb begin
+    join_tail = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      last_waiter[e] = (head[e] == tail[e]);
+      join_tail = join_tail | (d2_match[e] ? tail[e] : 6'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d2_enqueue && (|(d2_match & waiting & ~(pop_onehot & last_waiter)))) begin
+      next_slot[join_tail] <= d2_slot;
+    end
+  end
+
+  // a completed fill goes to the reserved head, or leaves the line owned when a link reset took it
+  logic [DEPTH-1:0] granted;
+
+  assign granted = queue_rst ? '0 : (waiting & head_reserved_q);
+
+  // entry updates
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      logic alloc_here;
+      logic join_here;
+      logic pop_here;
+      logic empties;
+      alloc_here = d2_alloc && free_pick[e];
+      join_here = d2_enqueue && d2_match[e];
+      pop_here = pop_onehot[e];
+      empties = pop_here && last_waiter[e];
+
+      // line state
+      if (rst) begin
+        state[e] <= STATE_FREE;
+      end else if (alloc_here) begin
+        state[e] <= STATE_PENDING;
+      end else if (issue_onehot[e]) begin
+        state[e] <= STATE_BUSY;
+      end else if (fill_written_valid && (fill_written_entry == ENTRY_WIDTH'(e)) && fill_seen[e] && !granted[e]) begin
+        state[e] <= STATE_OWNED;
+      end else if (queue_rst && is_pending[e] && filled[e]) begin
+        state[e] <= STATE_OWNED;
+      end else if (is_busy[e] && (busy_count[e] == 3'd1)) begin
+        state[e] <= STATE_OWNED;
+      end else if (snoop_fire && snoop_invalidate && snoop_hit_vector[e]) begin
+        state[e] <= STATE_EVICTING;
+      end else if (evict_fire && victim[e]) begin
+        state[e] <= STATE_EVICTING;
+      end else if (done_onehot[e] && is_evicting[e]) begin
+        state[e] <= waiting[e] ? STATE_PENDING : STATE_FREE;
+      end
+
+      if (rst) begin
+        busy_count[e] <= 3'd0;
+      end else if (issue_onehot[e]) begin
+        busy_count[e] <= 3'(BUSY_CYCLES - 1);
+      end else if (busy_count[e] != 3'd0) begin
+        busy_count[e] <= busy_count[e] - 3'd1;
+      end
+
+      if (rst) begin
+        request_due[e] <= 1'b0;
+      end else if (alloc_here || (done_onehot[e] && is_evicting[e] && waiting[e])) begin
+        request_due[e] <= 1'b1;
+      end else if (own_valid && own_ready && own_pick[e]) begin
+        request_due[e] <= 1'b0;
+      end
+
+      if (rst) begin
+        fill_seen[e] <= 1'b0;
+        filled[e] <= 1'b0;
+      end else if (alloc_here) begin
+        fill_seen[e] <= 1'b0;
+        filled[e] <= 1'b0;
+      end else if (fill_written_valid && (fill_written_entry == ENTRY_WIDTH'(e))) begin
+        fill_seen[e] <= !fill_seen[e];
+        filled[e] <= fill_seen[e] && granted[e];
+      end else if (issue_onehot[e] || queue_rst) begin
+        filled[e] <= 1'b0;
+      end
+
+      if (rst || alloc_here) begin
+        dirty[e] <= 1'b0;
+      end else if (w0_valid && w0_modified && (w0_entry == ENTRY_WIDTH'(e))) begin
+        dirty[e] <= 1'b1;
+      end else if (snoop_fire && snoop_hit_vector[e]) begin
+        dirty[e] <= 1'b0;
+      end
+
+      if (rst) begin
+        used[e] <= 1'b0;
+      end else if (issue_onehot[e]) begin
+        used[e] <= 1'b1;
+      end else if (evict_unused == '0) begin
+        used[e] <= used[e] && !evict_candidate[e];
+      end
+
+      if (alloc_here) begin
+        line[e] <= d2_line;
+        own_kind[e] <= kind_of(d2_class);
+      end
+
+      // waiter list
+      if (rst || queue_rst) begin
+        waiting[e] <= 1'b0;
+        head_reserved_q[e] <= 1'b0;
+      end else if (alloc_here || (join_here && (!waiting[e] || empties))) begin
+        waiting[e] <= 1'b1;
+        head_reserved_q[e] <= alloc_here;
+      end else if (empties) begin
+        waiting[e] <= 1'b0;
+        head_reserved_q[e] <= 1'b0;
+      end else if (pop_here) begin
+        head_reserved_q[e] <= 1'b0;
+      end else if (rerequest_reserve && done_onehot[e]) begin
+        head_reserved_q[e] <= 1'b1;
+      end
+
+      if (alloc_here || (join_here && (!waiting[e] || empties))) begin
+        head[e] <= d2_slot;
+        head_kind[e] <= kind_of(d2_class);
+        head_half_q[e] <= d2_half;
+      end else if (pop_here) begin
+        head[e] <= pop_next;
+        head_kind[e] <= slot_kind[pop_next];
+        head_half_q[e] <= slot_half[pop_next];
+      end
+
+      if (alloc_here || join_here) begin
+        tail[e] <= d2_slot;
+      end
+    end
+  end
+
+  assign stat_entries_used = 6'(DEPTH) - free_count;
+  assign tracker_busy = |(~is_free & ~is_owned) || (waiting != '0) || snoop_valid || (request_due != '0) || answer_active || evict_want || evict_started;
 
 endmodule
