@@ -49,12 +49,16 @@
     "plusargs": [
       "+test=workload",
       "+test=ops",
+      "+test=same_line",
       "+test=snoop",
-      "+test=random +seed=1",
-      "+test=random +seed=2 +lines=6",
+      "+test=fabric_stress +seed=1",
+      "+test=fabric_stress +seed=2 +lines=6",
       "+test=ring",
-      "+test=reset",
-      "+test=reset_sweep"
+      "+test=reset_link",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_all",
+      "+test=cex"
     ]
   },
   "spec": "doc/plan.rst",

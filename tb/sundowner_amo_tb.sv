@@ -365,10 +365,10 @@ module sundowner_amo_tb;
   `include "workload.svh"
   `include "ops.svh"
   `include "snoop.svh"
-  `include "random.svh"
+  `include "fabric_stress.svh"
   `include "ring.svh"
   `include "reset.svh"
-  `include "reset_sweep.svh"
+  `include "cex.svh"
 
   // watchdog
 
@@ -422,11 +422,15 @@ module sundowner_amo_tb;
     case (test_name)
       "workload": test_workload();
       "ops": test_ops();
+      "same_line": test_same_line();
       "snoop": test_snoop();
-      "random": test_random();
+      "fabric_stress": test_fabric_stress();
       "ring": test_ring();
-      "reset": test_reset();
-      "reset_sweep": test_reset_sweep();
+      "reset_link": test_reset_link();
+      "reset_core": test_reset_core();
+      "reset_ring": test_reset_ring();
+      "reset_all": test_reset_all();
+      "cex": test_cex();
       default: model.fail($sformatf("no test named %s", test_name));
     endcase
 

@@ -72,40 +72,7 @@ task automatic test_ops();
   unsupported_requests(2);
   wait_quiet();
 
-  // O1: back-to-back misses to one line
-  for (int i = 0; i < 4; i++) begin
-    fetch_add(address_of(100 + i, 0, 0), 3'd3, 64'd1);
-    fetch_add(address_of(100 + i, 0, 0), 3'd3, 64'd2);
-    atomic(4'd1, 3'd2, address_of(100 + i, 1, 4), 32'd3, 0);
-    if (i > 1) write_line(address_of(100 + i, 0, 0), random_data(), $urandom, random_data(), $urandom);
-  end
-  wait_quiet();
-
-  // O2: same-half operations at distances 1 to 4, released together
-  for (int i = 0; i < 6; i++) fetch_add(address_of(110 + i, 0, 0), 3'd3, 64'd0);
-  wait_quiet();
-  u_ring.write_control(32'h0000_0026);
-  for (int distance = 1; distance <= 4; distance++) begin
-    for (int repeat_count = 0; repeat_count < 3; repeat_count++) begin
-      fetch_add(address_of(110, 0, 5'd8), 3'd3, 64'(distance * 16 + repeat_count));
-      for (int k = 1; k < distance; k++) begin
-        atomic(4'd1, 3'd2, address_of(110 + k, 0, 5'(4 * k)), 32'(k), 0);
-      end
-      if (repeat_count == 1) swap_expected(address_of(110, 0, 5'd8), 3'd3, 64'(distance));
-      else if (repeat_count == 2) write_half(address_of(110, 0, 0), random_data(), 32'h0000_ff00);
-    end
-  end
-  for (int distance = 1; distance <= 4; distance++) begin
-    atomic(4'd2, 3'd4, address_of(111, 1, 5'd16), 128'(distance), 128'(distance + 1));
-    for (int k = 1; k < distance; k++) fetch_add(address_of(111, 1, 5'(4 * k)), 3'd2, 32'(k));
-    fetch_add(address_of(111, 1, 5'd16), 3'd3, 64'(distance));
-  end
-  while (u_tl.queued() > 0) @(negedge link_clk);
-  core_cycles(30);
-  u_ring.write_control(32'h0000_0027);
-  wait_quiet();
-
-  // O5: a line write whose second beat waits for a credit behind a cold miss
+  // a line write whose second beat waits for a credit behind a cold miss
   for (int i = 0; i < 8; i++) fetch_add(address_of(120 + i, 0, 0), 3'd2, 32'd1);
   wait_quiet();
   core_cycles(100);
@@ -122,34 +89,12 @@ task automatic test_ops();
     if (u_fab.cycle - start > 2000) break;
   end
   if (u_tl.queued() == 0) begin
-    model.fail("O5 case not reached: the second beat went before the snoop was answered");
+    model.fail("line write case not reached: the second beat went before the snoop was answered");
   end else if (u_fab.last_snoop_latency > 60) begin
-    model.fail($sformatf("O5: snoop to a line with a half-received line write answered after %0d cycles",
+    model.fail($sformatf("snoop to a line with a half-received line write answered after %0d cycles",
                          u_fab.last_snoop_latency));
   end
   wait_quiet();
-
-  // review case 1 and O1 mirror: a request to the line that eviction picks
-  u_ring.write_control(32'h0000_0027);
-  for (int i = 0; i < depth; i++) write_half(address_of(200 + i, i % 2, 0), random_data(), '1);
-  wait_quiet();
-  for (int gap = 0; gap < 12; gap++) begin
-    realtime base;
-    core_cycles(60);
-    base = $realtime + 5.0;
-    fetch_add(address_of(300 + gap, 0, 0), 3'd3, 64'd1, base);
-    fetch_add(address_of(202 + gap, 0, 5'd8), 3'd3, 64'd1, base + gap * 1.0);
-    atomic(4'd1, 3'd2, address_of(202 + gap, 1, 5'd4), 32'(gap), 0, base + gap * 1.0);
-    wait_quiet();
-  end
-  for (int gap = 0; gap < 12; gap++) begin
-    realtime base;
-    core_cycles(60);
-    base = $realtime + 2.0;
-    u_fab.snoop(line_of(220 + gap % 8), 2'(gap % 4));
-    fetch_add(address_of(220 + gap % 8, 1, 5'd8), 3'd3, 64'd3, base + gap * 1.0);
-    wait_quiet();
-  end
 
   // retry: every entry waits for a fill
   u_fab.hold_fills = 1;
@@ -182,4 +127,59 @@ task automatic test_ops();
     model.fail("write to a tracked line or an atomic was not performed");
   end
   check_idle_status("after the retry case");
+endtask
+
+task automatic test_same_line();
+  for (int i = 0; i < 8; i++) fetch_add(address_of(i, 0, 0), 3'd2, 32'd1);
+  wait_quiet();
+  // back-to-back misses to one line
+  for (int i = 0; i < 4; i++) begin
+    fetch_add(address_of(100 + i, 0, 0), 3'd3, 64'd1);
+    fetch_add(address_of(100 + i, 0, 0), 3'd3, 64'd2);
+    atomic(4'd1, 3'd2, address_of(100 + i, 1, 4), 32'd3, 0);
+    if (i > 1) write_line(address_of(100 + i, 0, 0), random_data(), $urandom, random_data(), $urandom);
+  end
+  wait_quiet();
+
+  // same-half operations at distances 1 to 4, released together
+  for (int i = 0; i < 6; i++) fetch_add(address_of(110 + i, 0, 0), 3'd3, 64'd0);
+  wait_quiet();
+  u_ring.write_control(32'h0000_0026);
+  for (int distance = 1; distance <= 4; distance++) begin
+    for (int repeat_count = 0; repeat_count < 3; repeat_count++) begin
+      fetch_add(address_of(110, 0, 5'd8), 3'd3, 64'(distance * 16 + repeat_count));
+      for (int k = 1; k < distance; k++) begin
+        atomic(4'd1, 3'd2, address_of(110 + k, 0, 5'(4 * k)), 32'(k), 0);
+      end
+      if (repeat_count == 1) swap_expected(address_of(110, 0, 5'd8), 3'd3, 64'(distance));
+      else if (repeat_count == 2) write_half(address_of(110, 0, 0), random_data(), 32'h0000_ff00);
+    end
+  end
+  for (int distance = 1; distance <= 4; distance++) begin
+    atomic(4'd2, 3'd4, address_of(111, 1, 5'd16), 128'(distance), 128'(distance + 1));
+    for (int k = 1; k < distance; k++) fetch_add(address_of(111, 1, 5'(4 * k)), 3'd2, 32'(k));
+    fetch_add(address_of(111, 1, 5'd16), 3'd3, 64'(distance));
+  end
+  while (u_tl.queued() > 0) @(negedge link_clk);
+  core_cycles(30);
+  u_ring.write_control(32'h0000_0027);
+  wait_quiet();
+
+
+  // chains on one target of every size, with line writes between
+  u_ring.write_control(32'h0000_0026);
+  for (int i = 0; i < 24; i++) begin
+    case (i % 6)
+      0: fetch_add(address_of(112, 1, 5'd16), 3'd2, 32'hffff_ffff);
+      1: fetch_add(address_of(112, 1, 5'd16), 3'd3, 64'hffff_ffff);
+      2: swap_expected(address_of(112, 1, 5'd16), 3'd4, {$urandom, $urandom, $urandom, $urandom});
+      3: atomic(4'd1, 3'd2, address_of(112, 1, 5'd20), 32'(i), 0);
+      4: write_line(address_of(112, 0, 0), random_data(), $urandom, random_data(), $urandom);
+      default: atomic(4'd2, 3'd3, address_of(112, 1, 5'd16), 64'd0, 64'(i));
+    endcase
+  end
+  while (u_tl.queued() > 0) @(negedge link_clk);
+  core_cycles(30);
+  u_ring.write_control(32'h0000_0027);
+  wait_quiet();
 endtask
