@@ -162,6 +162,7 @@ module sundowner_amo
   logic [2:0]               d2_size;
   logic [5:0]               d2_offset;
   logic [3:0]               d2_tag;
+  logic                     d2_pair;
   logic                     d2_accept;
   logic                     d2_noline;
   logic [1:0]               d2_status;
@@ -537,6 +538,7 @@ module sundowner_amo
     .d2_size(d2_size),
     .d2_offset(d2_offset),
     .d2_tag(d2_tag),
+    .d2_pair(d2_pair),
     .d2_accept(d2_accept),
     .dispatch_busy(dispatch_busy)
   );
@@ -614,6 +616,7 @@ module sundowner_amo
     .d2_size(d2_size),
     .d2_offset(d2_offset),
     .d2_tag(d2_tag),
+    .d2_pair(d2_pair),
     .d2_accept(d2_accept),
     .d2_noline(d2_noline),
     .d2_status(d2_status),
