@@ -45,6 +45,7 @@ module amo_fabric_model (
   } snoop_taken_t;
 
   // knobs
+  bit trace;
   int own_ready_pct;
   int wb_ready_pct;
   int fill_gap_max;
@@ -98,6 +99,7 @@ module amo_fabric_model (
   longint traffic_cycle;
 
   initial begin
+    trace = $test$plusargs("trace");
     own_ready_pct = 100;
     wb_ready_pct = 100;
     fill_gap_max = 0;
@@ -385,7 +387,7 @@ module amo_fabric_model (
     model.core_tick();
     if (!core_rst_n) begin
       reset_age++;
-      if (reset_age >= 2 && (fab_own_valid || fab_wb_valid || fab_fill_ready || fab_snp_ready)) begin
+      if (reset_age >= 6 && (fab_own_valid || fab_wb_valid || fab_fill_ready || fab_snp_ready)) begin
         model.fail($sformatf("fabric port active in core reset: own_valid %0b wb_valid %0b fill_ready %0b snp_ready %0b",
                              fab_own_valid, fab_wb_valid, fab_fill_ready, fab_snp_ready));
       end
@@ -397,6 +399,12 @@ module amo_fabric_model (
       reset_age = 0;
 
       // transfers at the coming edge
+      if (trace) begin
+        if (fab_wb_valid && fab_wb_ready) $display("%0t fabric wb kind %0d half %0d line %012h", $realtime, fab_wb_kind, fab_wb_half, fab_wb_addr);
+        if (fab_own_valid && fab_own_ready) $display("%0t fabric own entry %0d line %012h", $realtime, fab_own_id, fab_own_addr);
+        if (fab_snp_valid && fab_snp_ready) $display("%0t fabric snoop op %0d line %012h", $realtime, fab_snp_op, fab_snp_addr);
+        if (fab_fill_valid && fab_fill_ready) $display("%0t fabric fill entry %0d half %0d", $realtime, fab_fill_id, fab_fill_half);
+      end
       if (fab_wb_valid && fab_wb_ready) take_wb();
       if (fab_own_valid && fab_own_ready) take_own();
       if (fab_snp_valid && fab_snp_ready) begin

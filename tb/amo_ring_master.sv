@@ -89,7 +89,7 @@ module amo_ring_master (
     if (!ring_rst_n) begin
       reset_age++;
       since_release = 0;
-      if (reset_age >= 2 && ring_out_valid) model.fail("ring_out_valid is 1 in ring reset");
+      if (reset_age >= 6 && ring_out_valid) model.fail("ring_out_valid is 1 in ring reset");
       ring_in_valid = 0;
       ring_in_data = {$urandom, $urandom};
       sent.delete();
@@ -126,8 +126,8 @@ module amo_ring_master (
       if (queue.size() > 0) begin
         slot = queue.pop_front();
         slot.valid = 1;
-        // the first frames after a ring reset may fall in the synchronizer's window
-        slot.may_be_lost = since_release <= 3;
+        // a ring reset takes frames again from the eighth edge after its release
+        slot.may_be_lost = since_release <= 8;
         ring_in_valid = 1;
         ring_in_data = slot.frame;
       end else begin

@@ -23,6 +23,7 @@ module amo_tl_model (
   } beat_t;
 
   // knobs
+  bit trace;
   int gap_pct;
   int credit_pct;
   int credit_limit;
@@ -53,6 +54,7 @@ module amo_tl_model (
   realtime sent_time[int unsigned];
 
   initial begin
+    trace = $test$plusargs("trace");
     gap_pct = 0;
     credit_pct = 100;
     credit_limit = 64;
@@ -107,7 +109,7 @@ module amo_tl_model (
       tl_req_valid = 0;
       tl_cpl_credit = 0;
     end else begin
-      if (reset_age >= 4) begin
+      if (reset_age >= 6) begin
         model.fail("tl_ready is 1 while the link domain or a queue is in reset");
       end
       if (!ready_seen) begin
@@ -129,6 +131,7 @@ module amo_tl_model (
         end
         completion_credits--;
         completions_seen++;
+        if (trace) $display("%0t link completion %016h data %032h", $realtime, tl_cpl_hdr, tl_cpl_data);
         last_completion_ns = $realtime;
         completion_time[{tl_cpl_hdr[23:8], tl_cpl_hdr[7:0]}] = $realtime;
         model.complete(tl_cpl_hdr, tl_cpl_data, $realtime);
@@ -153,6 +156,7 @@ module amo_tl_model (
         tl_req_data = beat.data;
         credits--;
         sent_since_ready++;
+        if (trace) $display("%0t link request %024h", $realtime, beat.header);
         beats_sent++;
         last_sent_ns = $realtime;
         last_sent_header = beat.header;

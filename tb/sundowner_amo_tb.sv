@@ -403,6 +403,7 @@ module sundowner_amo_tb;
     request_counter = 0;
     watchdog_ns = 400000;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("max_errors=%d", model.max_errors)) model.max_errors = 20;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     else seed = 0;
     line_base = {$urandom, $urandom} & 46'h3fff_ffff_f000;
