@@ -338,15 +338,12 @@ module amo_fabric
   logic [LINE_WIDTH-1:0]  read_stage_addr [2];
   logic [ENTRY_WIDTH-1:0] read_stage_entry [2];
 
-  // beats queued for the pins
-  logic                   wb_skid_valid [2];
-  logic [LINE_WIDTH-1:0]  wb_skid_addr [2];
-  logic [1:0]             wb_skid_kind [2];
-  logic                   wb_skid_half [2];
-  logic [HALF_WIDTH-1:0]  wb_skid_data [2];
-  logic                   wb_skid_last [2];
-  logic                   wb_skid_tracked [2];
-  logic [ENTRY_WIDTH-1:0] wb_skid_entry [2];
+  // beats queued for the pins: the register at the line buffer end and the two-entry skid
+  localparam int QUEUE_DEPTH = 3;
+  localparam int BEAT_WIDTH = LINE_WIDTH + 2 + 1 + HALF_WIDTH + 1 + 1 + ENTRY_WIDTH;
+
+  logic [QUEUE_DEPTH-1:0] wb_queue_valid;
+  logic [BEAT_WIDTH-1:0]  wb_queue [QUEUE_DEPTH];
   logic                   wb_pin_last;
   logic                   wb_pin_tracked;
   logic [ENTRY_WIDTH-1:0] wb_pin_entry;
@@ -355,9 +352,9 @@ module amo_fabric
   logic [2:0]             wb_inflight;
   logic                   wb_room;
 
-  assign wb_held = 3'(fab_wb_valid) + 3'(wb_skid_valid[0]) + 3'(wb_skid_valid[1]);
+  assign wb_held = 3'(fab_wb_valid) + 3'($countones(wb_queue_valid));
   assign wb_inflight = 3'(wbr_valid) + 3'(read_stage_valid[0]) + 3'(read_stage_valid[1]);
-  assign wb_room = (wb_held + wb_inflight) < 3'd3;
+  assign wb_room = (wb_held + wb_inflight) < 3'(QUEUE_DEPTH + 1);
 
   // beat offered for the queue in this cycle
   logic                   beat_valid;
@@ -394,14 +391,27 @@ module amo_fabric
     end
   end
 
-  // read requests, half 0 then half 1
+  // read requests, half 0 then half 1; a new message starts its reads as it is taken
+  logic message_done;
+  logic message_take;
+  logic take_data;
+
+  assign message_done = single_push || (wbr_valid && wbr_grant && wbr_half);
+  assign wbm_ready = !message_valid || message_done;
+  assign message_take = wbm_valid && wbm_ready;
+  assign take_data = (wbm_kind == WB_EVICT_DIRTY) || (wbm_kind == WB_SNOOP_DATA);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       wbr_valid <= 1'b0;
-    end else if (wbr_valid) begin
-      wbr_valid <= !wbr_grant || (!wbr_half && wb_room);
+    end else if (wbr_valid && !wbr_grant) begin
+      wbr_valid <= 1'b1;
+    end else if (wbr_valid && !wbr_half) begin
+      wbr_valid <= wb_room;
+    end else if (message_take) begin
+      wbr_valid <= take_data && wb_room;
     end else begin
-      wbr_valid <= message_valid && message_data && wb_room;
+      wbr_valid <= message_valid && !message_done && message_data && wb_room;
     end
   end
 
@@ -414,29 +424,22 @@ module amo_fabric
   end
 
   always_ff @(posedge clk) begin
-    if (!wbr_valid) begin
-      wbr_entry <= message_entry;
+    if (message_take) begin
+      wbr_entry <= wbm_entry;
     end
   end
 
   // message register
-  logic message_done;
-
-  assign message_done = single_push || (wbr_valid && wbr_grant && wbr_half);
-  assign wbm_ready = !message_valid;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       message_valid <= 1'b0;
-    end else if (wbm_valid && wbm_ready) begin
-      message_valid <= 1'b1;
-    end else if (message_done) begin
-      message_valid <= 1'b0;
+    end else begin
+      message_valid <= message_take || (message_valid && !message_done);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (wbm_valid && wbm_ready) begin
+    if (message_take) begin
       message_kind <= wbm_kind;
       message_addr <= wbm_addr;
       message_entry <= wbm_entry;
@@ -467,97 +470,51 @@ module amo_fabric
     read_stage_tracked[1] <= read_stage_tracked[0];
   end
 
-  // writeback pin register and skid
-  logic wb_pin_load;
+  // writeback pin register and queue
+  logic                  wb_pin_load;
+  logic [BEAT_WIDTH-1:0] beat_word;
+  logic                  queue_pop;
+  logic                  queue_push;
 
   // as on the ownership channel, the pin ready enables the pin register
   assign wb_pin_load = !fab_wb_valid || fab_wb_ready;
+  assign beat_word = {beat_addr, beat_kind, beat_half, beat_data, beat_last, beat_tracked, beat_entry};
+  assign queue_pop = wb_pin_load && wb_queue_valid[0];
+  assign queue_push = beat_valid && !(wb_pin_load && !wb_queue_valid[0]);
 
   always_ff @(posedge clk) begin
     if (port_rst) begin
       fab_wb_valid <= 1'b0;
     end else if (wb_pin_load) begin
-      fab_wb_valid <= wb_skid_valid[0] || beat_valid;
+      fab_wb_valid <= wb_queue_valid[0] || beat_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (wb_pin_load) begin
-      if (wb_skid_valid[0]) begin
-        fab_wb_addr <= wb_skid_addr[0];
-        fab_wb_kind <= wb_skid_kind[0];
-        fab_wb_half <= wb_skid_half[0];
-        fab_wb_data <= wb_skid_data[0];
-        wb_pin_last <= wb_skid_last[0];
-        wb_pin_tracked <= wb_skid_tracked[0];
-        wb_pin_entry <= wb_skid_entry[0];
-      end else begin
-        fab_wb_addr <= beat_addr;
-        fab_wb_kind <= beat_kind;
-        fab_wb_half <= beat_half;
-        fab_wb_data <= beat_data;
-        wb_pin_last <= beat_last;
-        wb_pin_tracked <= beat_tracked;
-        wb_pin_entry <= beat_entry;
-      end
+      {fab_wb_addr, fab_wb_kind, fab_wb_half, fab_wb_data, wb_pin_last, wb_pin_tracked, wb_pin_entry} <= wb_queue_valid[0] ? wb_queue[0] : beat_word;
     end
   end
 
+  // entries shift toward the pins; a pushed beat lands behind the last valid one
   always_ff @(posedge clk) begin
-    if (rst) begin
-      wb_skid_valid[0] <= 1'b0;
-      wb_skid_valid[1] <= 1'b0;
-    end else if (wb_pin_load) begin
-      wb_skid_valid[0] <= wb_skid_valid[1] || (wb_skid_valid[0] && beat_valid);
-      wb_skid_valid[1] <= wb_skid_valid[1] && beat_valid;
-    end else begin
-      wb_skid_valid[0] <= wb_skid_valid[0] || beat_valid;
-      wb_skid_valid[1] <= wb_skid_valid[1] || (wb_skid_valid[0] && beat_valid);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (wb_pin_load) begin
-      if (wb_skid_valid[1]) begin
-        wb_skid_addr[0] <= wb_skid_addr[1];
-        wb_skid_kind[0] <= wb_skid_kind[1];
-        wb_skid_half[0] <= wb_skid_half[1];
-        wb_skid_data[0] <= wb_skid_data[1];
-        wb_skid_last[0] <= wb_skid_last[1];
-        wb_skid_tracked[0] <= wb_skid_tracked[1];
-        wb_skid_entry[0] <= wb_skid_entry[1];
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      logic stays;
+      logic shifts;
+      logic lands;
+      stays = queue_pop ? ((k + 1 < QUEUE_DEPTH) && wb_queue_valid[(k + 1) % QUEUE_DEPTH]) : wb_queue_valid[k];
+      shifts = queue_pop && (k + 1 < QUEUE_DEPTH) && wb_queue_valid[(k + 1) % QUEUE_DEPTH];
+      lands = queue_push && !stays && ((k == 0) || (queue_pop ? wb_queue_valid[k] : wb_queue_valid[(k + QUEUE_DEPTH - 1) % QUEUE_DEPTH]));
+      if (rst) begin
+        wb_queue_valid[k] <= 1'b0;
       end else begin
-        wb_skid_addr[0] <= beat_addr;
-        wb_skid_kind[0] <= beat_kind;
-        wb_skid_half[0] <= beat_half;
-        wb_skid_data[0] <= beat_data;
-        wb_skid_last[0] <= beat_last;
-        wb_skid_tracked[0] <= beat_tracked;
-        wb_skid_entry[0] <= beat_entry;
+        wb_queue_valid[k] <= stays || lands;
       end
-      wb_skid_addr[1] <= beat_addr;
-      wb_skid_kind[1] <= beat_kind;
-      wb_skid_half[1] <= beat_half;
-      wb_skid_data[1] <= beat_data;
-      wb_skid_last[1] <= beat_last;
-      wb_skid_tracked[1] <= beat_tracked;
-      wb_skid_entry[1] <= beat_entry;
-    end else if (beat_valid && !wb_skid_valid[0]) begin
-      wb_skid_addr[0] <= beat_addr;
-      wb_skid_kind[0] <= beat_kind;
-      wb_skid_half[0] <= beat_half;
-      wb_skid_data[0] <= beat_data;
-      wb_skid_last[0] <= beat_last;
-      wb_skid_tracked[0] <= beat_tracked;
-      wb_skid_entry[0] <= beat_entry;
-    end else if (beat_valid) begin
-      wb_skid_addr[1] <= beat_addr;
-      wb_skid_kind[1] <= beat_kind;
-      wb_skid_half[1] <= beat_half;
-      wb_skid_data[1] <= beat_data;
-      wb_skid_last[1] <= beat_last;
-      wb_skid_tracked[1] <= beat_tracked;
-      wb_skid_entry[1] <= beat_entry;
+      if (shifts) begin
+        wb_queue[k] <= wb_queue[(k + 1) % QUEUE_DEPTH];
+      end else if (lands) begin
+        wb_queue[k] <= beat_word;
+      end
     end
   end
 

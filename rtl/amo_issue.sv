@@ -295,12 +295,20 @@ module amo_issue
   assign lb_rd_half = second_pending ? 1'b1 : chosen_half;
   assign lb_rd_entry = issue_entry;
 
-  // requests left waiting slow the header reads
+  // requests left waiting slow the header reads, except those held back for a fabric transfer
+  logic [DEPTH-1:0] transfer_held;
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      transfer_held[e] = pair_of[e] ? (xfer_wait != 2'b00) : xfer_wait[half_of[e]];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       issue_backlog <= 1'b0;
     end else begin
-      issue_backlog <= (ready & ~(fire ? pick : '0)) != '0;
+      issue_backlog <= (ready & ~transfer_held & ~(fire ? pick : '0)) != '0;
     end
   end
 

@@ -229,8 +229,11 @@ module amo_tracker
   assign rerequest_reserve = (|(done_onehot & is_evicting & waiting & ~head_reserved_q)) && cpl_avail_one;
   assign d2_can_reserve = cpl_avail_one && !rerequest_reserve;
 
+  // issue is busy with the second beat of a line write in the cycle after its first
+  logic second_beat;
+
   assign d2_alloc = d2_alloc_want && d2_can_reserve;
-  assign d2_noline = (noline_unsupported || noline_retry) && d2_can_reserve;
+  assign d2_noline = (noline_unsupported || noline_retry) && d2_can_reserve && !second_beat;
   assign d2_status = noline_unsupported ? STATUS_UNSUPPORTED : STATUS_RETRY;
   assign d2_accept = d2_join || d2_alloc || d2_noline;
   assign reserve_d2 = rerequest_reserve || d2_alloc || d2_noline;
@@ -275,6 +278,14 @@ module amo_tracker
   end
 
   assign pop_onehot = (issue_pop && !issue_direct) ? issue_onehot : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      second_beat <= 1'b0;
+    end else begin
+      second_beat <= issue_valid && issue_pop && (issue_direct ? (d2_class == CLASS_LINE) : (|(issue_onehot & head_pair)));
+    end
+  end
 
   always_comb begin
     logic [5:0] issued_head;
@@ -409,7 +420,8 @@ module amo_tracker
   end
 
   // entries already on their way out count as free, so the target is not overshot
-  assign evict_want = ((7'(free_count) + 7'(evicting_count) + 7'(evict_started)) < 7'(ctrl_free_target)) || (d2_wait_free && (evicting_count == 6'd0) && !evict_started);
+  // a miss waiting in d2 keeps up to four evictions going, whatever the target
+  assign evict_want = ((7'(free_count) + 7'(evicting_count) + 7'(evict_started)) < 7'(ctrl_free_target)) || (d2_wait_free && ((7'(evicting_count) + 7'(evict_started)) < 7'd4));
   assign evict_go = evict_want && victim_valid && (|(victim & evict_candidate));
 
   always_comb begin
