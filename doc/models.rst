@@ -3,8 +3,8 @@ Protocol models
 
 The fabric protocol and the owned-line pipeline are checked by two Murphi
 models, ``model/fabric.m`` and ``model/pipeline.m``. Each is built at the
-smallest size at which requests collide: two lines, two tracker entries, and
-two completers where the fabric is concerned. The models fixed the rules in
+smallest size at which requests collide: two lines, and two tracker entries
+in the pipeline model or two completers in the fabric model. The models fixed the rules in
 section Rules for the RTL, which the tracker, issue and line-buffer logic
 follow. Each counterexample found on the way is listed as a sequence at the
 ports and is a directed testbench case.
@@ -20,9 +20,10 @@ over 300 s. The target is not part of CI.
 ========= ============ ====================================== ============= ========
 Model     Size         Checked                                States        Time
 ========= ============ ====================================== ============= ========
-fabric    2 completers see section Fabric model               see below     see below
+fabric    2 completers see section Fabric model               4,786,846     143 s    
           2 lines
-          2 entries
+          1 entry each
+          2 requests each
 pipeline  2 lines      see section Pipeline model             2,531,158     47 s
           2 entries
           3 requests
@@ -35,7 +36,7 @@ so a deadlock shows as a failed liveness property.
 Fabric model
 ------------
 
-The fabric model holds two completers, each with two tracker entries, and one
+The fabric model holds two completers, each with one tracker entry, and one
 home agent that keeps, for each line, the memory copy, the owner and one
 transaction at a time. The channels are those of the interface, section Fabric
 protocol. Each block has a fill channel and a snoop channel from the fabric,
@@ -73,7 +74,12 @@ that asked for nothing or a second beat for one half, a snoop answer with no
 snoop outstanding, an eviction from a block that does not own the line, and an
 ownership request from the owner or a second one from one block for one line.
 
-The model leaves out the pipeline timing, which the pipeline model covers, the
+With two entries in each completer the model ran past five minutes, so it was
+cut to one entry each. A completer then holds one line at a time, and a miss to
+the other line evicts on demand. What is lost is a completer that holds both
+lines, with a snoop of one held behind the other; the pipeline model holds two
+entries but one snoop. The model also leaves out the pipeline timing, which the
+pipeline model covers, the
 retry of deferrable writes (it changes no line and sends no message), core
 reset, and fabric back-pressure beyond the channel depths (three beats
 towards the fabric, two fill beats and one snoop per completer). An operation
@@ -149,6 +155,14 @@ operation is assumed to hold a completion entry, which the fabric model
 checks), line writes of two beats, the operand lanes inside a half, and
 snoops that ask for data from a clean line.
 
+The line buffer follows the W0-first port order with one operation held back
+for each waiting transfer. The write buffer of the plan, section Line-buffer
+port rules (reads ahead of W0 writes, at most one read on a half in two
+cycles, the buffered word as a bypass source, every operation on the half held
+back until the transfer has had its cycle) is not in the model, so that
+arrangement and its bounds are not yet checked. Dispatch pacing is not modelled
+either; D0 reads a header whenever D0 is empty.
+
 Properties
 ~~~~~~~~~~
 
@@ -211,6 +225,13 @@ These rules were forced by the models. The numbers are used by the testbench.
 #. **Port rule.** A fill write or writeback read that waits for its macro
    holds back one whole operation on that half, covered or not, in the first
    cycle in which it waits. It then has its macro within four cycles.
+#. **Snoop that crosses an eviction.** The fabric must serve this block's
+   ownership request for a line, and send its fill, while its own snoop of that
+   line to this block is unanswered, once it has taken this block's eviction of
+   the line. The block holds a snoop to a PENDING line until the fill, and it
+   cannot tell a snoop sent before the fabric took its eviction from one sent
+   after a new grant. This is a requirement on the fabric, and the testbench's
+   fabric model must meet it.
 
 Counterexamples
 ---------------
@@ -242,3 +263,19 @@ Each sequence is given at the ports, in order. Lines are X and Y, halves 0 and
    When D2 reads the state after the edge, C joins X's entry in the cycle in
    which it becomes FREE and never completes. With rule 1 C waits one more
    cycle, misses and asks for X again after the eviction.
+
+#. **Snoop that crosses an eviction** (fabric model, rule 11).
+
+   #. Atomic A to X. The block asks for X, both fill beats arrive, A performs
+      and X is dirty.
+   #. The block evicts X. The first beat of EVICT_DIRTY is taken.
+   #. Atomic B to X. The block allocates an entry for X again.
+   #. The fabric, which still records the block as owner of X, sends SNP_INV
+      for X. The block takes it and holds it, because X is PENDING.
+   #. The fabric takes the second eviction beat and then the block's ownership
+      request for X.
+
+   A fabric that waits for the snoop answer before it serves the request never
+   fills X, the block never answers, and ``fab_snp_ready`` stays low for every
+   line. With rule 11 the fabric fills X, B performs, and the block answers
+   with SNOOP_DATA.
