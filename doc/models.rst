@@ -20,7 +20,7 @@ over 300 s. The target is not part of CI.
 ========= ============ ====================================== ============= ========
 Model     Size         Checked                                States        Time
 ========= ============ ====================================== ============= ========
-fabric    2 completers see section Fabric model               4,786,846     143 s    
+fabric    2 completers see section Fabric model               4,786,846     143 s
           2 lines
           1 entry each
           2 requests each
@@ -279,3 +279,47 @@ Each sequence is given at the ports, in order. Lines are X and Y, halves 0 and
    fills X, the block never answers, and ``fab_snp_ready`` stays low for every
    line. With rule 11 the fabric fills X, B performs, and the block answers
    with SNOOP_DATA.
+
+#. **Back-to-back misses to one line** (pipeline model, rule 2, design review
+   O1). Three atomics to X, halves 0, 1 and 0, in consecutive cycles into an
+   empty tracker. Without the set-on-allocate correction the second request
+   registers an empty vector while the first allocates, misses, and takes a
+   second entry for X.
+
+#. **Request meets an eviction of its line** (pipeline model, rule 2, second
+   review case 1).
+
+   #. Two atomics A and B to X, half 0, back to back. X is filled, both
+      perform, and X is OWNED and dirty with no waiters.
+   #. Atomic C to X, half 0.
+   #. X is chosen as victim in the cycle in which C is in D1.
+
+   If the bit is cleared when X turns EVICTING, C misses in D2, takes a second
+   entry and asks for X before the EVICT_DIRTY beats have left.
+
+#. **Operation four cycles behind on one half** (pipeline model, design review
+   O2). Atomic A to X, half 1. Atomic B to Y. Fill of X, then of Y. Atomic C to
+   X, half 1, timed so that it issues four cycles after A. C's read is covered
+   and skipped, and without the W2 search its operand has no source (in the
+   RTL it would be the stale macro data).
+
+#. **Operation right behind on one half** (pipeline model, design review O2).
+   Atomics A to X half 0, B to X half 1 and C to X half 1, with the fill of X
+   in the order half 1, half 0. After the fill B and C issue in consecutive
+   cycles, and without the X2 feedback C's operand has no source.
+
+#. **Grant given up with no operation** (fabric model, design review L2). One
+   block asks for X for an atomic. Both fill beats arrive, and SNP_INV for X
+   follows at once. If the fill leaves the line OWNED instead of BUSY for the
+   head waiter, the snoop takes the line before the atomic performs, and two
+   such blocks can pass the line back and forth with no progress.
+
+Checks seen to fail
+-------------------
+
+Each of the counterexamples 4 to 8 was produced by a model with the rule that
+it names removed, so each check is seen to fail on a bad design. Removing the
+hold-back of the port rule did not fail: three requests cannot keep a half busy
+long enough to starve a transfer (second review case 3 needs an unbroken
+stream on one half), so that case rests on the testbench with a sustained
+stream on one half and a snoop answer bound.
