@@ -328,6 +328,12 @@ Ordering rules for the fabric
   request for it is outstanding or its eviction is in progress.
 * The fabric takes writeback beats without waiting for a snoop or a fill to
   be taken, so the writeback channel never waits on the others.
+* Once the fabric has taken this block's eviction of a line, it must answer
+  a new ownership request of the block for that line with its fill even
+  while its own snoop of that line to the block is still unanswered. The
+  block may hold that snoop behind the new request's first operation, so a
+  fabric that waits for the snoop answer first deadlocks (Protocol models,
+  counterexample 3).
 
 Order of requests
 -----------------
