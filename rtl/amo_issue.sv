@@ -144,9 +144,11 @@ module amo_issue
   // half-line ports this cycle
   logic [1:0] w0_on;
   logic       x2_upper;
+  logic       x2_lower;
   logic [DEPTH-1:0] covered [2];
 
   assign x2_upper = x2_line && x2_half;
+  assign x2_lower = x2_line && !x2_half;
 
   always_comb begin
     for (int half = 0; half < 2; half++) begin
@@ -166,6 +168,7 @@ module amo_issue
   logic [DEPTH-1:0] reserved_of;
   logic             reserve_free;
   logic [DEPTH-1:0] eligible;
+  logic [DEPTH-1:0] low_first;
 
   assign d2_half = (d2_class == CLASS_LINE) ? 1'b0 : d2_offset[5];
   assign d2_line_write = (d2_class == CLASS_LINE);
@@ -175,14 +178,16 @@ module amo_issue
   assign reserved_of = head_reserved & ~d2_direct;
   assign reserve_free = cpl_avail_two || (cpl_avail_one && !reserve_d2);
 
-  // a waiting fabric transfer holds back every operation on its half
+  // a waiting fabric transfer holds back every operation on its half; the beats
+  // of a line write go in either order, whichever finds both halves free
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
       logic single_ok;
-      logic pair_ok;
+      logic high_first;
       single_ok = half_of[e] ? (!xfer_wait[1] && (covered[1][e] || !w0_on[1])) : (!xfer_wait[0] && (covered[0][e] || !w0_on[0]));
-      pair_ok = !xfer_wait[0] && !xfer_wait[1] && (covered[0][e] || !w0_on[0]) && !x2_upper;
-      eligible[e] = ready[e] && (reserved_of[e] || reserve_free) && (pair_of[e] ? pair_ok : single_ok);
+      low_first[e] = (xfer_wait == 2'b00) && (covered[0][e] || !w0_on[0]) && !x2_upper;
+      high_first = (xfer_wait == 2'b00) && (covered[1][e] || !w0_on[1]) && !x2_lower;
+      eligible[e] = ready[e] && (reserved_of[e] || reserve_free) && (pair_of[e] ? (low_first[e] || high_first) : single_ok);
     end
   end
 
@@ -190,6 +195,8 @@ module amo_issue
   logic                   second_pending;
   logic [ENTRY_WIDTH-1:0] second_entry;
   logic [5:0]             second_slot;
+  logic                   second_flip;
+  logic [16:0]            second_info;
   logic [ENTRY_WIDTH-1:0] rotate;
   logic [DEPTH-1:0]       rotate_mask;
   logic [DEPTH-1:0]       rotate_pick;
@@ -226,13 +233,15 @@ module amo_issue
   logic                   chosen_half;
   logic                   chosen_pair;
   logic                   chosen_covered;
+  logic                   chosen_flip;
   logic [16:0]            slot_info [64];
   logic [16:0]            chosen_info;
 
   assign chosen_entry = index_of(pick);
   assign chosen_direct = |(pick & d2_direct);
-  assign chosen_half = |(pick & half_of);
   assign chosen_pair = |(pick & pair_of);
+  assign chosen_flip = fire && chosen_pair && !(|(pick & low_first));
+  assign chosen_half = (|(pick & half_of)) || chosen_flip;
   assign chosen_covered = |(pick & (chosen_half ? covered[1] : covered[0]));
 
   always_comb begin
@@ -254,7 +263,10 @@ module amo_issue
   // second beat of a line write, forced in the next cycle
   logic second_covered;
 
-  assign second_covered = (x0_line && x0_half && (x0_entry == second_entry)) || (x1_line && x1_half && (x1_entry == second_entry)) || (x2_line && x2_half && (x2_entry == second_entry)) || (w0_valid && w0_half && (w0_entry == second_entry));
+  logic second_half;
+
+  assign second_half = !second_flip;
+  assign second_covered = (x0_line && (x0_half == second_half) && (x0_entry == second_entry)) || (x1_line && (x1_half == second_half) && (x1_entry == second_entry)) || (x2_line && (x2_half == second_half) && (x2_entry == second_entry)) || (w0_valid && (w0_half == second_half) && (w0_entry == second_entry));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -268,6 +280,8 @@ module amo_issue
     if (fire) begin
       second_entry <= chosen_entry;
       second_slot <= chosen_slot;
+      second_flip <= chosen_flip;
+      second_info <= chosen_info;
     end
   end
 
@@ -282,17 +296,17 @@ module amo_issue
 
   always_comb begin
     if (second_pending) begin
-      iq_opd_raddr = second_slot + 6'd1;
+      iq_opd_raddr = second_flip ? second_slot : second_slot + 6'd1;
     end else if (d2_noline) begin
       iq_opd_raddr = d2_slot;
     end else begin
-      iq_opd_raddr = chosen_slot;
+      iq_opd_raddr = chosen_flip ? chosen_slot + 6'd1 : chosen_slot;
     end
   end
 
   assign lb_rd_en = (fire && !chosen_covered) || (second_pending && !second_covered);
   assign lb_rd_second = second_pending && !second_covered;
-  assign lb_rd_half = second_pending ? 1'b1 : chosen_half;
+  assign lb_rd_half = second_pending ? second_half : chosen_half;
   assign lb_rd_entry = issue_entry;
 
   // requests left waiting slow the header reads, except those held back for a fabric transfer
@@ -327,19 +341,26 @@ module amo_issue
     if (rst || queue_rst) begin
       x0_cpl <= 1'b0;
     end else begin
-      x0_cpl <= (fire || d2_noline) && !second_pending;
+      x0_cpl <= second_pending ? second_flip : ((fire && !chosen_flip) || d2_noline);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (second_pending) begin
+    if (second_pending && second_flip) begin
       x0_entry <= second_entry;
+      x0_half <= 1'b0;
+      x0_status <= STATUS_SUCCESS;
+      {x0_op, x0_size, x0_offset, x0_tag} <= second_info;
+      x0_slot <= second_slot;
+      x0_pair <= 1'b1;
+    end else if (second_pending || chosen_flip) begin
+      x0_entry <= second_pending ? second_entry : chosen_entry;
       x0_half <= 1'b1;
       x0_status <= STATUS_SUCCESS;
       x0_op <= OP_WRITE;
       x0_size <= SIZE_LINE;
       x0_offset <= 6'h20;
-      x0_slot <= second_slot + 6'd1;
+      x0_slot <= second_pending ? second_slot + 6'd1 : chosen_slot + 6'd1;
       x0_pair <= 1'b0;
     end else if (d2_noline) begin
       x0_entry <= '0;

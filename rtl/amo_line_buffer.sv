@@ -67,8 +67,8 @@ module amo_line_buffer
     for (int half = 0; half < 2; half++) begin
       logic fill_wants;
       logic wb_wants;
-      fill_wants = fill_held && (fill_held_half == half[0]) && port_free[half] && !(lb_rd_second && half == 1);
-      wb_wants = wbr_valid && (wbr_half == half[0]) && port_free[half] && !(lb_rd_second && half == 1);
+      fill_wants = fill_held && (fill_held_half == half[0]) && port_free[half] && !(lb_rd_second && (lb_rd_half == half[0]));
+      wb_wants = wbr_valid && (wbr_half == half[0]) && port_free[half] && !(lb_rd_second && (lb_rd_half == half[0]));
       fill_grant[half] = fill_wants && !(wb_wants && wb_first);
       wb_grant[half] = wb_wants && !fill_grant[half];
     end
