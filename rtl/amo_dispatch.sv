@@ -43,11 +43,13 @@ module amo_dispatch
   logic [HEADER_WIDTH-1:0] hold_word [2];
   logic [5:0] hold_slot [2];
   logic       read_now;
+  logic       front_waits;
 
   assign queue_nonempty = (iq_wptr != read_pointer);
 
-  // at most two headers wait in d1, so a read needs one of them free whether or not d1 moves
-  assign read_now = queue_nonempty && ctrl_dispatch_en && !issue_backlog && ((2'(hold_valid[0]) + 2'(hold_valid[1]) + 2'(live_valid)) < 2'd2);
+  // at most two headers wait in d1, so a read needs one of them free whether or not d1 moves;
+  // the second beat of a line write is read even while issue has a backlog
+  assign read_now = queue_nonempty && ctrl_dispatch_en && (!issue_backlog || front_waits) && ((2'(hold_valid[0]) + 2'(hold_valid[1]) + 2'(live_valid)) < 2'd2);
 
   assign iq_hdr_ren = read_now;
   assign iq_hdr_raddr = read_pointer[5:0];
@@ -104,7 +106,6 @@ module amo_dispatch
   logic        front_beat;
   logic        front_first;
   logic        front_pair;
-  logic        front_waits;
   logic        front_supported;
   logic [1:0]  front_class;
 

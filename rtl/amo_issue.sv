@@ -191,7 +191,7 @@ module amo_issue
     end
   end
 
-  // pick: granted heads, then the d2 request, then round robin
+  // pick: granted heads, then the other heads in turn, then the d2 request
   logic                   second_pending;
   logic [ENTRY_WIDTH-1:0] second_entry;
   logic [5:0]             second_slot;
@@ -203,16 +203,20 @@ module amo_issue
   logic [DEPTH-1:0]       pick;
   logic                   fire;
 
-  assign rotate_mask = ~((DEPTH'(1) << rotate) - DEPTH'(1));
-  assign rotate_pick = ((eligible & rotate_mask) != '0) ? lowest(eligible & rotate_mask) : lowest(eligible);
+  logic [DEPTH-1:0] head_eligible;
 
+  assign head_eligible = eligible & ~d2_direct;
+  assign rotate_mask = ~((DEPTH'(1) << rotate) - DEPTH'(1));
+  assign rotate_pick = ((head_eligible & rotate_mask) != '0) ? lowest(head_eligible & rotate_mask) : lowest(head_eligible);
+
+  // every waiting head is older than the d2 request, so heads go first
   always_comb begin
     if ((eligible & head_grant) != '0) begin
       pick = lowest(eligible & head_grant);
-    end else if ((eligible & d2_direct) != '0) begin
-      pick = d2_direct;
-    end else begin
+    end else if (head_eligible != '0) begin
       pick = rotate_pick;
+    end else begin
+      pick = d2_direct;
     end
   end
 
