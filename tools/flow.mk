@@ -1,6 +1,6 @@
 # synthesis and layout rules; the tools are named in tools/tools.mk
 
-TRACKER_DEPTH ?= 32
+TRACKER_DEPTH ?= 24
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_DIR := $(BUILD)/synth
 PNR_DIR := $(BUILD)/pnr
