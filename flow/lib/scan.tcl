@@ -62,18 +62,32 @@ proc clock_root {net} {
     return ""
 }
 
-# loads of a net that are signal inputs
+# functional loads of a net: signal inputs, less scan inputs and scan-out port buffers
 proc net_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads $iterm }
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+        set out [pin_net [$iterm getInst] Y]
+        if {$out ne "NULL" && [llength [lmap bterm [$out getBTerms] {
+            if {![string match scan_out* [$bterm getName]]} continue
+            set bterm
+        }]]} continue
+        lappend loads $iterm
     }
     return $loads
 }
 
-# the flop that alone takes this flop's output, directly or through one inverter or buffer;
-# synchronizer stages are found so, and stay in order in a chain
+# the flop of the same clock that alone takes this flop's output, directly or
+# through one inverter or buffer; synchronizer stages are found so, and stay in
+# order in a chain
 proc shift_successor {inst} {
+    set next [sole_reader $inst]
+    if {$next eq ""} { return "" }
+    if {[clock_root [pin_net $inst CLK]] ne [clock_root [pin_net $next CLK]]} { return "" }
+    return $next
+}
+
+proc sole_reader {inst} {
     set net [pin_net $inst QN]
     if {$net eq "NULL"} { return "" }
     set loads [net_loads $net]

@@ -1,5 +1,5 @@
 # 24 chains shared among the clocks by their flop counts, none over 500 flops
-set scan_chains 24
+set chain_count 24
 set scan_max_length 500
 
 set flop_counts {core_clk 0 link_clk 0 ring_clk 0}
@@ -19,22 +19,22 @@ dict for {clock count} $flop_counts {
     dict set shares $clock [expr {max(1, ($count + $scan_max_length - 1) / $scan_max_length)}]
     incr given [dict get $shares $clock]
 }
-while {$given < $scan_chains} {
+while {$given < $chain_count} {
     set best ""
     dict for {clock count} $flop_counts {
-        set lack [expr {double($count) * $scan_chains / $total - [dict get $shares $clock]}]
+        set lack [expr {double($count) * $chain_count / $total - [dict get $shares $clock]}]
         if {$best eq "" || $lack > $best_lack} { set best $clock; set best_lack $lack }
     }
     dict incr shares $best
     incr given
 }
-if {$given != $scan_chains} { error "scan: $given chains needed, over $scan_chains" }
+if {$given != $chain_count} { error "scan: $given chains needed, over $chain_count, for flop counts $flop_counts" }
 
 # link chains at the west end, ring chains beside the ring pins, core chains elsewhere
 set link_count [dict get $shares link_clk]
 set ring_count [dict get $shares ring_clk]
 set allocation [dict create link_clk {} ring_clk {} core_clk {}]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
+for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$chain < $link_count} {
         dict lappend allocation link_clk $chain
     } elseif {$chain >= 12 - $ring_count && $chain < 12} {

@@ -1,0 +1,29 @@
+# flow targets that name no tool
+
+OPENROAD ?= openroad
+PLACED_DEF := $(PNR_DIR)/3_place.def
+
+.PHONY: check-floorplan check-floorplan-test picture early scan-constraints
+
+# the placed design against the floorplan and scan targets
+check-floorplan: $(PLACED_DEF)
+	DEF=$(PLACED_DEF) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(PNR_DIR)/check_floorplan.log 2>&1 || (grep -E '^FAIL|rror' $(PNR_DIR)/check_floorplan.log; exit 1)
+	grep -E '^(utilization|chains|floorplan check)' $(PNR_DIR)/check_floorplan.log
+
+# the check must fail on the broken copy in tests/cases
+check-floorplan-test: $(PLACED_DEF)
+	DEF=$(PLACED_DEF) EDIT=tests/cases/floorplan_bad.tcl $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(PNR_DIR)/check_floorplan_bad.log 2>&1; \
+		status=$$?; grep -E '^FAIL' $(PNR_DIR)/check_floorplan_bad.log; \
+		if [ $$status -eq 1 ] && grep -q '^floorplan check: [0-9]* failures' $(PNR_DIR)/check_floorplan_bad.log; then echo "floorplan check fails on the broken copy, as it must"; else echo "floorplan check passed a broken copy"; exit 1; fi
+
+# chain numbers of each clock for the shift constraints
+scan-constraints: $(PNR_DIR)/3_place.odb
+	cp $(PNR_DIR)/scan_chains.tcl constraints/scan_chains.tcl
+
+picture: $(PNR_DIR)/3_place.png
+$(PNR_DIR)/3_place.png: $(PLACED_DEF) scripts/picture.tcl
+	DEF=$(PLACED_DEF) IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init scripts/picture.tcl > $(PNR_DIR)/picture.log 2>&1 || (tail $(PNR_DIR)/picture.log; exit 1)
+
+# constraints of both modes against the placed design
+early: $(PLACED_DEF)
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(PLACED_DEF)
