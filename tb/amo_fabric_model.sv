@@ -50,6 +50,8 @@ module amo_fabric_model (
   int wb_ready_pct;
   int fill_gap_max;
   bit fill_random_order;
+  bit fill_high_first;
+  bit stall_after_first_beat;
   bit hold_fills;
   bit [45:0] hold_line;
   bit hold_line_enable;
@@ -104,6 +106,8 @@ module amo_fabric_model (
     wb_ready_pct = 100;
     fill_gap_max = 0;
     fill_random_order = 0;
+    fill_high_first = 0;
+    stall_after_first_beat = 0;
     hold_fills = 0;
     hold_line_enable = 0;
     hold_line = 0;
@@ -225,7 +229,7 @@ module amo_fabric_model (
     line.phantom = 0;
     line.ops_since_grant = 0;
     line.waiter_at_grant = line.pending.size() > 0;
-    first_half = fill_random_order ? $urandom % 2 : 0;
+    first_half = fill_random_order ? $urandom % 2 : fill_high_first;
     gap = (fill_gap_max > 0) ? $urandom % (fill_gap_max + 1) : 0;
     beat.entry = entry;
     beat.half = first_half;
@@ -332,6 +336,7 @@ module amo_fabric_model (
       wb_open_data = fab_wb_data;
       wb_open_cycle = cycle;
       wb_open = 1;
+      if (stall_after_first_beat && fab_wb_kind == 2'd1) wb_ready_pct = 0;
       if (fab_wb_half != 0) begin
         model.fail($sformatf("writeback kind %0d of line %012h starts with half 1", fab_wb_kind, fab_wb_addr));
       end
@@ -398,24 +403,6 @@ module amo_fabric_model (
     end else begin
       reset_age = 0;
 
-      // transfers at the coming edge
-      if (trace) begin
-        if (fab_wb_valid && fab_wb_ready) $display("%0t fabric wb kind %0d half %0d line %012h", $realtime, fab_wb_kind, fab_wb_half, fab_wb_addr);
-        if (fab_own_valid && fab_own_ready) $display("%0t fabric own entry %0d line %012h", $realtime, fab_own_id, fab_own_addr);
-        if (fab_snp_valid && fab_snp_ready) $display("%0t fabric snoop op %0d line %012h", $realtime, fab_snp_op, fab_snp_addr);
-        if (fab_fill_valid && fab_fill_ready) $display("%0t fabric fill entry %0d half %0d", $realtime, fab_fill_id, fab_fill_half);
-      end
-      if (fab_wb_valid && fab_wb_ready) take_wb();
-      if (fab_own_valid && fab_own_ready) take_own();
-      if (fab_snp_valid && fab_snp_ready) begin
-        take_snoop();
-        snoop_presented = 0;
-      end
-      if (fab_fill_valid && fab_fill_ready) begin
-        fill_taken();
-        fill_presented = 0;
-      end
-
       // inputs for the coming edge
       random_traffic();
       fab_own_ready = chance(own_ready_pct);
@@ -457,6 +444,26 @@ module amo_fabric_model (
     fab_snp_valid = snoop_presented;
     fab_snp_addr = snoop_presented ? snoop_current.address : 46'($urandom);
     fab_snp_op = snoop_presented ? snoop_current.op : 2'($urandom);
+
+    // transfers at the coming edge, from the outputs and the inputs just set
+    if (core_rst_n) begin
+      if (trace) begin
+        if (fab_wb_valid && fab_wb_ready) $display("%0t fabric wb kind %0d half %0d line %012h", $realtime, fab_wb_kind, fab_wb_half, fab_wb_addr);
+        if (fab_own_valid && fab_own_ready) $display("%0t fabric own entry %0d line %012h", $realtime, fab_own_id, fab_own_addr);
+        if (fab_snp_valid && fab_snp_ready) $display("%0t fabric snoop op %0d line %012h", $realtime, fab_snp_op, fab_snp_addr);
+        if (fab_fill_valid && fab_fill_ready) $display("%0t fabric fill entry %0d half %0d", $realtime, fab_fill_id, fab_fill_half);
+      end
+      if (fab_wb_valid && fab_wb_ready) take_wb();
+      if (fab_own_valid && fab_own_ready) take_own();
+      if (fab_snp_valid && fab_snp_ready) begin
+        take_snoop();
+        snoop_presented = 0;
+      end
+      if (fab_fill_valid && fab_fill_ready) begin
+        fill_taken();
+        fill_presented = 0;
+      end
+    end
   end
 
   // directed helpers

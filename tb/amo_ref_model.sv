@@ -135,6 +135,8 @@ package amo_ref_pkg;
     int dropped_requests;
 
     int status_of[int unsigned];
+    int last_matched;
+    int last_pending;
     realtime completer_time[$];
     bit [9:0] completer_value[$];
     realtime completer_grace_ns;
@@ -425,7 +427,11 @@ package amo_ref_pkg;
       end
       if (header[53:51] != station
           || !completer_allowed(header[63:54], request.sent_ns, now)) begin
-        fail($sformatf("completion %06h carries completer %04h, station %0d", id, header[63:51], station));
+        string history;
+        history = "";
+        foreach (completer_value[i]) history = {history, $sformatf(" %03h from %0.0f", completer_value[i], completer_time[i])};
+        fail($sformatf("completion %06h sent at %0.0f carries completer %03h, station %0d; CONTROL held%s", id,
+                       request.sent_ns, header[63:54], header[53:51], history));
       end
       if (status == STATUS_RETRY) retries++;
       if (status == STATUS_UNSUPPORTED) unsupported++;
@@ -549,12 +555,15 @@ package amo_ref_pkg;
       amo_line line;
       int matched;
       line = get_line(address);
+      last_pending = line.pending.size();
+      last_matched = -1;
       if (!match_line(line, data, '1, force_first, matched)) begin
         fail($sformatf("%s of line %012h: data %0128h matches no value the line can hold (value %0128h, %0d pending%s)",
                        what, address, data, line.value, line.pending.size(),
                        force_first ? ", after the first waiter" : ""));
         return 0;
       end
+      last_matched = matched;
       if (line.pending.size() == 0) begin
         line.value = (line.value & byte_mask_bits(line.known)) | (data & ~byte_mask_bits(line.known));
         line.known = '1;

@@ -11,6 +11,7 @@ module amo_ring_master (
 
   localparam bit [31:0] CONTROL_RESET = 32'h0000_0027;
   localparam bit [31:0] CONTROL_MASK = 32'h0003_fff7;
+  localparam real ring_period_ns = 10.0;
 
   typedef struct {
     bit valid;
@@ -70,7 +71,7 @@ module amo_ring_master (
       if (frame[46]) begin
         if (frame[39:32] == 8'h01) begin
           control = frame[31:0] & CONTROL_MASK;
-          model.completer_changed(control[17:8], $realtime);
+          model.completer_changed(control[17:8], $realtime - 3.0 * ring_period_ns);
         end
       end else begin
         result[31:0] = register_value(frame[39:32], seen[31:0], exact);

@@ -120,7 +120,10 @@ task automatic test_reset_link();
       fetch_add(address_of(60 + trial, 1, 0), 3'd3, 64'd6);
     end else begin
       u_tl.credit_limit = 0;
-      for (int i = 0; i < 64; i++) fetch_add(address_of(i % 4, 1, 5'(8 * (i % 4))), 3'd3, 64'(i));
+      core_cycles(20);
+      for (int i = 0; i < 64 + u_tl.completion_credits; i++) begin
+        fetch_add(address_of(i % 4, 1, 5'(8 * (i % 4))), 3'd3, 64'(i));
+      end
       core_cycles(400);
       fetch_add(address_of(60 + trial, 1, 0), 3'd3, 64'd6);
       core_cycles(100);

@@ -83,9 +83,12 @@ task automatic test_snoop();
   end
   for (int i = 0; i < 4; i++) fetch_add(address_of(40 + i, 1, 0), 3'd2, 32'd1);
   wait_quiet();
+  // the block spends the credits it holds, then fills its completion queue
   u_tl.credit_limit = 0;
   core_cycles(40);
-  for (int i = 0; i < 64; i++) fetch_add(address_of(40 + i % 4, 1, 5'(4 * (i % 8))), 3'd2, 32'(i));
+  for (int i = 0; i < 64 + u_tl.completion_credits; i++) begin
+    fetch_add(address_of(40 + i % 4, 1, 5'(4 * (i % 8))), 3'd2, 32'(i));
+  end
   core_cycles(400);
   u_fab.snoop_after_fill(line_of(70), 2'd0, 0);
   fetch_add(address_of(70, 0, 0), 3'd3, 64'd77);
