@@ -5,12 +5,12 @@ Each row is one run of the flow at the slow corner (SS, 0.63 V, 100 C) with
 5% OCV, the specified uncertainty and ideal clocks. Slack is in ps. Hold,
 overflow and DRC are not judged before clock tree synthesis and routing.
 
-========================= ======== ========= ======== ======== ======== ===== ======== ===== ========= ==========
-Run                       Depth    Stage     core WNS link WNS ring WNS TNS   Hold     Overfl DRC      Area um2
-========================= ======== ========= ======== ======== ======== ===== ======== ===== ========= ==========
-scan_allocation_depth32   32       scan      ..       ..       ..       ..    ..       ..    ..        ..
-place_depth24             24       placement +37      +386     +4542    0     not run  n/a   not run   13,368
-========================= ======== ========= ======== ======== ======== ===== ======== ===== ========= ==========
+========================= ===== ========= ======== ======== ======== ===== ======== ======== ======= ========
+Run                       Depth Stage     core WNS link WNS ring WNS TNS   Hold     Overflow DRC     Area um2
+========================= ===== ========= ======== ======== ======== ===== ======== ======== ======= ========
+scan_allocation_depth32   32    scan      ..       ..       ..       ..    ..       ..       ..      ..
+place_depth24             24    placement +37      +386     +4542    0     not run  not run  not run 13,368
+========================= ===== ========= ======== ======== ======== ===== ======== ======== ======= ========
 
 Cell counts after synthesis, at each accepted tracker depth:
 

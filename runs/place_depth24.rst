@@ -16,8 +16,7 @@ line buffer             stacked at the east edge
 ======================= =========================
 
 ========= ============ ============ ==========
-Clock     WNS after    WNS placed   TNS placed
-          repair_design
+Clock     WNS buffered WNS placed   TNS placed
 ========= ============ ============ ==========
 core_clk  +40          +37          0
 link_clk  +368         +386         0
