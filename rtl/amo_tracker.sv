@@ -165,7 +165,12 @@ module amo_tracker
     end
   end
 
-  assign becoming_free = done_onehot & is_evicting & ~waiting;
+  // a line given up with waiters is released and asks again once its head holds a completion entry
+  logic [DEPTH-1:0] released;
+  logic [DEPTH-1:0] regrant_pick;
+
+  assign becoming_free = (done_onehot & is_evicting & ~waiting) | (released & ~waiting);
+  assign regrant_pick = lowest(released & waiting);
 
   // snoop in progress
   logic                   snoop_valid;
@@ -206,6 +211,8 @@ module amo_tracker
   logic                   d2_wait_free;
   logic                   d2_alloc_want;
   logic                   d2_join;
+  logic                   d2_join_reserve;
+  logic                   d2_join_ok;
   logic                   d2_alloc;
   logic                   d2_enqueue;
   logic                   d2_can_reserve;
@@ -226,7 +233,8 @@ module amo_tracker
   assign d2_join = d2_valid && d2_supported && d2_hit && !d2_hit_evicting;
 
   // a line given up with waiters reserves for its head first, so d2 waits a cycle
-  assign rerequest_reserve = (|(done_onehot & is_evicting & waiting & ~head_reserved_q)) && cpl_avail_one;
+  // the regrant reservation goes first, so d2 waits a cycle
+  assign rerequest_reserve = (regrant_pick != '0) && cpl_avail_one;
   assign d2_can_reserve = cpl_avail_one && !rerequest_reserve;
 
   // issue is busy with the second beat of a line write in the cycle after its first
@@ -235,10 +243,13 @@ module amo_tracker
   assign d2_alloc = d2_alloc_want && d2_can_reserve;
   assign d2_noline = (noline_unsupported || noline_retry) && d2_can_reserve && !second_beat;
   assign d2_status = noline_unsupported ? STATUS_UNSUPPORTED : STATUS_RETRY;
-  assign d2_accept = d2_join || d2_alloc || d2_noline;
-  assign reserve_d2 = rerequest_reserve || d2_alloc || d2_noline;
-  assign d2_direct = d2_join ? (d2_match & ~waiting & issuable) : '0;
-  assign d2_enqueue = d2_join && !(issue_valid && issue_direct);
+  // a request that becomes the head of a pending entry with no waiter reserves in d2
+  assign d2_join_reserve = d2_join && (|(d2_match & is_pending & ~waiting));
+  assign d2_join_ok = d2_join && (!d2_join_reserve || d2_can_reserve);
+  assign d2_accept = d2_join_ok || d2_alloc || d2_noline;
+  assign reserve_d2 = rerequest_reserve || d2_alloc || d2_noline || (d2_join_ok && d2_join_reserve);
+  assign d2_direct = d2_join_ok ? (d2_match & ~waiting & issuable) : '0;
+  assign d2_enqueue = d2_join_ok && !(issue_valid && issue_direct);
 
   // match vector, corrected as it is registered and in every cycle that d2 holds
   logic d1_same_line;
@@ -465,7 +476,7 @@ module amo_tracker
   end
 
   assign own_blocked = snoop_valid && !(snoop_ready && snoop_hit) && (own_addr == snoop_line);
-  assign own_valid = (request_due != '0) && !own_blocked;
+  assign own_valid = (request_due != '0) && !own_blocked && !queue_rst;
   assign own_id = index_of(own_pick);
 
   // slot table
@@ -521,14 +532,26 @@ module amo_tracker
         state[e] <= STATE_OWNED;
       end else if (queue_rst && is_pending[e] && filled[e]) begin
         state[e] <= STATE_OWNED;
+      end else if (queue_rst && is_pending[e] && request_due[e]) begin
+        state[e] <= STATE_FREE;
       end else if (is_busy[e] && (busy_count[e] == 3'd1)) begin
         state[e] <= STATE_OWNED;
       end else if (snoop_fire && snoop_invalidate && snoop_hit_vector[e]) begin
         state[e] <= STATE_EVICTING;
       end else if (evict_fire && victim[e]) begin
         state[e] <= STATE_EVICTING;
-      end else if (done_onehot[e] && is_evicting[e]) begin
-        state[e] <= waiting[e] ? STATE_PENDING : STATE_FREE;
+      end else if (becoming_free[e]) begin
+        state[e] <= STATE_FREE;
+      end else if (rerequest_reserve && regrant_pick[e]) begin
+        state[e] <= STATE_PENDING;
+      end
+
+      if (rst) begin
+        released[e] <= 1'b0;
+      end else if (done_onehot[e] && is_evicting[e] && waiting[e]) begin
+        released[e] <= 1'b1;
+      end else if (becoming_free[e] || (rerequest_reserve && regrant_pick[e])) begin
+        released[e] <= 1'b0;
       end
 
       if (rst) begin
@@ -541,7 +564,9 @@ module amo_tracker
 
       if (rst) begin
         request_due[e] <= 1'b0;
-      end else if (alloc_here || (done_onehot[e] && is_evicting[e] && waiting[e])) begin
+      end else if (queue_rst && is_pending[e]) begin
+        request_due[e] <= 1'b0;
+      end else if (alloc_here || (rerequest_reserve && regrant_pick[e])) begin
         request_due[e] <= 1'b1;
       end else if (own_valid && own_ready && own_pick[e]) begin
         request_due[e] <= 1'b0;
@@ -587,13 +612,13 @@ module amo_tracker
         head_reserved_q[e] <= 1'b0;
       end else if (alloc_here || (join_here && (!waiting[e] || empties))) begin
         waiting[e] <= 1'b1;
-        head_reserved_q[e] <= alloc_here;
+        head_reserved_q[e] <= alloc_here || d2_join_reserve;
       end else if (empties) begin
         waiting[e] <= 1'b0;
         head_reserved_q[e] <= 1'b0;
       end else if (pop_here) begin
         head_reserved_q[e] <= 1'b0;
-      end else if (rerequest_reserve && done_onehot[e]) begin
+      end else if (rerequest_reserve && regrant_pick[e]) begin
         head_reserved_q[e] <= 1'b1;
       end
 
@@ -614,6 +639,6 @@ module amo_tracker
   end
 
   assign stat_entries_used = 6'(DEPTH) - free_count;
-  assign tracker_busy = |(~is_free & ~is_owned) || (waiting != '0) || snoop_valid || (request_due != '0) || answer_active || evict_want || evict_started;
+  assign tracker_busy = |(~is_free & ~is_owned) || (released != '0) || (waiting != '0) || snoop_valid || (request_due != '0) || answer_active || evict_want || evict_started;
 
 endmodule
