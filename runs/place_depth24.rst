@@ -34,4 +34,11 @@ The slack is positive, but it holds with ideal clocks, on SLVT cells, and
 with 48 levels of logic. Once the tree adds skew and wires are extracted it
 will likely be lost, so the path is left to the tracker's RTL to shorten.
 
+The early sign-off run on the placed DEF read both modes' constraints::
+
+    PASS  exceptions   3 of 3 items passed, 134 s
+    PASS  constrained  19 of 19 items passed, 134 s
+    PASS  sdc          22 of 22 items passed, 135 s
+    SIGNOFF PARTIAL sundowner_amo (not signed off): 5 passed
+
 Not run: clock tree, routing, hold, and the fast corner.

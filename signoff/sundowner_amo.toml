@@ -21,3 +21,27 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# scan ports in the functional mode, on the budget of their chain's interface
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and the chains are stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "link_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a reset synchronizer in every domain that it clears"
+
+[[crossing]]
+scheme = "static"
+from = ["ring_station"]
+reason = "the station address is a strap that holds while ring_rst_n is high"
