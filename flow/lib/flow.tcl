@@ -95,3 +95,32 @@ proc place_edge_pins {ports edge from to layers} {
     }
     return $step
 }
+
+# every endpoint timed, every register clocked, no loop
+proc check_constraints {name} {
+    set file $::env(FLOW_OUT)/$name.constraints.rpt
+    check_setup -unconstrained_endpoints -no_clock -loops -verbose > $file
+    set text [string trim [read [set channel [open $file]]]]
+    close $channel
+    if {$text ne ""} { error "constraints: $name has gaps, see $file\n[string range $text 0 400]" }
+}
+
+# macros in the core, unturned but for mirrors, overlapping nothing
+proc check_macros {} {
+    set core [[ord::get_db_block] getCoreArea]
+    set macros [macro_instances]
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {[$inst getOrient] ni {R0 MX MY R180}} { error "macros: [$inst getName] is turned [$inst getOrient]" }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "macros: [$inst getName] leaves the core"
+        }
+        foreach other $macros {
+            if {$other eq $inst} continue
+            set near [$other getBBox]
+            if {[$box xMin] < [$near xMax] && [$near xMin] < [$box xMax] && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
+                error "macros: [$inst getName] overlaps [$other getName]"
+            }
+        }
+    }
+}

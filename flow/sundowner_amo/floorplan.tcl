@@ -7,6 +7,7 @@ link_design $design
 read_sdc $::env(FLOW_ROOT)/constraints/func.sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use
+check_constraints 1_synth
 
 # measured area, with every flop counted as its scan twin
 set cell_area 0.0
@@ -128,5 +129,8 @@ source $::env(FLOW_ROOT)/flow/sundowner_amo/pins.tcl
 source $::env(FLOW_ROOT)/flow/sundowner_amo/power.tcl
 source $::env(FLOW_ROOT)/flow/sundowner_amo/clock.tcl
 
+check_macros
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
 set_routing_layers -signal $signal_layers
 save_stage 2_floorplan

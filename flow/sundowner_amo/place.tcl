@@ -21,7 +21,15 @@ report_stage 3_2_design
 repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose
+check_macros
+
+# repair cells join the supply nets too
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 estimate_parasitics -placement
+check_constraints 3_place
 report_stage 3_place
 save_stage 3_place
 write_verilog $::env(FLOW_OUT)/3_place.v
