@@ -7,6 +7,10 @@ PNR_DIR := $(BUILD)/pnr
 FLOW_LIBRARY := $(wildcard flow/lib/*.tcl) flow/sundowner_amo/setup.tcl
 LAYOUT_ENV := FLOW_ROOT=$(CURDIR) FLOW_OUT=$(CURDIR)/$(PNR_DIR) FLOW_NETLIST=$(CURDIR)/$(SYNTH_DIR)/$(TOP).v
 
+# a constraint that names nothing, or does nothing, stops the flow
+UNMATCHED := STA-0363|STA-0364|STA-0366|STA-0471|SDC-002
+check_unmatched = ! grep -E '$(UNMATCHED)' $(1)
+
 .PHONY: synth floorplan place cell-counts
 
 synth: $(SYNTH_DIR)/$(TOP).v
@@ -16,18 +20,21 @@ place: $(PNR_DIR)/3_place.odb
 $(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) constraints/func.sdc tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH) --run-record $(SYNTH_DIR)/record.json tools/synth.tcl $(TOP) $(TRACKER_DEPTH) $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
-	grep -E 'FLOW-040|area' $(SYNTH_DIR)/synth.log | head -3
+	$(call check_unmatched,$(SYNTH_DIR)/synth.log)
+	grep -E 'FLOW-040' $(SYNTH_DIR)/synth.log
 
 $(PNR_DIR)/2_floorplan.odb: $(SYNTH_DIR)/$(TOP).v $(FLOW_LIBRARY) constraints/func.sdc \
 		flow/sundowner_amo/floorplan.tcl flow/sundowner_amo/pins.tcl flow/sundowner_amo/power.tcl flow/sundowner_amo/clock.tcl
 	mkdir -p $(PNR_DIR)
 	$(LAYOUT_ENV) $(PNR) -exit flow/sundowner_amo/floorplan.tcl > $(PNR_DIR)/2_floorplan.log 2>&1 || (tail -30 $(PNR_DIR)/2_floorplan.log; exit 1)
+	$(call check_unmatched,$(PNR_DIR)/2_floorplan.log)
 	grep -E '^(floorplan|region|pins|clock|scan):' $(PNR_DIR)/2_floorplan.log
 
 $(PNR_DIR)/3_place.odb: $(PNR_DIR)/2_floorplan.odb $(FLOW_LIBRARY) constraints/func.sdc \
 		flow/sundowner_amo/place.tcl flow/sundowner_amo/scan.tcl
 	$(LAYOUT_ENV) $(PNR) -exit flow/sundowner_amo/place.tcl > $(PNR_DIR)/3_place.log 2>&1 || (tail -30 $(PNR_DIR)/3_place.log; exit 1)
-	grep -E '^(scan|stage):' $(PNR_DIR)/3_place.log
+	$(call check_unmatched,$(PNR_DIR)/3_place.log)
+	grep -E '^(scan:|stage )' $(PNR_DIR)/3_place.log
 
 # cell counts at each accepted tracker depth
 cell-counts:
