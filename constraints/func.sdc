@@ -70,9 +70,12 @@ set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 5000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
-# The station address is a strap that holds while ring_rst_n is high, so it is
-# bounded to one core period and needs no hold check.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {ring_station[*]}]
+# The station address is a strap that holds while ring_rst_n is high. It
+# takes the ring budget, and its paths into the core domain are bounded to
+# that budget and one core period, with no hold check.
+set_input_delay {*}$ring_outside -max 5000 [get_ports {ring_station[*]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {ring_station[*]}]
+set_max_delay 6250 -ignore_clock_latency -from [get_ports {ring_station[*]}]
 set_false_path -hold -from [get_ports {ring_station[*]}]
 
 # Resets are asserted asynchronously and released through a synchronizer in

@@ -70,6 +70,8 @@ set_output_delay {*}$ring_outside -max 4000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # The station address is a strap that holds through shift.
+set_input_delay {*}$ring_outside -max 4000 [get_ports {ring_station[*]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {ring_station[*]}]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {ring_station[*]}]
 set_false_path -hold -from [get_ports {ring_station[*]}]
 
