@@ -3,7 +3,7 @@ module amo_alu
 (
   input  logic                      clk,
 
-  // x0 operands from the ingress queue
+  // operands from the ingress queue, read in x0 and valid in x1
   input  logic                      x0_valid,
   input  logic [OPD_ATTR_LSB-1:0]   opd_data,
 
@@ -25,18 +25,17 @@ module amo_alu
   output logic                      w0_modified
 );
 
-  // x0 operand capture
+  // operands arrive from the ingress macros in x1
   logic                  x1_valid;
   logic [HALF_WIDTH-1:0] x1_data;
   logic [BYTE_COUNT-1:0] x1_enables;
 
   always_ff @(posedge clk) begin
     x1_valid <= x0_valid;
-    if (x0_valid) begin
-      x1_data <= opd_data[HALF_WIDTH-1:0];
-      x1_enables <= opd_data[OPD_BE_LSB +: BYTE_COUNT];
-    end
   end
+
+  assign x1_data = opd_data[HALF_WIDTH-1:0];
+  assign x1_enables = opd_data[OPD_BE_LSB +: BYTE_COUNT];
 
   // x1 half-line source
   logic [HALF_WIDTH-1:0] w1_data;

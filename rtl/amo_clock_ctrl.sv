@@ -37,7 +37,8 @@ module amo_clock_ctrl (
     wake_fill <= fab_fill_valid;
   end
 
-  // enables for the next edge; every gate is open while any core reset is asserted
+  // enables for the next edge; every gate is open while any core reset is asserted.
+  // waiting heads read their operands from the ingress macros, so the tracker keeps that gate open
   logic force_open;
   logic line_activity;
   logic enable_ingress;
@@ -52,7 +53,7 @@ module amo_clock_ctrl (
   assign linebuf_enable_next = force_open || line_activity;
 
   always_ff @(posedge core_clk) begin
-    enable_ingress <= force_open || dispatch_busy || iq_retire_busy;
+    enable_ingress <= force_open || dispatch_busy || iq_retire_busy || tracker_busy || issue_busy;
     enable_tracker <= force_open || line_activity || fabric_ready_high;
     enable_linebuf <= force_open || line_activity || fabric_ready_high;
     enable_cpl <= force_open || completion_busy || issue_busy || dispatch_busy;

@@ -14,7 +14,7 @@ module amo_completion
   output logic                      cpl_avail_one,
   output logic                      cpl_avail_two,
 
-  // x0 completion fields from the operand word
+  // requester fields from the operand word, valid in x1
   input  logic                      x0_valid,
   input  logic [31:0]               opd_fields,
 
@@ -92,10 +92,10 @@ module amo_completion
     end
   end
 
+  // the operand word is the macro output in x1
+  assign fields_x1 = opd_fields;
+
   always_ff @(posedge clk) begin
-    if (x0_valid) begin
-      fields_x1 <= opd_fields;
-    end
     if (valid_x1) begin
       fields_x2 <= fields_x1;
     end

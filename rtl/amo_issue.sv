@@ -296,15 +296,22 @@ module amo_issue
   assign issue_direct = fire && chosen_direct;
   assign reserve_issue = fire && !(|(pick & reserved_of));
 
-  assign iq_opd_ren = fire || second_pending || d2_noline;
-
-  always_comb begin
-    if (second_pending) begin
-      iq_opd_raddr = second_flip ? second_slot : second_slot + 6'd1;
-    end else if (d2_noline) begin
-      iq_opd_raddr = d2_slot;
+  // the operand read is registered and reaches the macro in x0, so its data arrives in x1
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      iq_opd_ren <= 1'b0;
     end else begin
-      iq_opd_raddr = chosen_flip ? chosen_slot + 6'd1 : chosen_slot;
+      iq_opd_ren <= fire || second_pending || d2_noline;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (second_pending) begin
+      iq_opd_raddr <= second_flip ? second_slot : second_slot + 6'd1;
+    end else if (d2_noline) begin
+      iq_opd_raddr <= d2_slot;
+    end else begin
+      iq_opd_raddr <= chosen_flip ? chosen_slot + 6'd1 : chosen_slot;
     end
   end
 

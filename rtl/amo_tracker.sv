@@ -280,7 +280,6 @@ module amo_tracker
   // issue and pop
   logic [DEPTH-1:0] issue_onehot;
   logic [DEPTH-1:0] pop_onehot;
-  logic [5:0]       pop_next;
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
@@ -298,13 +297,25 @@ module amo_tracker
     end
   end
 
+  // each list keeps the waiter after its head ready, so a pop only moves registers; after a
+  // pop the lookahead is refilled from the next-slot table in the following cycle
+  logic [5:0]       ahead [DEPTH];
+  logic [1:0]       ahead_kind [DEPTH];
+  logic [DEPTH-1:0] ahead_half;
+  logic [DEPTH-1:0] refill;
+  logic [5:0]       refill_slot;
+  logic [1:0]       refill_kind;
+  logic             refill_half;
+
   always_comb begin
-    logic [5:0] issued_head;
-    issued_head = '0;
+    logic [5:0] refill_head;
+    refill_head = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      issued_head = issued_head | (issue_onehot[e] ? head[e] : 6'd0);
+      refill_head = refill_head | (refill[e] ? head[e] : 6'd0);
     end
-    pop_next = next_slot[issued_head];
+    refill_slot = next_slot[refill_head];
+    refill_kind = slot_kind[refill_slot];
+    refill_half = slot_half[refill_slot];
   end
 
   // snoop answer
@@ -626,10 +637,37 @@ module amo_tracker
         head[e] <= d2_slot;
         head_kind[e] <= kind_of(d2_class);
         head_half_q[e] <= d2_half;
+      end else if (pop_here && refill[e]) begin
+        head[e] <= refill_slot;
+        head_kind[e] <= refill_kind;
+        head_half_q[e] <= refill_half;
       end else if (pop_here) begin
-        head[e] <= pop_next;
-        head_kind[e] <= slot_kind[pop_next];
-        head_half_q[e] <= slot_half[pop_next];
+        head[e] <= ahead[e];
+        head_kind[e] <= ahead_kind[e];
+        head_half_q[e] <= ahead_half[e];
+      end
+
+      // lookahead: the new head's successor is the joining request or comes from the table
+      begin
+        logic next_is_tail;
+        next_is_tail = refill[e] ? (refill_slot == tail[e]) : (ahead[e] == tail[e]);
+        if (rst || queue_rst || alloc_here || (join_here && (!waiting[e] || empties))) begin
+          refill[e] <= 1'b0;
+        end else if (pop_here) begin
+          refill[e] <= !empties && !next_is_tail;
+        end else begin
+          refill[e] <= 1'b0;
+        end
+      end
+
+      if (join_here && (pop_here ? (refill[e] ? (refill_slot == tail[e]) : (ahead[e] == tail[e])) : last_waiter[e])) begin
+        ahead[e] <= d2_slot;
+        ahead_kind[e] <= kind_of(d2_class);
+        ahead_half[e] <= d2_half;
+      end else if (refill[e] && !pop_here) begin
+        ahead[e] <= refill_slot;
+        ahead_kind[e] <= refill_kind;
+        ahead_half[e] <= refill_half;
       end
 
       if (alloc_here || join_here) begin
