@@ -49,7 +49,6 @@ module amo_line_buffer
   // port use in this cycle
   logic [1:0] write_use;
   logic [1:0] read_use;
-  logic [1:0] port_free;
   logic [1:0] fill_grant;
   logic [1:0] wb_grant;
   logic       wb_first;
@@ -58,17 +57,18 @@ module amo_line_buffer
     for (int half = 0; half < 2; half++) begin
       write_use[half] = w0_valid && (w0_half == half[0]);
       read_use[half] = lb_rd_en && (lb_rd_half == half[0]);
-      port_free[half] = !write_use[half] && !read_use[half];
     end
   end
 
-  // fills and writeback reads share a free cycle, taking turns when both wait
+  // fills and writeback reads share a free cycle, taking turns when both wait. issue launches
+  // no read on a half while a transfer waits for it, except the forced second beat of a line
+  // write, so the grant does not wait for the issue decision of the same cycle
   always_comb begin
     for (int half = 0; half < 2; half++) begin
       logic fill_wants;
       logic wb_wants;
-      fill_wants = fill_held && (fill_held_half == half[0]) && port_free[half] && !(lb_rd_second && (lb_rd_half == half[0]));
-      wb_wants = wbr_valid && (wbr_half == half[0]) && port_free[half] && !(lb_rd_second && (lb_rd_half == half[0]));
+      fill_wants = fill_held && (fill_held_half == half[0]) && !write_use[half] && !lb_rd_second;
+      wb_wants = wbr_valid && (wbr_half == half[0]) && !write_use[half] && !lb_rd_second;
       fill_grant[half] = fill_wants && !(wb_wants && wb_first);
       wb_grant[half] = wb_wants && !fill_grant[half];
     end
