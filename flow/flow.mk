@@ -3,7 +3,11 @@
 OPENROAD ?= openroad
 PLACED_DEF := $(PNR_DIR)/3_place.def
 
-.PHONY: check-floorplan check-floorplan-test picture early scan-constraints
+.PHONY: check-floorplan check-floorplan-test picture early scan-constraints pin-order
+
+# pin order from the port tables of the interface
+pin-order:
+	tclsh scripts/pin_order.tcl doc/interface.rst flow/sundowner_amo/pin_order.tcl
 
 # the placed design against the floorplan and scan targets
 check-floorplan: $(PLACED_DEF)
