@@ -104,10 +104,7 @@ module amo_issue
   logic [ENTRY_WIDTH-1:0] x0_entry;
   logic                   x0_half;
   logic [1:0]             x0_status;
-  logic [3:0]             x0_op;
-  logic [2:0]             x0_size;
-  logic [5:0]             x0_offset;
-  logic [3:0]             x0_tag;
+  logic                   x0_upper;
   logic [5:0]             x0_slot;
   logic                   x0_pair;
 
@@ -196,7 +193,6 @@ module amo_issue
   logic [ENTRY_WIDTH-1:0] second_entry;
   logic [5:0]             second_slot;
   logic                   second_flip;
-  logic [16:0]            second_info;
   logic [ENTRY_WIDTH-1:0] rotate;
   logic [DEPTH-1:0]       rotate_mask;
   logic [DEPTH-1:0]       rotate_pick;
@@ -239,7 +235,6 @@ module amo_issue
   logic                   chosen_covered;
   logic                   chosen_flip;
   logic [16:0]            slot_info [64];
-  logic [16:0]            chosen_info;
 
   assign chosen_entry = index_of(pick);
   assign chosen_direct = |(pick & d2_direct);
@@ -255,7 +250,6 @@ module amo_issue
       head_pick = head_pick | (pick[e] ? head_slot[6*e +: 6] : 6'd0);
     end
     chosen_slot = chosen_direct ? d2_slot : head_pick;
-    chosen_info = chosen_direct ? {d2_op, d2_size, d2_offset, d2_tag} : slot_info[head_pick];
   end
 
   always_ff @(posedge clk) begin
@@ -285,7 +279,6 @@ module amo_issue
       second_entry <= chosen_entry;
       second_slot <= chosen_slot;
       second_flip <= chosen_flip;
-      second_info <= chosen_info;
     end
   end
 
@@ -361,32 +354,45 @@ module amo_issue
       x0_entry <= second_entry;
       x0_half <= 1'b0;
       x0_status <= STATUS_SUCCESS;
-      {x0_op, x0_size, x0_offset, x0_tag} <= second_info;
+      x0_upper <= 1'b0;
       x0_slot <= second_slot;
       x0_pair <= 1'b1;
     end else if (second_pending || chosen_flip) begin
       x0_entry <= second_pending ? second_entry : chosen_entry;
       x0_half <= 1'b1;
       x0_status <= STATUS_SUCCESS;
-      x0_op <= OP_WRITE;
-      x0_size <= SIZE_LINE;
-      x0_offset <= 6'h20;
+      x0_upper <= 1'b1;
       x0_slot <= second_pending ? second_slot + 6'd1 : chosen_slot + 6'd1;
       x0_pair <= 1'b0;
     end else if (d2_noline) begin
       x0_entry <= '0;
       x0_half <= 1'b0;
       x0_status <= d2_status;
-      {x0_op, x0_size, x0_offset, x0_tag} <= {d2_op, d2_size, d2_offset, d2_tag};
+      x0_upper <= 1'b0;
       x0_slot <= d2_slot;
       x0_pair <= d2_pair;
     end else begin
       x0_entry <= chosen_entry;
       x0_half <= chosen_half;
       x0_status <= STATUS_SUCCESS;
-      {x0_op, x0_size, x0_offset, x0_tag} <= chosen_info;
+      x0_upper <= 1'b0;
       x0_slot <= chosen_slot;
       x0_pair <= chosen_pair;
+    end
+  end
+
+  // request fields from the slot table, read in x0 off the critical issue cycle
+  logic [3:0] x0_op;
+  logic [2:0] x0_size;
+  logic [5:0] x0_offset;
+  logic [3:0] x0_tag;
+
+  always_comb begin
+    {x0_op, x0_size, x0_offset, x0_tag} = slot_info[x0_slot];
+    if (x0_upper) begin
+      x0_op = OP_WRITE;
+      x0_size = SIZE_LINE;
+      x0_offset = 6'h20;
     end
   end
 
