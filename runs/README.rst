@@ -10,6 +10,7 @@ Run                       Depth Stage     core WNS link WNS ring WNS TNS   Hold 
 ========================= ===== ========= ======== ======== ======== ===== ======== ======== ======= ========
 scan_allocation_depth32   32    scan      ..       ..       ..       ..    ..       ..       ..      ..
 place_depth24             24    placement +37      +386     +4542    0     not run  not run  not run 13,368
+flow_checks               24    placement +99      +394     +4545    0     not run  not run  not run 13,466
 ========================= ===== ========= ======== ======== ======== ===== ======== ======== ======= ========
 
 Cell counts after synthesis, at each accepted tracker depth:
