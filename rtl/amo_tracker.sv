@@ -249,7 +249,9 @@ module amo_tracker
   assign d2_accept = d2_join_ok || d2_alloc || d2_noline;
   assign reserve_d2 = rerequest_reserve || d2_alloc || d2_noline || (d2_join_ok && d2_join_reserve);
   assign d2_direct = d2_join_ok ? (d2_match & ~waiting & issuable) : '0;
-  assign d2_enqueue = d2_join_ok && !(issue_valid && issue_direct);
+  // list registers take the d2 request whether or not it issues at once; only the waiting
+  // bit depends on the issue decision, which keeps that decision off the wide registers
+  assign d2_enqueue = d2_join_ok;
 
   // match vector, corrected as it is registered and in every cycle that d2 holds
   logic d1_same_line;
@@ -417,16 +419,25 @@ module amo_tracker
   assign evict_candidate = is_owned & ~waiting & ~answer_block & ~(snoop_valid ? snoop_match : '0) & ~(d2_valid ? d2_match : '0);
   assign evict_unused = evict_candidate & ~used;
 
+  // the choice is made from registered candidates and checked again when the eviction starts
+  logic [DEPTH-1:0] candidate_seen;
+  logic [DEPTH-1:0] unused_seen;
+
+  always_ff @(posedge clk) begin
+    candidate_seen <= evict_candidate;
+    unused_seen <= evict_unused;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       victim_valid <= 1'b0;
     end else begin
-      victim_valid <= |evict_candidate;
+      victim_valid <= |candidate_seen;
     end
   end
 
   always_ff @(posedge clk) begin
-    victim <= lowest((evict_unused != '0) ? evict_unused : evict_candidate);
+    victim <= lowest((unused_seen != '0) ? unused_seen : candidate_seen);
   end
 
   always_ff @(posedge clk) begin
@@ -510,7 +521,8 @@ module amo_tracker
   end
 
   always_ff @(posedge clk) begin
-    if (d2_enqueue && (|(d2_match & waiting & ~(pop_onehot & last_waiter)))) begin
+    // linking a waiter whose predecessor leaves in the same cycle is harmless, so the pop is not looked at
+    if (d2_enqueue && (|(d2_match & waiting))) begin
       next_slot[join_tail] <= d2_slot;
     end
   end
@@ -525,10 +537,12 @@ module amo_tracker
     for (int e = 0; e < DEPTH; e++) begin
       logic alloc_here;
       logic join_here;
+      logic direct_here;
       logic pop_here;
       logic empties;
       alloc_here = d2_alloc && free_pick[e];
       join_here = d2_enqueue && d2_match[e];
+      direct_here = issue_valid && issue_direct && issue_onehot[e];
       pop_here = pop_onehot[e];
       empties = pop_here && last_waiter[e];
 
@@ -608,8 +622,8 @@ module amo_tracker
         used[e] <= 1'b0;
       end else if (issue_onehot[e]) begin
         used[e] <= 1'b1;
-      end else if (evict_unused == '0) begin
-        used[e] <= used[e] && !evict_candidate[e];
+      end else if (unused_seen == '0) begin
+        used[e] <= used[e] && !candidate_seen[e];
       end
 
       if (alloc_here) begin
@@ -621,7 +635,7 @@ module amo_tracker
       if (rst || queue_rst) begin
         waiting[e] <= 1'b0;
         head_reserved_q[e] <= 1'b0;
-      end else if (alloc_here || (join_here && (!waiting[e] || empties))) begin
+      end else if (alloc_here || (join_here && (!waiting[e] || empties) && !direct_here)) begin
         waiting[e] <= 1'b1;
         head_reserved_q[e] <= alloc_here || d2_join_reserve;
       end else if (empties) begin
