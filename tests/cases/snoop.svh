@@ -56,7 +56,7 @@ task automatic test_snoop();
     check_snoop_bound("snoop during a same-line chain", 40);
   end
 
-  // O3 and review case 3: a snoop and a fill during a stream of atomics to one half
+  // O3 and R3: a snoop and a fill during a stream of atomics to one half
   for (int i = 0; i < 8; i++) write_half(address_of(40 + i, 0, 0), random_data(), '1);
   wait_quiet();
   for (int trial = 0; trial < 2; trial++) begin

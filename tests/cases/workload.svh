@@ -4,22 +4,39 @@ function automatic real port_latency(int unsigned id);
   return (u_tl.completion_time[id] - u_tl.sent_time[id]) / core_period_ns;
 endfunction
 
-task automatic isolated_latency(bit [3:0] op, bit [2:0] size, bit [51:0] address, output real latency);
-  int unsigned id;
+// both clocks repeat their phases every 5 ns, so a beat sent at a fixed point of that
+// period crosses both queues with the same delay
+function automatic realtime aligned_time(int phase);
+  realtime grid;
+  grid = 5.0 * $ceil(($realtime + 10.0) / 5.0);
+  return grid + 0.77 + phase;
+endfunction
+
+function automatic int phase_of(int unsigned id);
+  real offset;
+  offset = u_tl.sent_time[id] - 0.87;
+  offset = offset - 5.0 * $floor(offset / 5.0);
+  return int'(offset + 0.5) % 5;
+endfunction
+
+task automatic isolated_latency(bit [3:0] op, bit [2:0] size, bit [51:0] address, int phase, output int unsigned id);
   wait_quiet();
   core_cycles(40);
   id = request_counter + 1;
-  if (op == 4'd3) write_half(address, random_data(), $urandom);
-  else atomic(op, size, address, {$urandom, $urandom, $urandom, $urandom}, {$urandom, $urandom, $urandom, $urandom});
+  if (op == 4'd3) u_tl.push(make_header(4'd3, 3'd5, 0, address), $urandom, random_data(), aligned_time(phase));
+  else if (op > 4'd3) u_tl.push(make_header(op, size, 0, address), $urandom, random_data(), aligned_time(phase));
+  else atomic(op, size, address, {$urandom, $urandom, $urandom, $urandom}, {$urandom, $urandom, $urandom, $urandom},
+              aligned_time(phase));
   wait_quiet();
-  latency = port_latency(id);
 endtask
 
 task automatic test_workload();
   int owned_lines;
   int unsigned first_id;
   int unsigned last_id;
-  real latency;
+  int unsigned id;
+  real unsupported_at[5];
+  real internal_max;
   real unsupported_min;
   real owned_max;
   real stream_max;
@@ -48,34 +65,34 @@ task automatic test_workload();
   end
   wait_quiet();
 
-  // port latency of an unsupported request, the crossings' share
-  unsupported_min = 1.0e9;
-  for (int i = 0; i < 8; i++) begin
-    wait_quiet();
-    core_cycles(40 + i);
-    first_id = request_counter + 1;
-    raw_beat(4'd7, 3'd2, 0, address_of(i, 0, 0));
-    wait_quiet();
-    latency = port_latency(first_id);
-    if (latency > 0 && latency < unsupported_min) unsupported_min = latency;
+  // an unsupported request at each send phase gives the crossings' share, which
+  // owned-line requests sent at the same phase share exactly
+  for (int phase = 0; phase < 5; phase++) unsupported_at[phase] = 1.0e9;
+  for (int i = 0; i < 10; i++) begin
+    isolated_latency(4'd7, 3'd2, address_of(i, 0, 0), i % 5, id);
+    if (port_latency(id) < unsupported_at[i % 5]) unsupported_at[i % 5] = port_latency(id);
   end
+  unsupported_min = 1.0e9;
+  for (int phase = 0; phase < 5; phase++) if (unsupported_at[phase] < unsupported_min) unsupported_min = unsupported_at[phase];
 
   // isolated owned-line requests, every operation and both halves
   owned_max = 0;
-  for (int i = 0; i < 12; i++) begin
+  internal_max = 0;
+  for (int i = 0; i < 15; i++) begin
     bit [3:0] op;
     bit [2:0] size;
     op = i % 4;
     size = (op == 4'd2) ? 3'd2 + i % 3 : 3'd2 + i % 2;
-    isolated_latency(op, size, address_of(i, i % 2, (op == 4'd3) ? 5'd0 : 5'd16), latency);
-    if (latency > owned_max) owned_max = latency;
+    isolated_latency(op, size, address_of(i, i % 2, (op == 4'd3) ? 5'd0 : 5'd16), i % 5, id);
+    if (port_latency(id) > owned_max) owned_max = port_latency(id);
+    if (port_latency(id) - unsupported_at[phase_of(id)] > internal_max) internal_max = port_latency(id) - unsupported_at[phase_of(id)];
   end
 
   // one request every two core cycles, all in half 0 of different lines
   wait_quiet();
   core_cycles(40);
   first_id = request_counter + 1;
-  first_ns = $realtime + 10.0;
+  first_ns = aligned_time(0);
   for (int i = 0; i < 24; i++) begin
     fetch_add(address_of(i % owned_lines, 0, 5'(8 * (i % 4))), 3'd3, 64'(i + 1), first_ns + i * 2.0 * core_period_ns);
   end
@@ -84,6 +101,7 @@ task automatic test_workload();
   stream_max = 0;
   for (int unsigned id = first_id; id <= last_id; id++) begin
     if (port_latency(id) > stream_max) stream_max = port_latency(id);
+    if (port_latency(id) - unsupported_at[phase_of(id)] > internal_max) internal_max = port_latency(id) - unsupported_at[phase_of(id)];
   end
   if (stream_max > owned_max) owned_max = stream_max;
 
@@ -114,7 +132,9 @@ task automatic test_workload();
   // same-line burst: the atomics wait in the queue, then dispatch together
   u_ring.write_control(32'h0000_0026);
   first_id = request_counter + 1;
-  for (int i = 0; i < 48; i++) fetch_add(address_of(3, 1, 5'd8), 3'd3, 64'(i * 3 + 1));
+  // 61 atomics: 60 gaps of one core cycle span 75 ns, a whole number of both periods,
+  // so the first and last completion cross into the link clock at the same phase
+  for (int i = 0; i < 61; i++) fetch_add(address_of(3, 1, 5'd8), 3'd3, 64'(i * 3 + 1));
   last_id = request_counter;
   while (u_tl.queued() > 0) @(negedge link_clk);
   core_cycles(40);
@@ -167,8 +187,10 @@ task automatic test_workload();
 
   $display("FIGURE owned_cycles_per_request %0.3f", owned_cycles);
   $display("FIGURE same_line_cycles_per_atomic %0.3f", same_line_cycles);
-  $display("FIGURE owned_latency_cycles %0.1f", owned_max - unsupported_min + 2.0);
+  // an unsupported request is written to the completion queue from D2, two cycles after its header read
+  $display("FIGURE owned_latency_cycles %0.1f", internal_max + 2.0);
   $display("FIGURE owned_port_latency_cycles %0.1f", owned_max);
+  $display("FIGURE owned_stream_port_latency_cycles %0.1f", stream_max);
   $display("FIGURE unsupported_port_latency_cycles %0.1f", unsupported_min);
   $display("FIGURE cold_rate_pct %0.1f", cold_pct);
   $display("FIGURE tracker_depth %0d", model.depth);
