@@ -6,11 +6,23 @@ read_lef $platform/lef/fakeregfile_64x64.lef
 read_lef $platform/lef/fakeram7_64x256.lef
 read_def $::env(DEF)
 
-# cells, macros and the M9 straps only
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M9" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Rows" visible false
-save_image -resolution 0.2 $::env(IMAGE)
+# units in colours, by the regions of the plan
+set colour 0
+foreach units {
+    {u_link_rx u_link_tx}
+    {u_completion u_cpl_queue}
+    {u_dispatch u_ingress_queue}
+    {u_tracker u_issue u_alu}
+    {u_line_buffer u_fabric}
+    {u_ring}
+} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        foreach unit $units {
+            if {[string first $unit. $name] == 0} { gui::highlight_inst $name $colour; break }
+        }
+    }
+    incr colour
+}
+# cells and macros, without wires or the grid
+save_image -resolution 0.2 -display_option {Layers/* false} -display_option {Nets/* false} $::env(IMAGE)
