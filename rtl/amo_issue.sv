@@ -188,43 +188,29 @@ module amo_issue
     end
   end
 
-  // pick: granted heads, then the other heads in turn, then the d2 request
   logic                   second_pending;
   logic [ENTRY_WIDTH-1:0] second_entry;
   logic [5:0]             second_slot;
   logic                   second_flip;
-  logic [ENTRY_WIDTH-1:0] rotate;
-  logic [DEPTH-1:0]       rotate_mask;
-  logic [DEPTH-1:0]       rotate_pick;
+  logic [DEPTH-1:0]       head_eligible;
   logic [DEPTH-1:0]       pick;
   logic                   fire;
 
-  logic [DEPTH-1:0] head_eligible;
-
   assign head_eligible = eligible & ~d2_direct;
-  assign rotate_mask = ~((DEPTH'(1) << rotate) - DEPTH'(1));
-  assign rotate_pick = ((head_eligible & rotate_mask) != '0) ? lowest(head_eligible & rotate_mask) : lowest(head_eligible);
 
-  // every waiting head is older than the d2 request, so heads go first
+  // granted heads first, then the other heads by entry, then the d2 request; every waiting
+  // head is older than the d2 request, and pacing stops header reads while one waits
   always_comb begin
     if ((eligible & head_grant) != '0) begin
       pick = lowest(eligible & head_grant);
     end else if (head_eligible != '0) begin
-      pick = rotate_pick;
+      pick = lowest(head_eligible);
     end else begin
       pick = d2_direct;
     end
   end
 
   assign fire = !second_pending && !d2_noline && (eligible != '0);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      rotate <= '0;
-    end else if (fire && !(|(pick & d2_direct))) begin
-      rotate <= index_of(pick) + ENTRY_WIDTH'(1);
-    end
-  end
 
   // chosen operation
   logic [ENTRY_WIDTH-1:0] chosen_entry;

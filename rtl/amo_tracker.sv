@@ -647,41 +647,35 @@ module amo_tracker
         head_reserved_q[e] <= 1'b1;
       end
 
-      if (alloc_here || (join_here && (!waiting[e] || empties))) begin
-        head[e] <= d2_slot;
-        head_kind[e] <= kind_of(d2_class);
-        head_half_q[e] <= d2_half;
-      end else if (pop_here && refill[e]) begin
-        head[e] <= refill_slot;
-        head_kind[e] <= refill_kind;
-        head_half_q[e] <= refill_half;
-      end else if (pop_here) begin
-        head[e] <= ahead[e];
-        head_kind[e] <= ahead_kind[e];
-        head_half_q[e] <= ahead_half[e];
-      end
-
-      // lookahead: the new head's successor is the joining request or comes from the table
+      // list registers with and without a pop, chosen last by the issue decision
       begin
-        logic next_is_tail;
+        logic [8:0] new_word;
+        logic [8:0] head_word;
+        logic [8:0] ahead_word;
+        logic [8:0] refill_word;
+        logic [8:0] successor;
+        logic       next_is_tail;
+        logic [8:0] head_keep;
+        logic [8:0] head_taken;
+        logic [8:0] ahead_keep;
+        logic [8:0] ahead_taken;
+        new_word = {d2_slot, kind_of(d2_class), d2_half};
+        head_word = {head[e], head_kind[e], head_half_q[e]};
+        ahead_word = {ahead[e], ahead_kind[e], ahead_half[e]};
+        refill_word = {refill_slot, refill_kind, refill_half};
+        successor = refill[e] ? refill_word : ahead_word;
         next_is_tail = refill[e] ? (refill_slot == tail[e]) : (ahead[e] == tail[e]);
-        if (rst || queue_rst || alloc_here || (join_here && (!waiting[e] || empties))) begin
+        head_keep = (alloc_here || (join_here && !waiting[e])) ? new_word : head_word;
+        head_taken = (join_here && last_waiter[e]) ? new_word : successor;
+        ahead_keep = (join_here && last_waiter[e]) ? new_word : (refill[e] ? refill_word : ahead_word);
+        ahead_taken = (join_here && next_is_tail) ? new_word : ahead_word;
+        {head[e], head_kind[e], head_half_q[e]} <= pop_here ? head_taken : head_keep;
+        {ahead[e], ahead_kind[e], ahead_half[e]} <= pop_here ? ahead_taken : ahead_keep;
+        if (rst || queue_rst) begin
           refill[e] <= 1'b0;
-        end else if (pop_here) begin
-          refill[e] <= !empties && !next_is_tail;
         end else begin
-          refill[e] <= 1'b0;
+          refill[e] <= pop_here && !last_waiter[e] && !next_is_tail;
         end
-      end
-
-      if (join_here && (pop_here ? (refill[e] ? (refill_slot == tail[e]) : (ahead[e] == tail[e])) : last_waiter[e])) begin
-        ahead[e] <= d2_slot;
-        ahead_kind[e] <= kind_of(d2_class);
-        ahead_half[e] <= d2_half;
-      end else if (refill[e] && !pop_here) begin
-        ahead[e] <= refill_slot;
-        ahead_kind[e] <= refill_kind;
-        ahead_half[e] <= refill_half;
       end
 
       if (alloc_here || join_here) begin
