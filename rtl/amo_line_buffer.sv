@@ -103,19 +103,9 @@ module amo_line_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fill_written_valid <= 1'b0;
-    end else begin
-      fill_written_valid <= |fill_grant;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (|fill_grant) begin
-      fill_written_entry <= fill_held_entry;
-    end
-  end
+  // the tracker counts the beat in the cycle of its write
+  assign fill_written_valid = |fill_grant;
+  assign fill_written_entry = fill_held_entry;
 
   // macros, one half-line each
   logic [1:0]             macro_enable;
@@ -184,6 +174,6 @@ module amo_line_buffer
     end
   end
 
-  assign line_buffer_busy = fill_held || fill_written_valid || (|read_issued);
+  assign line_buffer_busy = fill_held || (|read_issued);
 
 endmodule

@@ -419,14 +419,13 @@ module amo_tracker
   assign evict_candidate = is_owned & ~waiting & ~answer_block & ~(snoop_valid ? snoop_match : '0) & ~(d2_valid ? d2_match : '0);
   assign evict_unused = evict_candidate & ~used;
 
-  // the choice is made from registered candidates and checked again when the eviction starts
+  // the victim is chosen from owned lines with no waiters and checked against snoops, the d2
+  // request and a pending answer when the eviction starts
   logic [DEPTH-1:0] candidate_seen;
   logic [DEPTH-1:0] unused_seen;
 
-  always_ff @(posedge clk) begin
-    candidate_seen <= evict_candidate;
-    unused_seen <= evict_unused;
-  end
+  assign candidate_seen = is_owned & ~waiting;
+  assign unused_seen = candidate_seen & ~used;
 
   always_ff @(posedge clk) begin
     if (rst) begin
