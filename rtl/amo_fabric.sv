@@ -186,24 +186,30 @@ module amo_fabric
   logic                   fill_pop;
   logic [2:0]             fill_count;
 
-  assign fill_taken = fill_pin_valid && fill_ready_sampled;
-  assign fill_pop = fill_skid_valid[0] && fill_ready;
+  // a beat goes straight from the pin register to the line buffer when the skid is empty
+  logic fill_direct;
+  logic fill_push;
 
-  assign fill_valid = fill_skid_valid[0];
-  assign fill_id = fill_skid_id[0];
-  assign fill_half = fill_skid_half[0];
-  assign fill_data = fill_skid_data[0];
+  assign fill_taken = fill_pin_valid && fill_ready_sampled;
+  assign fill_direct = !fill_skid_valid[0] && fill_taken;
+  assign fill_pop = fill_skid_valid[0] && fill_ready;
+  assign fill_push = fill_taken && !(fill_direct && fill_ready);
+
+  assign fill_valid = fill_skid_valid[0] || fill_direct;
+  assign fill_id = fill_skid_valid[0] ? fill_skid_id[0] : fill_pin_id;
+  assign fill_half = fill_skid_valid[0] ? fill_skid_half[0] : fill_pin_half;
+  assign fill_data = fill_skid_valid[0] ? fill_skid_data[0] : fill_pin_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fill_skid_valid[0] <= 1'b0;
       fill_skid_valid[1] <= 1'b0;
     end else if (fill_pop) begin
-      fill_skid_valid[0] <= fill_skid_valid[1] || fill_taken;
-      fill_skid_valid[1] <= fill_skid_valid[1] && fill_taken;
+      fill_skid_valid[0] <= fill_skid_valid[1] || fill_push;
+      fill_skid_valid[1] <= fill_skid_valid[1] && fill_push;
     end else begin
-      fill_skid_valid[0] <= fill_skid_valid[0] || fill_taken;
-      fill_skid_valid[1] <= fill_skid_valid[1] || (fill_skid_valid[0] && fill_taken);
+      fill_skid_valid[0] <= fill_skid_valid[0] || fill_push;
+      fill_skid_valid[1] <= fill_skid_valid[1] || (fill_skid_valid[0] && fill_push);
     end
   end
 
@@ -221,7 +227,7 @@ module amo_fabric
       fill_skid_id[1] <= fill_pin_id;
       fill_skid_half[1] <= fill_pin_half;
       fill_skid_data[1] <= fill_pin_data;
-    end else if (fill_taken) begin
+    end else if (fill_push) begin
       if (!fill_skid_valid[0]) begin
         fill_skid_id[0] <= fill_pin_id;
         fill_skid_half[0] <= fill_pin_half;
@@ -235,7 +241,7 @@ module amo_fabric
   end
 
   // the beat that the present ready may take is not in the pin register yet, so it is counted
-  assign fill_count = 3'(fill_skid_valid[0]) + 3'(fill_skid_valid[1]) + 3'(fill_taken) + 3'(fab_fill_ready) - 3'(fill_pop);
+  assign fill_count = 3'(fill_skid_valid[0]) + 3'(fill_skid_valid[1]) + 3'(fill_push) + 3'(fab_fill_ready) - 3'(fill_pop);
 
   always_ff @(posedge clk) begin
     if (port_rst) begin
