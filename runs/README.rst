@@ -11,17 +11,25 @@ Run                       Depth Stage     core WNS link WNS ring WNS TNS   Hold 
 scan_allocation_depth32   32    scan      ..       ..       ..       ..    ..       ..       ..      ..
 place_depth24             24    placement +37      +386     +4542    0     not run  not run  not run 13,368
 flow_checks               24    placement +99      +394     +4545    0     not run  not run  not run 13,466
+place_3908e41             24    placement +70      +391     +4543    0     not run  not run  not run 13,177
 ========================= ===== ========= ======== ======== ======== ===== ======== ======== ======= ========
 
-Cell counts after synthesis, at each accepted tracker depth:
+Cell counts after synthesis, at each accepted tracker depth, on the RTL of
+commit 3908e41 and on the first full RTL. The RTL still changes, and the count
+at one depth has moved by about 2% between runs.
 
-===== ======== ========= ========
-Depth Cells    Registers Area um2
-===== ======== ========= ========
-24    49,037   10,864    11,959
-32    53,693   11,496    12,559
-40    59,981   12,128    13,259
-48    65,748   12,760    13,929
-===== ======== ========= ========
+===== ============ ========= ======== ===================
+Depth Cells        Registers Area um2 Cells, first count
+===== ============ ========= ======== ===================
+24    49,249       10,787    11,982   49,037
+32    55,223       11,507    12,678   53,693
+40    60,719       12,227    13,390   59,981
+48    65,503       12,947    14,042   65,748
+===== ============ ========= ======== ===================
 
-The area includes the 11 macros (5,219 um2 by their LEF outlines).
+The area includes the 11 macros (5,219 um2 by their LEF outlines). Depth 24
+is nearest 48,000 cells.
+
+The last run (RTL of commit 3908e41) passed the floorplan check at 54.0%
+utilization, the equivalence proof of its placed netlist, and the early
+sign-off run in both modes (SIGNOFF PARTIAL).
