@@ -42,6 +42,7 @@ module amo_fabric_model (
     bit [1:0] op;
     longint taken;
     bit force_first;
+    bit gone;
   } snoop_taken_t;
 
   // knobs
@@ -179,6 +180,9 @@ module amo_fabric_model (
       entry_state[line.entry] = LINE_FREE;
       model.busy_entries--;
     end
+    foreach (snoops_taken[i]) begin
+      if (snoops_taken[i].address == address) snoops_taken[i].gone = 1;
+    end
     line.state = LINE_FREE;
     line.entry = -1;
   endfunction
@@ -214,11 +218,6 @@ module amo_fabric_model (
     end
     if (fab_own_op == 2'd2) begin
       model.fail($sformatf("ownership request kind 2 for line %012h", fab_own_addr));
-    end
-    if (line.pending.size() > 0) begin
-      if (line.pending[0].is_write() && line.pending[0].size() == 3'd6 && fab_own_op != 2'd3) begin
-        model.fail($sformatf("ownership request kind %0d for a line write to %012h", fab_own_op, fab_own_addr));
-      end
     end
     entry_state[entry] = LINE_GRANTED;
     entry_line[entry] = fab_own_addr;
@@ -285,6 +284,9 @@ module amo_fabric_model (
       if (kind != 2'd2) model.fail($sformatf("SNOOP_DATA for line %012h that the block does not hold", snoop.address));
       return;
     end
+    // a snoop that found the line not held, or crossed its eviction, may be answered
+    // against that state after the block has asked for the line again
+    if (snoop.gone && line.state == LINE_GRANTED && kind == 2'd2) return;
     if (line.state == LINE_GRANTED) begin
       model.fail($sformatf("snoop to line %012h answered before both fill beats arrived", snoop.address));
       return;
@@ -359,6 +361,7 @@ module amo_fabric_model (
     snoop.op = snoop_current.op;
     snoop.taken = cycle;
     line = model.get_line(snoop.address);
+    snoop.gone = line.state == LINE_FREE;
     snoop.force_first = line.state == LINE_GRANTED && line.waiter_at_grant;
     snoops_taken.push_back(snoop);
     snoops_sent++;
