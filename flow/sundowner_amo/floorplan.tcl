@@ -42,10 +42,6 @@ initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
 source $platform/openRoad/make_tracks.tcl
 
 # macros by data flow; pins of both kinds sit on the west edge in R0
-set regfile_width 8.360
-set regfile_height 28.000
-set ram_width 33.250
-set ram_height 46.800
 set macro_floor $south_keepout
 set ingress [lsort -dictionary [lmap inst [instances_matching u_ingress_queue*] {
     if {![[$inst getMaster] isBlock] || [string match *header* [$inst getName]]} continue
@@ -68,6 +64,12 @@ set line_buffer [lsort -dictionary [lmap inst [instances_matching u_line_buffer*
 if {[llength $ingress] != 6 || [llength $completion] != 3 || [llength $line_buffer] != 2} {
     error "floorplan: expected 6 ingress, 3 completion and 2 line-buffer macros, found [llength $ingress], [llength $completion], [llength $line_buffer]"
 }
+set regfile [[[ord::get_db_block] findInst [lindex $ingress 0]] getMaster]
+set regfile_width [microns [$regfile getWidth]]
+set regfile_height [microns [$regfile getHeight]]
+set ram [[[ord::get_db_block] findInst [lindex $line_buffer 0]] getMaster]
+set ram_width [microns [$ram getWidth]]
+set ram_height [microns [$ram getHeight]]
 
 # link band below the queues, which stand at the same height
 set queue_y [snap [expr {$core_y0 + max($macro_floor + $macro_halo, 0.25 * $core_height)}] $row_height]
