@@ -21,10 +21,10 @@ ci:
 ci-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out $(BUILD)/ci/function
 
-ci-flow: place-global
+ci-flow: place
 
 ci-equiv: equiv
 
 ci-early: early
 
-ci-floorplan: check-floorplan
+ci-floorplan: check-floorplan check-floorplan-test
