@@ -1,0 +1,46 @@
+# the project's own checks of what sign-off does not measure
+
+CHECKS_DIR := $(BUILD)/checks
+CHECK_TAG ?= design
+CHECK_NETLIST ?= $(PNR_DIR)/3_place.v
+SCAN_REPORT ?= $(PNR_DIR)/scan_chains.rpt
+KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(CHECKS_DIR)/cells/asap7_L.v $(CHECKS_DIR)/cells/asap7_SL.v
+MACRO_MODELS := $(sort $(wildcard macros/*.sv))
+
+-include tools/checks.mk
+
+.PHONY: checks check-selftest
+
+checks: check-scan check-reset-x
+
+# Kit cell models renamed for the L and SL libraries. The project's own ICG
+# model replaces the kit's. Flop outputs get 10 ps, because a flop behind a
+# clock gate sees its edge a few zero-time steps after an ungated one and
+# would otherwise take its new value.
+$(CHECKS_DIR)/cells/asap7_%.v: $(wildcard $(KIT_MODELS)/*.v)
+	mkdir -p $(dir $@)
+	cat $(KIT_MODELS)/asap7sc7p5t_*_RVT_TT_*.v $(KIT_MODELS)/empty.v \
+		| sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' \
+		      -e '/^module ICGx4_ASAP7_75t_$* /,/^endmodule/d' \
+		      -e 's/^\tbuf (\(QN\?\), int_fwire_\(IQN\?\));/\tbuf #0.01 (\1, int_fwire_\2);/' > $@
+	grep -q 'buf #0.01 (QN' $@
+
+# each check must fail on its bad input
+expect_failure = \
+	if $(MAKE) --no-print-directory $(1) CHECK_TAG=bad $(2) > $(CHECKS_DIR)/selftest/$(1).log 2>&1; then \
+		tail -n 3 $(CHECKS_DIR)/selftest/$(1).log; echo "selftest: $(1) passed a bad input"; exit 1; \
+	elif grep -q '^$(3): FAIL' $(CHECKS_DIR)/selftest/$(1).log; then \
+		echo "selftest: $(1) fails on its bad input, as it must: $$(grep -m 1 '^$(3): FAIL' $(CHECKS_DIR)/selftest/$(1).log)"; \
+	else \
+		tail -n 5 $(CHECKS_DIR)/selftest/$(1).log; echo "selftest: $(1) failed without its result line"; exit 1; \
+	fi
+
+check-selftest: $(CHECK_NETLIST)
+	mkdir -p $(CHECKS_DIR)/selftest
+	sed -f tests/cases/scan_swap.sed $(CHECK_NETLIST) > $(CHECKS_DIR)/selftest/scan_swap.v
+	! cmp -s $(CHECK_NETLIST) $(CHECKS_DIR)/selftest/scan_swap.v
+	$(call expect_failure,check-scan,CHECK_NETLIST=$(CHECKS_DIR)/selftest/scan_swap.v,scan_shift)
+	sed -f tests/cases/reset_gate_enable.sed $(CHECK_NETLIST) > $(CHECKS_DIR)/selftest/reset_gate_enable.v
+	! cmp -s $(CHECK_NETLIST) $(CHECKS_DIR)/selftest/reset_gate_enable.v
+	$(call expect_failure,check-reset-x,CHECK_NETLIST=$(CHECKS_DIR)/selftest/reset_gate_enable.v,reset_x)
