@@ -3,6 +3,7 @@
 CHECKS_DIR := $(BUILD)/checks
 CHECK_TAG ?= design
 CHECK_NETLIST ?= $(PNR_DIR)/3_place.v
+CHECK_DEF ?= $(PNR_DIR)/3_place.def
 SCAN_REPORT ?= $(PNR_DIR)/scan_chains.rpt
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS := $(CHECKS_DIR)/cells/asap7_L.v $(CHECKS_DIR)/cells/asap7_SL.v
@@ -10,9 +11,22 @@ MACRO_MODELS := $(sort $(wildcard macros/*.sv))
 
 -include tools/checks.mk
 
-.PHONY: checks check-selftest
+.PHONY: checks check-selftest check-gating check-slvt
 
-checks: check-scan check-reset-x
+# outline and utilization are held by check-floorplan
+checks: check-scan check-reset-x check-gating check-slvt check-floorplan
+
+# core_clk flops behind a regional gate
+check-gating: $(CHECK_NETLIST)
+	@python3 scripts/check_gating.py $(CHECK_NETLIST)
+
+# SLVT share of the placed cells
+check-slvt: $(CHECK_DEF)
+	@mkdir -p $(CHECKS_DIR)/slvt
+	@DEF=$(CHECK_DEF) EDIT=$(CHECK_EDIT) $(OPENROAD) -exit -no_init scripts/check_cells.tcl > $(CHECKS_DIR)/slvt/$(CHECK_TAG).log 2>&1; \
+		status=$$?; result=$$(grep '^slvt: ' $(CHECKS_DIR)/slvt/$(CHECK_TAG).log | tail -n 1); \
+		echo "$${result:-slvt: FAIL, no result line (exit $$status), see $(CHECKS_DIR)/slvt/$(CHECK_TAG).log}"; \
+		[ $$status -eq 0 ] && echo "$$result" | grep -q '^slvt: pass'
 
 # Kit cell models renamed for the L and SL libraries. The project's own ICG
 # model replaces the kit's. Flop outputs get 10 ps, because a flop behind a
@@ -44,3 +58,5 @@ check-selftest: $(CHECK_NETLIST)
 	sed -f tests/cases/reset_gate_enable.sed $(CHECK_NETLIST) > $(CHECKS_DIR)/selftest/reset_gate_enable.v
 	! cmp -s $(CHECK_NETLIST) $(CHECKS_DIR)/selftest/reset_gate_enable.v
 	$(call expect_failure,check-reset-x,CHECK_NETLIST=$(CHECKS_DIR)/selftest/reset_gate_enable.v,reset_x)
+	$(call expect_failure,check-gating,CHECK_NETLIST=tests/cases/gating_bad.v,gating)
+	$(call expect_failure,check-slvt,CHECK_EDIT=tests/cases/slvt_bad.tcl,slvt)
