@@ -187,8 +187,9 @@ task automatic test_workload();
 
   $display("FIGURE owned_cycles_per_request %0.3f", owned_cycles);
   $display("FIGURE same_line_cycles_per_atomic %0.3f", same_line_cycles);
-  // an unsupported request is written to the completion queue from D2, two cycles after its header read
-  $display("FIGURE owned_latency_cycles %0.1f", internal_max + 2.0);
+  // no request writes the completion queue later than W0, six cycles after its header read, so
+  // adding six to the difference from an unsupported request bounds the latency from above
+  $display("FIGURE owned_latency_cycles %0.1f", internal_max + 6.0);
   $display("FIGURE owned_port_latency_cycles %0.1f", owned_max);
   $display("FIGURE owned_stream_port_latency_cycles %0.1f", stream_max);
   $display("FIGURE unsupported_port_latency_cycles %0.1f", unsupported_min);
