@@ -1,5 +1,5 @@
 module amo_ring #(
-  parameter int TRACKER_DEPTH = 32
+  parameter int TRACKER_DEPTH = 24
 ) (
   // ring domain
   input  logic        ring_clk,

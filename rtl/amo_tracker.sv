@@ -1,7 +1,7 @@
 module amo_tracker
   import amo_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 32
+  parameter int TRACKER_DEPTH = 24
 ) (
   input  logic                          clk,
   input  logic                          rst,

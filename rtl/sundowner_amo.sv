@@ -1,7 +1,7 @@
 module sundowner_amo
   import amo_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 32
+  parameter int TRACKER_DEPTH = 24
 ) (
   // clocks, resets and test
   input  logic         core_clk,
