@@ -31,3 +31,19 @@ $(PNR_DIR)/3_place.png: $(PLACED_DEF) scripts/picture.tcl
 # constraints of both modes against the placed design
 early: $(PLACED_DEF)
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(PLACED_DEF)
+
+.PHONY: gds layout
+gds: $(PNR_DIR)/6_final.gds
+layout: gds
+
+$(PNR_DIR)/gds_inputs.sha: FORCE
+	$(call digest,flow/lib/merge_gds.py)
+
+# GDS merged with the cells' layouts; the macros have none and stay empty
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb $(PNR_DIR)/gds_inputs.sha
+	klayout -zz -r flow/lib/merge_gds.py -rd def_file=$(PNR_DIR)/6_final.def \
+		-rd lefs=$(PLATFORM)/lef/asap7_tech_1x_201209.lef,$(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef,$(PLATFORM)/lef/fakeregfile_64x64.lef,$(PLATFORM)/lef/fakeram7_64x256.lef \
+		-rd gds=$(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds,$(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds \
+		-rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd 'empty=fake(ram|regfile).*' -rd out=$@ > $(PNR_DIR)/6_final_gds.log 2>&1 || (tail $(PNR_DIR)/6_final_gds.log; exit 1)
+	grep '^merge:' $(PNR_DIR)/6_final_gds.log

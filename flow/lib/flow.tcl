@@ -124,3 +124,10 @@ proc check_macros {} {
         }
     }
 }
+
+# a step that only the layout tool's own commands can take, kept with the tools
+proc flow_hook {name} {
+    if {![info exists ::env(FLOW_HOOKS)]} return
+    set file $::env(FLOW_HOOKS)/$name.tcl
+    if {[file exists $file]} { uplevel #0 [list source $file] }
+}

@@ -12,15 +12,25 @@ foreach vt {L SL} {
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_lef $platform/lef/fakeram7_64x256.lef
 
-# slow corner
-foreach vt {LVT SLVT} {
-    read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-    foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [lindex [glob $nldm/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz] 0]
+# Placement is timed at the slow corner alone. From the clock tree on, a stage
+# sets corners to slow and fast before this file, for hold repair.
+if {![info exists corners]} { set corners slow }
+set corner_files {slow SS fast FF typical TT}
+if {[llength $corners] > 1} { define_corners {*}$corners }
+foreach corner $corners {
+    set suffix [dict get $corner_files $corner]
+    set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {LVT SLVT} {
+        read_liberty {*}$option $nldm/asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123.lib
+        foreach group {AO INVBUF OA SIMPLE} {
+            read_liberty {*}$option [lindex [glob $nldm/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_2*.lib.gz] 0]
+        }
     }
+
+    # the macros have a typical view only, derated in the constraints
+    read_liberty {*}$option $nldm/fakeregfile_64x64.lib
+    read_liberty {*}$option $nldm/fakeram7_64x256.lib
 }
-read_liberty $nldm/fakeregfile_64x64.lib
-read_liberty $nldm/fakeram7_64x256.lib
 
 set site asap7sc7p5t
 set row_height 0.270

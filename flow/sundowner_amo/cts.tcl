@@ -1,0 +1,101 @@
+source $::env(FLOW_ROOT)/flow/lib/flow.tcl
+source $::env(FLOW_ROOT)/flow/lib/scan.tcl
+source $::env(FLOW_ROOT)/flow/lib/clock.tcl
+set corners {slow fast}
+source $::env(FLOW_ROOT)/flow/sundowner_amo/setup.tcl
+
+read_db $::env(FLOW_OUT)/3_place.odb
+read_sdc $::env(FLOW_ROOT)/constraints/func.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_y0 [microns [$core yMin]]
+
+# planned trunk of core_clk
+source $::env(FLOW_ROOT)/flow/sundowner_amo/trunk.tcl
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net $net }
+set_routing_layers -signal $signal_layers -clock M6-M7
+detailed_placement
+foreach name $trunk_insts { [$block findInst $name] setPlacementStatus FIRM }
+
+# The macros' clock pins leave their nets during tree building, so that the
+# tree builder puts them on no tree of their own, and join the nearest leaf
+# of their region's tree after it.
+set gated_nets {}
+foreach name {u_clock_ctrl.u_gate_ingress.u_cell u_clock_ctrl.u_gate_tracker.u_cell
+    u_clock_ctrl.u_gate_linebuf.u_cell u_clock_ctrl.u_gate_cpl.u_cell
+    u_link_rx.u_gate_request.u_cell u_link_tx.u_gate_completion.u_cell} {
+    set gate [$block findInst $name]
+    if {$gate eq "NULL"} { error "clock: no clock gate $name" }
+    dict set gated_nets $name [[[$gate findITerm GCLK] getNet] getName]
+}
+set macro_pins {}
+foreach macro [macro_instances] {
+    foreach iterm [$macro getITerms] {
+        if {![is_clock_pin $iterm] || [$iterm getNet] eq "NULL"} continue
+        lappend macro_pins [list $iterm [[$iterm getNet] getName]]
+        $iterm disconnect
+    }
+}
+
+# trees below the gates, the ungated core flops, and the other clocks
+set tree_nets [concat [dict values $gated_nets] [list $free_net link_clk ring_clk]]
+clock_tree_synthesis -clk_nets $tree_nets -max_skew 30 -max_slew 70 \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# macro clock pins beside the leaves of their own tree
+foreach item $macro_pins {
+    lassign $item iterm name
+    macro_clock_tap $iterm $name BUFx12f_ASAP7_75t_L 0.5
+}
+estimate_parasitics -placement
+
+# trunk branches trimmed to the latest region, then the link gates
+set core_groups {}
+foreach {region name} {ingress u_clock_ctrl.u_gate_ingress.u_cell tracker u_clock_ctrl.u_gate_tracker.u_cell
+    linebuf u_clock_ctrl.u_gate_linebuf.u_cell cpl u_clock_ctrl.u_gate_cpl.u_cell} {
+    dict set core_groups $region [list $name/CLK [dict get $gated_nets $name]]
+}
+dict set core_groups free [list clock_trunk_free/A $free_net]
+balance_groups $core_groups slow BUFx4_ASAP7_75t_L 24.0 4
+balance_groups [dict create \
+    free {"" link_clk} \
+    request [list u_link_rx.u_gate_request.u_cell/CLK [dict get $gated_nets u_link_rx.u_gate_request.u_cell]] \
+    completion [list u_link_tx.u_gate_completion.u_cell/CLK [dict get $gated_nets u_link_tx.u_gate_completion.u_cell]]] \
+    slow BUFx4_ASAP7_75t_L 24.0 4
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[regexp {^(trim_|clock_trunk|clock_macro)} [$inst getName]]} { set_dont_touch [get_cells [$inst getName]] }
+}
+
+# regions after trimming
+foreach {region net} [concat $core_groups] {
+    lassign [group_arrivals [clock_sinks [$block findNet [lindex $net 1]]] slow] mean least most latest count
+    puts [format "clock: region %s %d sinks, mean %.1f, spread %.1f to %.1f, latest %.1f ps" $region $count $mean $least $most $latest]
+}
+
+# constraints again, with the port budgets at the built tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_ROOT)/constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage 4_1_tree
+
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement -verbose
+check_macros
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+estimate_parasitics -placement
+check_constraints 4_cts
+report_stage 4_cts
+report_clock_latency
+save_stage 4_cts

@@ -1,0 +1,33 @@
+source $::env(FLOW_ROOT)/flow/lib/flow.tcl
+set corners {slow fast}
+source $::env(FLOW_ROOT)/flow/sundowner_amo/setup.tcl
+
+read_db $::env(FLOW_OUT)/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_ROOT)/constraints/func.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_propagated_clock [all_clocks]
+
+# the trunk keeps to M6 and M7, signals to M1 to M7
+set_routing_layers -signal $signal_layers -clock M6-M7
+flow_hook route_layers
+global_route -congestion_report_file $::env(FLOW_OUT)/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 5_0_global
+
+# repair on the global routes, then the routes of what changed
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+check_constraints 5_1_grt
+report_stage 5_1_grt
+report_clock_latency
+save_stage 5_1_grt
