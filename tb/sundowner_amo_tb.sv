@@ -67,18 +67,17 @@ module sundowner_amo_tb;
     core_clk = 0;
     link_clk = 0;
     ring_clk = 0;
-  end
-
-  always #(core_period_ns / 2.0) core_clk = ~core_clk;
-
-  initial begin
-    #0.37;
-    forever #(link_period_ns / 2.0) link_clk = ~link_clk;
-  end
-
-  initial begin
-    #2.9;
-    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+    fork
+      forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+      begin
+        #0.37;
+        forever #(link_period_ns / 2.0) link_clk = ~link_clk;
+      end
+      begin
+        #2.9;
+        forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+      end
+    join_none
   end
 
   // design
