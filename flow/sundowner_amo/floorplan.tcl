@@ -97,9 +97,10 @@ set ingress_right [expr {$ingress_x - $ingress_channel + $macro_halo}]
 
 # LINEBUF: stacked at the east edge facing west, else side by side along the north edge
 set ram_x [expr {$core_x1 - $ram_width}]
-if {$macro_floor + 2 * $ram_height + $macro_halo <= $core_y1} {
+# the stacked pair keeps a halo between its halves, whose pins meet there
+if {$macro_floor + 2 * $ram_height + 2 * $macro_halo <= $core_y1} {
     place_macro -macro_name [lindex $line_buffer 0] -location [list $ram_x $macro_floor] -orientation R0
-    place_macro -macro_name [lindex $line_buffer 1] -location [list $ram_x [expr {$macro_floor + $ram_height}]] -orientation R0
+    place_macro -macro_name [lindex $line_buffer 1] -location [list $ram_x [expr {$macro_floor + $ram_height + $macro_halo}]] -orientation R0
     puts "floorplan: line buffer stacked at the east edge"
 } else {
     set ram_y [expr {$core_y1 - $ram_height}]

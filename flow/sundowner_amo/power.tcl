@@ -14,7 +14,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # routes every 2.7 um.
 add_pdn_stripe -grid core -layer M8 -width 0.1 -spacing 0.71 -pitch 5.4 -offset 2.16
 
-add_pdn_stripe -grid core -layer M9 -width 0.5 -spacing 0.4 -pitch 6.48 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 0.5 -spacing 0.5 -pitch 6.48 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M8} -max_columns 1 -max_rows 1
 add_pdn_connect -grid core -layers {M2 M9}
