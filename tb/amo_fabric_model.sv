@@ -393,7 +393,10 @@ module amo_fabric_model (
   always @(negedge core_clk) begin
     cycle++;
     model.core_tick();
-    if (!core_rst_n) begin
+    if (!model.armed) begin
+      fab_own_ready = 0;
+      fab_wb_ready = 0;
+    end else if (!core_rst_n) begin
       reset_age++;
       if (reset_age >= 6 && (fab_own_valid || fab_wb_valid || fab_fill_ready || fab_snp_ready)) begin
         model.fail($sformatf("fabric port active in core reset: own_valid %0b wb_valid %0b fill_ready %0b snp_ready %0b",
@@ -449,7 +452,7 @@ module amo_fabric_model (
     fab_snp_op = snoop_presented ? snoop_current.op : 2'($urandom);
 
     // transfers at the coming edge, from the outputs and the inputs just set
-    if (core_rst_n) begin
+    if (core_rst_n && model.armed) begin
       if (trace) begin
         if (fab_wb_valid && fab_wb_ready) $display("%0t fabric wb kind %0d half %0d line %012h", $realtime, fab_wb_kind, fab_wb_half, fab_wb_addr);
         if (fab_own_valid && fab_own_ready) $display("%0t fabric own entry %0d line %012h", $realtime, fab_own_id, fab_own_addr);

@@ -126,6 +126,7 @@ package amo_ref_pkg;
     bit [2:0] station;
     longint core_cycle;
     int busy_entries;
+    bit armed;
 
     int completions;
     int successes;
@@ -148,6 +149,7 @@ package amo_ref_pkg;
       station = 0;
       core_cycle = 0;
       busy_entries = 0;
+      armed = 0;
       completions = 0;
       successes = 0;
       retries = 0;

@@ -87,7 +87,9 @@ module amo_ring_master (
     slot_t oldest;
     bit [47:0] expected;
     cycle++;
-    if (!ring_rst_n) begin
+    if (!model.armed) begin
+      ring_in_valid = 0;
+    end else if (!ring_rst_n) begin
       reset_age++;
       since_release = 0;
       if (reset_age >= 6 && ring_out_valid) model.fail("ring_out_valid is 1 in ring reset");

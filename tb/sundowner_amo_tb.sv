@@ -414,7 +414,10 @@ module sundowner_amo_tb;
     link_rst_n = 0;
     ring_rst_n = 0;
     u_fab.core_reset();
-    #150;
+    // outputs are judged only once the reset has had time to act
+    #100;
+    model.armed = 1;
+    #50;
     release_resets();
     wait_ready();
     identify();
