@@ -4,6 +4,10 @@ CHECKS_DIR := $(BUILD)/checks
 CHECK_TAG ?= design
 CHECK_NETLIST ?= $(PNR_DIR)/3_place.v
 CHECK_DEF ?= $(PNR_DIR)/3_place.def
+CHECK_SPEF ?=
+CLOCK_DEF ?= $(CHECKS_DIR)/clock/quick_tree.def
+CLOCK_NOTE ?= quick tree on the placed design
+POWER_LOG ?= $(CHECKS_DIR)/power/workload.log
 SCAN_REPORT ?= $(PNR_DIR)/scan_chains.rpt
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS := $(CHECKS_DIR)/cells/asap7_L.v $(CHECKS_DIR)/cells/asap7_SL.v
@@ -11,10 +15,18 @@ MACRO_MODELS := $(sort $(wildcard macros/*.sv))
 
 -include tools/checks.mk
 
-.PHONY: checks check-selftest check-gating check-slvt
+.PHONY: checks check-selftest check-gating check-slvt check-clock check-power
 
 # outline and utilization are held by check-floorplan
-checks: check-scan check-reset-x check-gating check-slvt check-floorplan
+checks: check-scan check-reset-x check-gating check-slvt check-clock check-power check-floorplan
+
+# run a script in OpenROAD and print its result line
+openroad_check = \
+	mkdir -p $(CHECKS_DIR)/$(1); \
+	$(2) $(OPENROAD) -exit -no_init scripts/$(3) > $(CHECKS_DIR)/$(1)/$(CHECK_TAG).log 2>&1; \
+	status=$$?; result=$$(grep '^$(1): ' $(CHECKS_DIR)/$(1)/$(CHECK_TAG).log | tail -n 1); \
+	echo "$${result:-$(1): FAIL, no result line (exit $$status), see $(CHECKS_DIR)/$(1)/$(CHECK_TAG).log}"; \
+	[ $$status -eq 0 ] && echo "$$result" | grep -q '^$(1): pass'
 
 # core_clk flops behind a regional gate
 check-gating: $(CHECK_NETLIST)
@@ -22,11 +34,20 @@ check-gating: $(CHECK_NETLIST)
 
 # SLVT share of the placed cells
 check-slvt: $(CHECK_DEF)
-	@mkdir -p $(CHECKS_DIR)/slvt
-	@DEF=$(CHECK_DEF) EDIT=$(CHECK_EDIT) $(OPENROAD) -exit -no_init scripts/check_cells.tcl > $(CHECKS_DIR)/slvt/$(CHECK_TAG).log 2>&1; \
-		status=$$?; result=$$(grep '^slvt: ' $(CHECKS_DIR)/slvt/$(CHECK_TAG).log | tail -n 1); \
-		echo "$${result:-slvt: FAIL, no result line (exit $$status), see $(CHECKS_DIR)/slvt/$(CHECK_TAG).log}"; \
-		[ $$status -eq 0 ] && echo "$$result" | grep -q '^slvt: pass'
+	@$(call openroad_check,slvt,DEF=$(CHECK_DEF) EDIT=$(CHECK_EDIT),check_cells.tcl)
+
+# insertion delay and skew by region; CLOCK_DEF and CHECK_SPEF name the routed
+# design once it exists, and the table is a hand-off view
+check-clock: $(CLOCK_DEF)
+	@$(call openroad_check,clock_regions,DEF=$(CLOCK_DEF) SPEF=$(CHECK_SPEF) EDIT=$(CHECK_EDIT) NOTE="$(CLOCK_NOTE)" \
+		TABLE=$(CHECKS_DIR)/clock_regions/$(CHECK_TAG).rst,clock_regions.tcl)
+
+# idle against full-load cell power, from the workload's windows
+check-power: $(CHECKS_DIR)/power/workload.vcd $(CHECK_DEF)
+	@mkdir -p $(CHECKS_DIR)/power/$(CHECK_TAG)
+	@python3 scripts/vcd_window.py $< $(BENCH_TOP).dut $(POWER_LOG) $(CHECKS_DIR)/power/$(CHECK_TAG)/
+	@$(call openroad_check,power,DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) IDLE=$(CHECKS_DIR)/power/$(CHECK_TAG)/idle.vcd \
+		LOAD=$(CHECKS_DIR)/power/$(CHECK_TAG)/load.vcd,power_windows.tcl)
 
 # Kit cell models renamed for the L and SL libraries. The project's own ICG
 # model replaces the kit's. Flop outputs get 10 ps, because a flop behind a
@@ -60,3 +81,5 @@ check-selftest: $(CHECK_NETLIST)
 	$(call expect_failure,check-reset-x,CHECK_NETLIST=$(CHECKS_DIR)/selftest/reset_gate_enable.v,reset_x)
 	$(call expect_failure,check-gating,CHECK_NETLIST=tests/cases/gating_bad.v,gating)
 	$(call expect_failure,check-slvt,CHECK_EDIT=tests/cases/slvt_bad.tcl,slvt)
+	$(call expect_failure,check-clock,CHECK_EDIT=tests/cases/clock_cpl_load.tcl,clock_regions)
+	$(call expect_failure,check-power,POWER_LOG=tests/cases/power_busy_idle.log,power)
