@@ -47,3 +47,43 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb $(PNR_DIR)/gds_inputs.sha
 		-rd gds=$(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds,$(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds \
 		-rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd 'empty=fake(ram|regfile).*' -rd out=$@ > $(PNR_DIR)/6_final_gds.log 2>&1 || (tail $(PNR_DIR)/6_final_gds.log; exit 1)
 	grep '^merge:' $(PNR_DIR)/6_final_gds.log
+
+# hand-off views of the routed block
+VIEW_DIR := $(BUILD)/views
+VIEW_ENV = $(LAYOUT_ENV) VIEW_OUT=$(CURDIR)/$(VIEW_DIR)
+.PHONY: views
+
+views: $(PNR_DIR)/6_final.gds
+	rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR)
+	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEW_DIR)/func_undriven.sdc
+	for corner in slow typical fast; do \
+		$(VIEW_ENV) VIEW_CORNER=$$corner $(PNR) -exit flow/sundowner_amo/views.tcl > $(VIEW_DIR)/$$corner.log 2>&1 || { tail $(VIEW_DIR)/$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+		$(VIEW_ENV) VIEW_MODE=$$mode $(PNR) -exit flow/sundowner_amo/views_sdc.tcl > $(VIEW_DIR)/$$mode.log 2>&1 || { tail $(VIEW_DIR)/$$mode.log; exit 1; }; \
+	done
+	cp $(PNR_DIR)/6_final.gds $(VIEW_DIR)/$(TOP).gds
+	cp $(PNR_DIR)/6_final.v $(VIEW_DIR)/$(TOP).v
+	cp $(PNR_DIR)/6_final.spef $(VIEW_DIR)/$(TOP).spef
+	$(MAKE) --no-print-directory check-clock CLOCK_DEF=$(PNR_DIR)/6_final.def CHECK_SPEF=$(PNR_DIR)/6_final.spef \
+		CLOCK_NOTE="routed design" CHECK_TAG=routed
+	cp $(BUILD)/checks/clock_regions/routed.rst $(VIEW_DIR)/$(TOP).clock_regions.rst
+	ls $(VIEW_DIR)
+
+# feed points of the drop analysis, from the M9 straps of the routed design
+bumps: $(PNR_DIR)/6_final.def
+	python3 flow/lib/bump_sites.py $< 50 > signoff/$(TOP).bumps.toml
+
+# the whole level from its sources to GDS, the sign-off run, and the
+# project's own checks on the routed design
+SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+.PHONY: signoff bumps
+signoff: $(PNR_DIR)/6_final.gds
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) > $(BUILD)/signoff.log 2>&1; status=$$?; tail -n 40 $(BUILD)/signoff.log; \
+	$(MAKE) --no-print-directory -k checks CHECK_NETLIST=$(PNR_DIR)/6_final.v CHECK_DEF=$(PNR_DIR)/6_final.def \
+		CLOCK_DEF=$(PNR_DIR)/6_final.def CHECK_SPEF=$(PNR_DIR)/6_final.spef CLOCK_NOTE="routed design" CHECK_TAG=routed \
+		|| status=1; exit $$status
+
+# the routed layout, small enough to commit
+$(PNR_DIR)/6_final.png: $(PNR_DIR)/6_final.gds scripts/picture.tcl
+	DEF=$(PNR_DIR)/6_final.def IMAGE=$@ WIRES=1 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init scripts/picture.tcl > $(PNR_DIR)/picture_final.log 2>&1 || (tail $(PNR_DIR)/picture_final.log; exit 1)

@@ -24,5 +24,10 @@ foreach units {
     }
     incr colour
 }
-# cells and macros, without wires or the grid
-save_image -resolution 0.2 -display_option {Layers/* false} -display_option {Nets/* false} $::env(IMAGE)
+# cells and macros, without wires or the grid; a routed design shows its
+# signal wires too
+if {[info exists ::env(WIRES)] && $::env(WIRES)} {
+    save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+} else {
+    save_image -resolution 0.2 -display_option {Layers/* false} -display_option {Nets/* false} $::env(IMAGE)
+}

@@ -1,4 +1,4 @@
-include = "signoff/sundowner_amo.limits.toml"
+include = ["signoff/sundowner_amo.limits.toml", "signoff/sundowner_amo.bumps.toml"]
 design = "design.json"
 
 [files]

@@ -53,7 +53,7 @@ proc clock_buffer {name master input x y halo} {
     set inst [odb::dbInst_create [ord::get_db_block] $cell $name]
     put_on_row $inst {*}[clear_of_macros $x $y $halo]
     [$inst findITerm A] connect $input
-    set output [clock_net $name]
+    set output [clock_net ${name}_out]
     [$inst findITerm Y] connect $output
     return $output
 }
@@ -164,7 +164,7 @@ proc balance_groups {groups corner cell step rounds} {
                 set anchor [[ord::get_db_block] findInst [lindex [split [lindex $loads 0] /] 0]]
                 for {set index 0} {$index < $count} {incr index} {
                     insert_buffer -buffer_cell $cell -load_pins $loads -location [inst_pin_location $anchor] \
-                        -buffer_name trim_$name -net_name trim_$name -load_pins_on_diff_nets
+                        -buffer_name trim_$name -net_name trim_net_$name -load_pins_on_diff_nets
                     incr added
                 }
             }

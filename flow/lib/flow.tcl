@@ -131,3 +131,29 @@ proc flow_hook {name} {
     set file $::env(FLOW_HOOKS)/$name.tcl
     if {[file exists $file]} { uplevel #0 [list source $file] }
 }
+
+# An input port that meets logic, not a register, gets a buffer of its own at
+# the pin. Clock ports and ports held by case analysis are left as they are.
+proc buffer_logic_inputs {cell skip} {
+    set count 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $skip} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set logic 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || [regexp {^(BUF|SDF|DFF)} [$master getName]]} continue
+            set logic 1
+        }
+        if {!$logic} continue
+        set loads [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+        set box [$bterm getBBox]
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name port_[regsub -all {\W} [$bterm getName] _] \
+            -net_name port_net_[regsub -all {\W} [$bterm getName] _] \
+            -location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]]
+        set_dont_touch $buffer
+        incr count
+    }
+    puts "ports: $count inputs that meet logic buffered"
+}

@@ -10,7 +10,12 @@ set_dont_use $dont_use
 set_propagated_clock [all_clocks]
 set rules $platform/rcx_patterns.rules
 
-extract_parasitics -ext_model_file $rules
+# a short that the router left stops extraction, and the round below
+# routes it again, so the routes' estimate stands in
+if {[catch {extract_parasitics -ext_model_file $rules} message]} {
+    puts "eco: extraction refused ($message), timed on the routes' estimate"
+    estimate_parasitics -global_routing
+}
 report_stage 6_0_routed
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_OUT)/6_0_routed.limits.rpt
 
@@ -20,7 +25,7 @@ set_routing_layers -signal $signal_layers -clock M6-M7
 flow_hook route_layers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 25
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental

@@ -9,7 +9,7 @@ source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 
 # every free site filled, taps kept
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 check_power_grid -net VDD

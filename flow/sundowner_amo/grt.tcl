@@ -19,7 +19,7 @@ report_stage 5_0_global
 # repair on the global routes, then the routes of what changed
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 25
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental

@@ -15,6 +15,7 @@ save_stage 3_1_scan
 
 # placement with timing, then repair
 global_placement -timing_driven -density $density
+buffer_logic_inputs BUFx4_ASAP7_75t_L {core_clk link_clk ring_clk scan_en}
 estimate_parasitics -placement
 repair_design -case_ports
 report_stage 3_2_design
