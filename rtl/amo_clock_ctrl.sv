@@ -1,6 +1,5 @@
 module amo_clock_ctrl (
   input  logic core_clk,
-  input  logic rst,
   input  logic port_rst,
   input  logic queue_rst,
   input  logic scan_en,
@@ -37,8 +36,9 @@ module amo_clock_ctrl (
     wake_fill <= fab_fill_valid;
   end
 
-  // enables for the next edge; every gate is open while any core reset is asserted.
-  // waiting heads read their operands from the ingress macros, so the tracker keeps that gate open
+  // enables for the next edge. a region opens after any unit that can send it work is busy:
+  // waiting heads read operands from the ingress macros, and every issue and reservation
+  // reaches the completion unit
   logic force_open;
   logic line_activity;
   logic enable_ingress;
@@ -46,7 +46,7 @@ module amo_clock_ctrl (
   logic enable_linebuf;
   logic enable_cpl;
 
-  assign force_open = rst || port_rst || queue_rst || !ctrl_gate_en;
+  assign force_open = port_rst || queue_rst || !ctrl_gate_en;
   assign line_activity = dispatch_busy || tracker_busy || issue_busy || line_buffer_busy || fabric_busy || wake_snoop || wake_fill;
 
   // the fabric ready flops drop before the gate closes, so they stay out of their own enable
@@ -56,34 +56,40 @@ module amo_clock_ctrl (
     enable_ingress <= force_open || dispatch_busy || iq_retire_busy || tracker_busy || issue_busy;
     enable_tracker <= force_open || line_activity || fabric_ready_high;
     enable_linebuf <= force_open || line_activity || fabric_ready_high;
-    enable_cpl <= force_open || completion_busy || issue_busy || dispatch_busy;
+    enable_cpl <= force_open || completion_busy || issue_busy || dispatch_busy || tracker_busy;
   end
+
+  // the registered enables follow a reset one edge late, so the reset flops also open the
+  // gates directly and every gated flop sees the first edge of each reset (port_rst covers core_rst)
+  logic reset_open;
+
+  assign reset_open = port_rst || queue_rst;
 
   // regional gates
   amo_clock_gate u_gate_ingress (
     .clk         (core_clk),
-    .enable      (enable_ingress),
+    .enable      (enable_ingress || reset_open),
     .test_enable (scan_en),
     .gated_clk   (clk_ingress)
   );
 
   amo_clock_gate u_gate_tracker (
     .clk         (core_clk),
-    .enable      (enable_tracker),
+    .enable      (enable_tracker || reset_open),
     .test_enable (scan_en),
     .gated_clk   (clk_tracker)
   );
 
   amo_clock_gate u_gate_linebuf (
     .clk         (core_clk),
-    .enable      (enable_linebuf),
+    .enable      (enable_linebuf || reset_open),
     .test_enable (scan_en),
     .gated_clk   (clk_linebuf)
   );
 
   amo_clock_gate u_gate_cpl (
     .clk         (core_clk),
-    .enable      (enable_cpl),
+    .enable      (enable_cpl || reset_open),
     .test_enable (scan_en),
     .gated_clk   (clk_cpl)
   );

@@ -495,7 +495,6 @@ module sundowner_amo
   // regional clock gates
   amo_clock_ctrl u_clock_ctrl (
     .core_clk(core_clk),
-    .rst(core_rst),
     .port_rst(core_port_rst),
     .queue_rst(core_queue_rst),
     .scan_en(scan_en),
