@@ -132,20 +132,33 @@ proc group_arrivals {sinks corner} {
         [tcl::mathfunc::max {*}$times] $latest [llength $times]
 }
 
+# sinks of one kind: registers, macros or all
+proc sinks_of_kind {sinks kind} {
+    if {$kind eq "all"} { return $sinks }
+    lmap iterm $sinks {
+        if {[[[$iterm getInst] getMaster] isBlock] != ($kind eq "macros")} continue
+        set iterm
+    }
+}
+
 # Groups of one clock are brought to the latest group's mean arrival by
 # buffers in front of each group's head pin, or, for a group with no head,
-# behind the driver of each of its leaf nets. groups: {name {head net}}.
-proc balance_groups {groups corner cell step rounds} {
+# in front of its sinks on each of its leaf nets. groups: {name {head net
+# kind}}, where kind picks registers, macros or all sinks under the net.
+proc balance_groups {groups corner cell step rounds estimate} {
     for {set round 1} {$round <= $rounds} {incr round} {
         set means {}
         dict for {name group} $groups {
-            lassign $group head net
-            dict set means $name [lindex [group_arrivals [clock_sinks [[ord::get_db_block] findNet $net]] $corner] 0]
+            lassign $group head net kind
+            if {$kind eq ""} { set kind all }
+            set sinks [sinks_of_kind [clock_sinks [[ord::get_db_block] findNet $net]] $kind]
+            dict set means $name [lindex [group_arrivals $sinks $corner] 0]
         }
         set target [tcl::mathfunc::max {*}[dict values $means]]
         set added 0
         dict for {name group} $groups {
-            lassign $group head net
+            lassign $group head net kind
+            if {$kind eq ""} { set kind all }
             set count [expr {int(($target - [dict get $means $name]) / $step + 0.25)}]
             puts [format "clock: round %d group %s mean %.1f ps, %d buffers to add" $round $name [dict get $means $name] $count]
             if {$count <= 0} continue
@@ -154,10 +167,12 @@ proc balance_groups {groups corner cell step rounds} {
             } else {
                 set pins {}
                 foreach leaf [clock_leaf_nets [[ord::get_db_block] findNet $net]] {
-                    lappend pins [lmap iterm [$leaf getITerms] {
-                        if {[$iterm isOutputSignal] || [string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+                    set loads [lmap iterm [sinks_of_kind [$leaf getITerms] $kind] {
+                        if {[$iterm isOutputSignal] || ![is_clock_pin $iterm] || [is_repeater [$iterm getInst]] ||
+                            [string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
                         iterm_name $iterm
                     }]
+                    if {[llength $loads]} { lappend pins $loads }
                 }
             }
             foreach loads $pins {
@@ -170,7 +185,14 @@ proc balance_groups {groups corner cell step rounds} {
             }
         }
         if {!$added} break
-        estimate_parasitics -placement
+        if {$estimate eq "-global_routing"} {
+            detailed_placement
+            global_route -end_incremental
+            estimate_parasitics -global_routing
+            global_route -start_incremental
+        } else {
+            estimate_parasitics -placement
+        }
     }
 }
 

@@ -157,3 +157,21 @@ proc buffer_logic_inputs {cell skip} {
     }
     puts "ports: $count inputs that meet logic buffered"
 }
+
+# worst slack over every path group, max for setup and min for hold
+proc worst_slack {delay} {
+    set worst 1e30
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+# count of slew, capacitance and fanout violators, from the report
+proc limit_violations {file} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+    set channel [open $file]
+    set count [regexp -all -line {VIOLATED} [read $channel]]
+    close $channel
+    return $count
+}

@@ -53,29 +53,17 @@ foreach item $macro_pins {
 }
 estimate_parasitics -placement
 
-# trunk branches trimmed to the latest region, then the link gates
-set core_groups {}
-foreach {region name} {ingress u_clock_ctrl.u_gate_ingress.u_cell tracker u_clock_ctrl.u_gate_tracker.u_cell
-    linebuf u_clock_ctrl.u_gate_linebuf.u_cell cpl u_clock_ctrl.u_gate_cpl.u_cell} {
-    dict set core_groups $region [list $name/CLK [dict get $gated_nets $name]]
-}
-dict set core_groups free [list clock_trunk_free/A $free_net]
-balance_groups $core_groups slow BUFx4_ASAP7_75t_L 24.0 4
-balance_groups [dict create \
-    free {"" link_clk} \
-    request [list u_link_rx.u_gate_request.u_cell/CLK [dict get $gated_nets u_link_rx.u_gate_request.u_cell]] \
-    completion [list u_link_tx.u_gate_completion.u_cell/CLK [dict get $gated_nets u_link_tx.u_gate_completion.u_cell]]] \
-    slow BUFx4_ASAP7_75t_L 24.0 4
+# trunk branches trimmed to the latest region, then the link tree
+source $::env(FLOW_ROOT)/flow/sundowner_amo/clock_groups.tcl
+balance_groups $core_groups slow BUFx4_ASAP7_75t_L 24.0 4 -placement
+balance_groups $link_groups slow BUFx4_ASAP7_75t_L 24.0 4 -placement
 detailed_placement
 foreach inst [$block getInsts] {
     if {[regexp {^(trim_|clock_trunk|clock_macro)} [$inst getName]]} { set_dont_touch [get_cells [$inst getName]] }
 }
 
 # regions after trimming
-foreach {region net} [concat $core_groups] {
-    lassign [group_arrivals [clock_sinks [$block findNet [lindex $net 1]]] slow] mean least most latest count
-    puts [format "clock: region %s %d sinks, mean %.1f, spread %.1f to %.1f, latest %.1f ps" $region $count $mean $least $most $latest]
-}
+report_groups [concat $core_groups $link_groups] slow
 
 # constraints again, with the port budgets at the built tree's mean arrival
 set ::clock_tree_built 1

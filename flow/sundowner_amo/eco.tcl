@@ -12,29 +12,44 @@ set rules $platform/rcx_patterns.rules
 
 # a short that the router left stops extraction, and the round below
 # routes it again, so the routes' estimate stands in
-if {[catch {extract_parasitics -ext_model_file $rules} message]} {
+set refused [catch {extract_parasitics -ext_model_file $rules} message]
+if {$refused} {
     puts "eco: extraction refused ($message), timed on the routes' estimate"
     estimate_parasitics -global_routing
 }
 report_stage 6_0_routed
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_OUT)/6_0_routed.limits.rpt
+set setup [worst_slack max]
+set hold [worst_slack min]
+set limits [limit_violations $::env(FLOW_OUT)/6_0_routed.limits.rpt]
+puts [format "eco: routed setup %.1f ps, hold %.1f ps, %d limit violations" $setup $hold $limits]
 
-# One round on the routed design: repair the last setup, slew and hold
-# misses, place what changed, and route its nets again.
-set_routing_layers -signal $signal_layers -clock M6-M7
-flow_hook route_layers
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 25
-repair_timing -hold -hold_margin 5
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $::env(FLOW_OUT)/6_1_eco.drc.rpt -verbose 1
-check_placement -verbose
-global_connect
+# One round on the routed design when it misses: repair the last setup,
+# slew and hold misses, place what changed, and route its nets again, also
+# over a short that the router left. A design that meets everything keeps
+# its clean route.
+if {$refused || $setup < 0 || $hold < 0 || $limits > 0} {
+    set_routing_layers -signal $signal_layers -clock M6-M7
+    flow_hook route_layers
+    global_route -start_incremental
+    if {$limits > 0} { repair_design }
+    if {$setup < 0} { repair_timing -setup -setup_margin 25 }
+    if {$hold < 0} { repair_timing -hold -hold_margin 5 }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $::env(FLOW_OUT)/6_1_eco.drc.rpt -verbose 1
+    check_placement -verbose
+    global_connect
 
-extract_parasitics -ext_model_file $rules
+    # a short left by the router stops extraction, and a second route takes it up
+    if {[catch {extract_parasitics -ext_model_file $rules} message]} {
+        puts "eco: extraction refused ($message), routing again"
+        detailed_route -output_drc $::env(FLOW_OUT)/6_1_eco.drc.rpt -verbose 1
+        extract_parasitics -ext_model_file $rules
+    }
+}
+
 check_constraints 6_1_eco
 report_stage 6_1_eco
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_OUT)/6_1_eco.limits.rpt
+puts [format "eco: setup %.1f ps, hold %.1f ps, %d limit violations" [worst_slack max] [worst_slack min] \
+    [limit_violations $::env(FLOW_OUT)/6_1_eco.limits.rpt]]
 save_stage 6_1_eco

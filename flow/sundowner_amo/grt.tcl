@@ -16,11 +16,21 @@ global_route -congestion_report_file $::env(FLOW_OUT)/5_1_congestion.rpt -verbos
 estimate_parasitics -global_routing
 report_stage 5_0_global
 
-# repair on the global routes, then the routes of what changed
+# Trimming again on the routes' estimate: the macros' clock wires come out
+# longer than the placement's estimate of them.
+source $::env(FLOW_ROOT)/flow/lib/clock.tcl
+source $::env(FLOW_ROOT)/flow/sundowner_amo/clock_groups.tcl
 global_route -start_incremental
+balance_groups $core_groups slow BUFx4_ASAP7_75t_L 24.0 3 -global_routing
+balance_groups $link_groups slow BUFx4_ASAP7_75t_L 24.0 3 -global_routing
+foreach inst [$block getInsts] {
+    if {[string match trim_* [$inst getName]]} { set_dont_touch [get_cells [$inst getName]] }
+}
+
+# repair on the global routes, then the routes of what changed
 repair_design
 repair_timing -setup -setup_margin 25
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 30
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
@@ -29,5 +39,5 @@ global_connect
 estimate_parasitics -global_routing
 check_constraints 5_1_grt
 report_stage 5_1_grt
-report_clock_latency
+report_groups [concat $core_groups $link_groups] slow
 save_stage 5_1_grt
