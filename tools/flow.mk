@@ -37,11 +37,11 @@ $(PNR_DIR)/place_inputs.sha: FORCE
 
 # stages after placement: each reads the last one's database
 LATE_INPUTS = $(FLOW_LIBRARY) $(FLOW_HOOKS) constraints/func.sdc constraints/scan_chains.tcl
-CTS_INPUTS = $(LATE_INPUTS) flow/sundowner_amo/cts.tcl flow/sundowner_amo/trunk.tcl
+CTS_INPUTS = $(LATE_INPUTS) flow/sundowner_amo/cts.tcl flow/sundowner_amo/trunk.tcl flow/sundowner_amo/clock_groups.tcl
 $(PNR_DIR)/cts_inputs.sha: FORCE
 	$(call digest,$(CTS_INPUTS))
 $(PNR_DIR)/grt_inputs.sha: FORCE
-	$(call digest,$(LATE_INPUTS) flow/sundowner_amo/grt.tcl)
+	$(call digest,$(LATE_INPUTS) flow/sundowner_amo/grt.tcl flow/sundowner_amo/clock_groups.tcl)
 $(PNR_DIR)/route_inputs.sha: FORCE
 	$(call digest,$(LATE_INPUTS) flow/sundowner_amo/route.tcl)
 $(PNR_DIR)/eco_inputs.sha: FORCE
@@ -94,5 +94,5 @@ endef
 $(eval $(call late_stage,4_cts,3_place,cts,^(clock: region|stage )))
 $(eval $(call late_stage,5_1_grt,4_cts,grt,^stage |[Oo]verflow))
 $(eval $(call late_stage,5_2_route,5_1_grt,route,violations|DRT-0199|^stage ))
-$(eval $(call late_stage,6_1_eco,5_2_route,eco,violations|^stage ))
+$(eval $(call late_stage,6_1_eco,5_2_route,eco,violations|^(stage|eco:) ))
 $(eval $(call late_stage,6_final,6_1_eco,final,^stage ))
