@@ -357,10 +357,15 @@ module amo_fabric
   logic [2:0]             wb_held;
   logic [2:0]             wb_inflight;
   logic                   wb_room;
+  logic                   wb_room_after_single;
+  logic                   single_push;
 
   assign wb_held = 3'(fab_wb_valid) + 3'($countones(wb_queue_valid));
   assign wb_inflight = 3'(wbr_valid) + 3'(read_stage_valid[0]) + 3'(read_stage_valid[1]);
   assign wb_room = (wb_held + wb_inflight) < 3'(QUEUE_DEPTH + 1);
+
+  // a data message taken as a one-beat message leaves must also find room after that beat
+  assign wb_room_after_single = (wb_held + wb_inflight + 3'(single_push)) < 3'(QUEUE_DEPTH + 1);
 
   // beat offered for the queue in this cycle
   logic                   beat_valid;
@@ -371,7 +376,6 @@ module amo_fabric
   logic                   beat_last;
   logic                   beat_tracked;
   logic [ENTRY_WIDTH-1:0] beat_entry;
-  logic                   single_push;
 
   assign single_push = message_valid && !message_data && !wbr_valid && !read_stage_valid[0] && !read_stage_valid[1] && wb_room;
 
@@ -415,7 +419,7 @@ module amo_fabric
     end else if (wbr_valid && !wbr_half) begin
       wbr_valid <= wb_room;
     end else if (message_take) begin
-      wbr_valid <= take_data && wb_room;
+      wbr_valid <= take_data && wb_room_after_single;
     end else begin
       wbr_valid <= message_valid && !message_done && message_data && wb_room;
     end

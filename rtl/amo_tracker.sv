@@ -336,12 +336,13 @@ module amo_tracker
   assign snoop_hit = |snoop_hit_vector;
   assign snoop_entry = index_of(snoop_hit_vector);
 
-  // a snoop held on an eviction is answered without data once the eviction is done
+  // a snoop held on an eviction is answered without data once the eviction is done. the
+  // next snoop waits for the last beat of a data answer that keeps its line, which has one record
   always_comb begin
     if (snoop_after_evict) begin
-      snoop_hold = |(snoop_hit_vector & is_evicting);
+      snoop_hold = (|(snoop_hit_vector & is_evicting)) || answer_active;
     end else begin
-      snoop_hold = |(snoop_hit_vector & (is_pending | is_busy | is_evicting | answer_block));
+      snoop_hold = (|(snoop_hit_vector & (is_pending | is_busy | is_evicting))) || answer_active;
     end
   end
 
@@ -385,10 +386,14 @@ module amo_tracker
     end
   end
 
+  logic answer_start;
+
+  assign answer_start = snoop_fire && snoop_hit && !snoop_invalidate && snoop_data;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       answer_active <= 1'b0;
-    end else if (snoop_fire && snoop_hit && !snoop_invalidate && snoop_data) begin
+    end else if (answer_start) begin
       answer_active <= 1'b1;
     end else if (answer_active && wb_done_valid && (wb_done_entry == answer_entry)) begin
       answer_active <= 1'b0;
@@ -396,7 +401,7 @@ module amo_tracker
   end
 
   always_ff @(posedge clk) begin
-    if (snoop_fire) begin
+    if (answer_start) begin
       answer_entry <= snoop_entry;
     end
   end
