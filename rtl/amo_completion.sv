@@ -111,9 +111,13 @@ module amo_completion
   logic        returns_data;
   logic [63:0] header;
 
-  assign attr = fields_w0[11:0];
-  assign requester = fields_w0[27:12];
-  assign tag = {fields_w0[31:28], w0_tag};
+  // field places in the operand word, counted from its attr field
+  localparam int REQUESTER_AT = OPD_REQUESTER_LSB - OPD_ATTR_LSB;
+  localparam int TAG_AT = OPD_TAG_LSB - OPD_ATTR_LSB;
+
+  assign attr = fields_w0[REQUESTER_AT-1:0];
+  assign requester = fields_w0[TAG_AT-1:REQUESTER_AT];
+  assign tag = {fields_w0[31:TAG_AT], w0_tag};
   assign returns_data = (w0_status == STATUS_SUCCESS) && (w0_op != OP_WRITE);
 
   assign header = {ctrl_completer_id, ring_station, w0_offset, w0_op, w0_size, w0_status, attr, requester, tag};

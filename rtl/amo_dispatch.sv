@@ -15,7 +15,6 @@ module amo_dispatch
   input  logic                  issue_backlog,
 
   // d1 line for the tracker compare
-  output logic                  d1_valid,
   output logic [LINE_WIDTH-1:0] d1_line,
   output logic                  d1_advance,
 
@@ -151,7 +150,6 @@ module amo_dispatch
     end
   end
 
-  assign d1_valid = front_valid;
   assign d1_line = front_addr[51:6];
   assign d1_advance = front_valid && !front_waits && (!d2_valid || d2_accept);
 

@@ -2,7 +2,6 @@ package amo_pkg;
 
   // sizes
   localparam int LINE_WIDTH = 46;
-  localparam int SLOT_WIDTH = 6;
   localparam int ENTRY_WIDTH = 6;
   localparam int HALF_WIDTH = 256;
   localparam int BYTE_COUNT = 32;

@@ -9,7 +9,6 @@ module amo_tracker
   input  logic [3:0]                    ctrl_free_target,
 
   // d1 compare
-  input  logic                          d1_valid,
   input  logic [LINE_WIDTH-1:0]         d1_line,
   input  logic                          d1_advance,
 
@@ -18,7 +17,7 @@ module amo_tracker
   input  logic [LINE_WIDTH-1:0]         d2_line,
   input  logic [5:0]                    d2_slot,
   input  logic [1:0]                    d2_class,
-  input  logic [5:0]                    d2_offset,
+  input  logic                          d2_upper_half,
   output logic                          d2_accept,
   output logic                          d2_noline,
   output logic [1:0]                    d2_status,
@@ -45,7 +44,6 @@ module amo_tracker
 
   // completion reservations
   input  logic                          cpl_avail_one,
-  input  logic                          cpl_avail_two,
   output logic                          reserve_d2,
 
   // ownership requests
@@ -222,7 +220,7 @@ module amo_tracker
   assign d2_hit = |d2_match;
   assign d2_hit_evicting = |(d2_match & is_evicting);
   assign d2_write = (d2_class == CLASS_HALF) || (d2_class == CLASS_LINE);
-  assign d2_half = (d2_class == CLASS_LINE) ? 1'b0 : d2_offset[5];
+  assign d2_half = (d2_class == CLASS_LINE) ? 1'b0 : d2_upper_half;
   assign free_pick = lowest(is_free);
   assign free_any = |is_free;
 
@@ -346,9 +344,22 @@ module amo_tracker
     end
   end
 
+  // snoop kinds
+  logic snoop_keeps;
+  logic snoop_asks_data;
+
+  always_comb begin
+    case (snoop_op)
+      SNP_INV:        {snoop_keeps, snoop_asks_data} = 2'b00;
+      SNP_CLEAN:      {snoop_keeps, snoop_asks_data} = 2'b10;
+      SNP_INV_DATA:   {snoop_keeps, snoop_asks_data} = 2'b01;
+      SNP_CLEAN_DATA: {snoop_keeps, snoop_asks_data} = 2'b11;
+    endcase
+  end
+
   assign snoop_act = snoop_ready && !snoop_hold;
-  assign snoop_invalidate = snoop_hit && !snoop_after_evict && !snoop_op[0];
-  assign snoop_data = snoop_hit && !snoop_after_evict && ((|(snoop_hit_vector & dirty)) || snoop_op[1]);
+  assign snoop_invalidate = snoop_hit && !snoop_after_evict && !snoop_keeps;
+  assign snoop_data = snoop_hit && !snoop_after_evict && ((|(snoop_hit_vector & dirty)) || snoop_asks_data);
   assign snoop_kind = snoop_data ? WB_SNOOP_DATA : WB_SNOOP_ACK;
   assign snoop_tracked = snoop_invalidate || snoop_data;
   assign snoop_fire = snoop_act && wbm_ready;

@@ -151,7 +151,6 @@ module sundowner_amo
 
   // dispatch to tracker and issue
   logic                     issue_backlog;
-  logic                     d1_valid;
   logic [LINE_WIDTH-1:0]    d1_line;
   logic                     d1_advance;
   logic                     d2_valid;
@@ -526,7 +525,6 @@ module sundowner_amo
     .iq_hdr_raddr(iq_hdr_raddr),
     .iq_hdr_rdata(iq_hdr_rdata),
     .issue_backlog(issue_backlog),
-    .d1_valid(d1_valid),
     .d1_line(d1_line),
     .d1_advance(d1_advance),
     .d2_valid(d2_valid),
@@ -550,14 +548,13 @@ module sundowner_amo
     .rst(core_rst),
     .queue_rst(core_queue_rst),
     .ctrl_free_target(ctrl_free_target),
-    .d1_valid(d1_valid),
     .d1_line(d1_line),
     .d1_advance(d1_advance),
     .d2_valid(d2_valid),
     .d2_line(d2_line),
     .d2_slot(d2_slot),
     .d2_class(d2_class),
-    .d2_offset(d2_offset),
+    .d2_upper_half(d2_offset[5]),
     .d2_accept(d2_accept),
     .d2_noline(d2_noline),
     .d2_status(d2_status),
@@ -576,7 +573,6 @@ module sundowner_amo
     .w0_entry(w0_entry),
     .w0_modified(w0_modified),
     .cpl_avail_one(cpl_avail_one),
-    .cpl_avail_two(cpl_avail_two),
     .reserve_d2(reserve_d2),
     .own_valid(own_valid),
     .own_addr(own_addr),
