@@ -45,3 +45,18 @@ reason = "each reset is asserted asynchronously and released through a reset syn
 scheme = "static"
 from = ["ring_station"]
 reason = "the station address is a strap that holds while ring_rst_n is high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cpl_queue.read_pointer_gray", "u_cpl_queue.write_pointer_gray", "u_ingress_queue.retire_pointer_gray", "u_ingress_queue.write_pointer_gray", "u_ring.core_copy_acknowledge", "u_ring.core_copy_request", "u_ring.core_ready", "u_ring.link_copy_acknowledge", "u_ring.link_copy_request", "u_ring.status_acknowledge", "u_ring.status_request"]
+reason = "queue pointers cross in Gray code, one bit changing at a time, and the register copies cross as request and acknowledge levels; each passes a two-stage synchronizer in the receiving clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_queue_rst", "link_queue_rst"]
+reason = "the queue reset of each side reaches the other side's domain only through a two-stage synchronizer there, and the queue state of that side clears from its output"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.link_copy_held", "u_ring.core_copy_held", "u_ring.status_held"]
+reason = "register copies are held stable while their request is asserted, and the receiving side loads them only on the synchronized request"

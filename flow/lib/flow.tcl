@@ -133,8 +133,10 @@ proc flow_hook {name} {
 }
 
 # An input port that meets logic, not a register, gets a buffer of its own at
-# the pin. Clock ports and ports held by case analysis are left as they are.
-proc buffer_logic_inputs {cell skip} {
+# the pin, and the net from the pin is kept from repairs. Clock ports and
+# ports held by case analysis are left as they are. With count, nothing is
+# changed and the ports that need a buffer are counted.
+proc buffer_logic_inputs {cell skip {count_only 0}} {
     set count 0
     foreach bterm [[ord::get_db_block] getBTerms] {
         if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $skip} continue
@@ -147,15 +149,18 @@ proc buffer_logic_inputs {cell skip} {
             set logic 1
         }
         if {!$logic} continue
+        if {$count_only} { incr count; continue }
         set loads [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
         set box [$bterm getBBox]
         set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name port_[regsub -all {\W} [$bterm getName] _] \
             -net_name port_net_[regsub -all {\W} [$bterm getName] _] \
             -location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]]
         set_dont_touch $buffer
+        set_dont_touch [get_nets [$net getName]]
         incr count
     }
-    puts "ports: $count inputs that meet logic buffered"
+    if {!$count_only} { puts "ports: $count inputs that meet logic buffered" }
+    return $count
 }
 
 # worst slack over every path group, max for setup and min for hold

@@ -21,16 +21,19 @@ report_stage 6_0_routed
 set setup [worst_slack max]
 set hold [worst_slack min]
 set limits [limit_violations $::env(FLOW_OUT)/6_0_routed.limits.rpt]
-puts [format "eco: routed setup %.1f ps, hold %.1f ps, %d limit violations" $setup $hold $limits]
+set port_skip {core_clk link_clk ring_clk scan_en}
+set ports [buffer_logic_inputs BUFx4_ASAP7_75t_L $port_skip 1]
+puts [format "eco: routed setup %.1f ps, hold %.1f ps, %d limit violations, %d inputs meet logic" $setup $hold $limits $ports]
 
 # One round on the routed design when it misses: repair the last setup,
 # slew and hold misses, place what changed, and route its nets again, also
 # over a short that the router left. A design that meets everything keeps
 # its clean route.
-if {$refused || $setup < 0 || $hold < 0 || $limits > 0} {
+if {$refused || $setup < 0 || $hold < 0 || $limits > 0 || $ports > 0} {
     set_routing_layers -signal $signal_layers -clock M6-M7
     flow_hook route_layers
     global_route -start_incremental
+    buffer_logic_inputs BUFx4_ASAP7_75t_L $port_skip
     if {$limits > 0} { repair_design }
     if {$setup < 0} { repair_timing -setup -setup_margin 25 }
     if {$hold < 0} { repair_timing -hold -hold_margin 5 }

@@ -8,16 +8,18 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# Each M8 strap is centred on a rail of its own net, and narrow enough to
-# clear the other net's stacks. It joins its rail by one short via stack,
-# because a stack along the whole rail walls off M3 to M7 for vertical
-# routes every 2.7 um.
-add_pdn_stripe -grid core -layer M8 -width 0.1 -spacing 0.71 -pitch 5.4 -offset 2.16
+# An M8 strap lies over every rail of its own net, so that each rail's stack
+# to M9 passes only metal of its own net, and the straps carry current
+# across between the M9 straps. The offset puts each strap over its rail.
+# Rails join M8 by one short stack each besides, because a via row along a
+# rail walls off vertical routes.
+add_pdn_stripe -grid core -layer M8 -width 0.14 -spacing 0.13 -pitch 0.54 -offset 0.13
 
 add_pdn_stripe -grid core -layer M9 -width 0.5 -spacing 0.5 -pitch 6.48 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M8} -max_columns 1 -max_rows 1
-add_pdn_connect -grid core -layers {M2 M9}
+# V6 cuts at the default pitch stand 34 nm apart, and the rule deck wants 45
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.078 0.078}
 
 # M8 to M9 vias at the spacing that the rule deck wants
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
@@ -25,6 +27,6 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # via stacks from M9 to the macros' M4 supply pins
 define_pdn_grid -name macros -voltage_domains CORE -macro \
     -cells {fakeregfile_64x64 fakeram7_64x256} -halo {0 0 0 0}
-add_pdn_connect -grid macros -layers {M4 M9}
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.078 0.078}
 
 pdngen
