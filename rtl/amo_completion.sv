@@ -46,14 +46,8 @@ module amo_completion
 );
 
   // reservations, released two cycles after the write so that cq_free has caught up
-  logic [6:0] free_seen;
   logic [6:0] reserved;
   logic [1:0] release_delay;
-  logic [7:0] available;
-
-  always_ff @(posedge clk) begin
-    free_seen <= cq_free;
-  end
 
   always_ff @(posedge clk) begin
     if (queue_rst) begin
@@ -71,9 +65,25 @@ module amo_completion
     end
   end
 
-  assign available = {1'b0, free_seen} - {1'b0, reserved};
-  assign cpl_avail_one = !available[7] && (available[6:0] != 7'd0);
-  assign cpl_avail_two = !available[7] && (available[6:1] != 6'd0);
+  // the free-entry flags are registered from the next count, so issue sees a flop. the
+  // reservations of this cycle arrive late and only choose among compares made ahead
+  logic [7:0] base_next;
+  logic [1:0] taking;
+  logic [3:0] above;
+
+  assign base_next = queue_rst ? {1'b0, cq_free} : ({1'b0, cq_free} - {1'b0, reserved} + 8'(release_delay[1]));
+  assign taking = queue_rst ? 2'd0 : (2'(reserve_d2) + 2'(reserve_issue));
+
+  always_comb begin
+    for (int count = 0; count < 4; count++) begin
+      above[count] = !base_next[7] && (base_next[6:0] > 7'(count));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cpl_avail_one <= above[taking];
+    cpl_avail_two <= above[taking + 2'd1];
+  end
 
   // requester fields follow the operation from x0 to w0
   logic [31:0] fields_x1;
