@@ -271,8 +271,11 @@ module amo_fabric
     end
   end
 
-  // snoop skid
+  // snoop skid; a snoop goes straight from the pin register to the tracker when the skid is
+  // empty, so issue to its line stops in the next cycle
   logic                   snp_taken;
+  logic                   snp_direct;
+  logic                   snp_push;
   logic                   snp_skid_valid [2];
   logic [LINE_WIDTH-1:0]  snp_skid_addr [2];
   logic [1:0]             snp_skid_op [2];
@@ -280,22 +283,24 @@ module amo_fabric
   logic [2:0]             snp_count;
 
   assign snp_taken = snp_pin_valid && snp_ready_sampled;
+  assign snp_direct = !snp_skid_valid[0] && snp_taken;
   assign snp_pop = snp_skid_valid[0] && snp_take;
+  assign snp_push = snp_taken && !(snp_direct && snp_take);
 
-  assign snp_valid = snp_skid_valid[0];
-  assign snp_addr = snp_skid_addr[0];
-  assign snp_op = snp_skid_op[0];
+  assign snp_valid = snp_skid_valid[0] || snp_direct;
+  assign snp_addr = snp_skid_valid[0] ? snp_skid_addr[0] : snp_pin_addr;
+  assign snp_op = snp_skid_valid[0] ? snp_skid_op[0] : snp_pin_op;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       snp_skid_valid[0] <= 1'b0;
       snp_skid_valid[1] <= 1'b0;
     end else if (snp_pop) begin
-      snp_skid_valid[0] <= snp_skid_valid[1] || snp_taken;
-      snp_skid_valid[1] <= snp_skid_valid[1] && snp_taken;
+      snp_skid_valid[0] <= snp_skid_valid[1] || snp_push;
+      snp_skid_valid[1] <= snp_skid_valid[1] && snp_push;
     end else begin
-      snp_skid_valid[0] <= snp_skid_valid[0] || snp_taken;
-      snp_skid_valid[1] <= snp_skid_valid[1] || (snp_skid_valid[0] && snp_taken);
+      snp_skid_valid[0] <= snp_skid_valid[0] || snp_push;
+      snp_skid_valid[1] <= snp_skid_valid[1] || (snp_skid_valid[0] && snp_push);
     end
   end
 
@@ -305,7 +310,7 @@ module amo_fabric
       snp_skid_op[0] <= snp_skid_valid[1] ? snp_skid_op[1] : snp_pin_op;
       snp_skid_addr[1] <= snp_pin_addr;
       snp_skid_op[1] <= snp_pin_op;
-    end else if (snp_taken) begin
+    end else if (snp_push) begin
       if (!snp_skid_valid[0]) begin
         snp_skid_addr[0] <= snp_pin_addr;
         snp_skid_op[0] <= snp_pin_op;
@@ -316,7 +321,7 @@ module amo_fabric
     end
   end
 
-  assign snp_count = 3'(snp_skid_valid[0]) + 3'(snp_skid_valid[1]) + 3'(snp_taken) + 3'(fab_snp_ready) - 3'(snp_pop);
+  assign snp_count = 3'(snp_skid_valid[0]) + 3'(snp_skid_valid[1]) + 3'(snp_push) + 3'(fab_snp_ready) - 3'(snp_pop);
 
   always_ff @(posedge clk) begin
     if (port_rst) begin

@@ -172,7 +172,6 @@ module amo_tracker
 
   // snoop in progress
   logic                   snoop_valid;
-  logic                   snoop_ready;
   logic [LINE_WIDTH-1:0]  snoop_line;
   logic [1:0]             snoop_op;
   logic [DEPTH-1:0]       snoop_match;
@@ -182,7 +181,7 @@ module amo_tracker
   logic [ENTRY_WIDTH-1:0] answer_entry;
   logic [DEPTH-1:0]       answer_block;
 
-  assign snoop_block = snoop_ready ? snoop_match : '0;
+  assign snoop_block = snoop_valid ? snoop_match : '0;
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
@@ -357,7 +356,7 @@ module amo_tracker
     endcase
   end
 
-  assign snoop_act = snoop_ready && !snoop_hold;
+  assign snoop_act = snoop_valid && !snoop_hold;
   assign snoop_invalidate = snoop_hit && !snoop_after_evict && !snoop_keeps;
   assign snoop_data = snoop_hit && !snoop_after_evict && ((|(snoop_hit_vector & dirty)) || snoop_asks_data);
   assign snoop_kind = snoop_data ? WB_SNOOP_DATA : WB_SNOOP_ACK;
@@ -368,19 +367,15 @@ module amo_tracker
   always_ff @(posedge clk) begin
     if (rst) begin
       snoop_valid <= 1'b0;
-      snoop_ready <= 1'b0;
       snoop_after_evict <= 1'b0;
     end else if (!snoop_valid) begin
       snoop_valid <= snp_valid;
-      snoop_ready <= 1'b0;
       snoop_after_evict <= 1'b0;
     end else if (snoop_fire) begin
       snoop_valid <= 1'b0;
-      snoop_ready <= 1'b0;
       snoop_after_evict <= 1'b0;
     end else begin
-      snoop_ready <= 1'b1;
-      snoop_after_evict <= snoop_after_evict || (snoop_ready && (|(snoop_hit_vector & is_evicting)));
+      snoop_after_evict <= snoop_after_evict || (|(snoop_hit_vector & is_evicting));
     end
   end
 
@@ -391,9 +386,14 @@ module amo_tracker
     end
   end
 
+  // the match is taken with the snoop, from the entries as they stand in that cycle
+  logic [LINE_WIDTH-1:0] match_line;
+
+  assign match_line = snoop_valid ? snoop_line : snp_addr;
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
-      snoop_match[e] <= !is_free[e] && (line[e] == snoop_line);
+      snoop_match[e] <= !is_free[e] && (line[e] == match_line);
     end
   end
 
@@ -417,7 +417,7 @@ module amo_tracker
     end
   end
 
-  assign stat_snoop_held = snoop_ready && snoop_hold;
+  assign stat_snoop_held = snoop_valid && snoop_hold;
 
   // eviction of the least recently used owned line with no waiters
   logic [DEPTH-1:0]       evict_candidate;
@@ -512,7 +512,7 @@ module amo_tracker
     end
   end
 
-  assign own_blocked = snoop_valid && !(snoop_ready && snoop_hit) && (own_addr == snoop_line);
+  assign own_blocked = snoop_valid && !snoop_hit && (own_addr == snoop_line);
   assign own_valid = (request_due != '0) && !own_blocked && !queue_rst;
   assign own_id = index_of(own_pick);
 
