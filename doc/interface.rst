@@ -3,7 +3,7 @@ Interface of sundowner_amo
 
 This document defines what is seen at the ports and registers of
 ``sundowner_amo``. A testbench is written from it alone. Sizes that follow the
-parameter ``TRACKER_DEPTH`` are given for the chosen depth of 32 and hold for
+parameter ``TRACKER_DEPTH`` are given for the chosen depth of 24 and hold for
 any depth from 24 to 48.
 
 Ports
@@ -300,16 +300,25 @@ Line state when the snoop is taken  Outcome
 =================================== =========================================
 not held                            SNOOP_ACK at once
 owned, no operation in flight       answered at once as in the table above
-operation in flight (BUSY)          held; no further operation on the line
-                                    issues; answered once the operations
-                                    already issued have written the line,
-                                    at most 5 core cycles after they issued
+operation in flight (BUSY)          held; an operation may still issue in
+                                    the cycle in which the snoop is taken
+                                    at the pins, and none after it;
+                                    answered once the operations already
+                                    issued have written the line, at most 5
+                                    core cycles after the last of them
+                                    issued
 ownership requested (PENDING)       held until both fill beats have arrived
                                     and the waiter at the head has performed
                                     its operation, then answered
 eviction in progress                held until the eviction's last beat is
                                     taken, then SNOOP_ACK
 =================================== =========================================
+
+A snoop that waits behind a held snoop stops issue to its own line from the
+cycle after the earlier answer has left. A snoop taken in the cycle in which
+a request allocates a tracker entry for the same line meets a race whose
+order is free: it is either answered with SNOOP_ACK at once or held as on a
+PENDING line.
 
 While a snoop is held the block may hold ``fab_snp_ready`` at 0. Every
 ownership grant therefore performs at least one operation before the line
@@ -448,5 +457,13 @@ core domain is in reset, ``fab_own_valid``, ``fab_wb_valid``,
 reset, ``ring_out_valid`` is 0. ``tl_ready``, ``tl_req_credit`` and
 ``tl_cpl_valid`` are 0 while the link domain or either queue is in reset.
 ``tl_ready`` rises once both sides of both queues are out of reset and the
-core and link domains hold a copy of the registers. A transfer offered at
-the edge at which a reset is asserted is not taken.
+core and link domains hold a copy of the registers.
+
+A reset pin is seen through a synchronizer, so its effect lags the pin by a
+few edges of each clock that it clears. Counted in edges of a domain's clock
+after the pin falls, a port of that domain may still take a transfer up to
+the fourth edge, and such a transfer is lost with the reset. From the fifth
+edge on, the port shows no valid, ready or credit. ``tl_ready`` follows the
+same count in link_clk edges after ``link_rst_n`` or ``core_rst_n`` falls.
+After the pin rises, the domain leaves reset at the sixth edge and its ports
+can take a transfer from the eighth edge on.
