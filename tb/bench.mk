@@ -23,7 +23,7 @@ bench-build: $(BENCH_BINARY)
 
 $(BENCH_BINARY): $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) $(BENCH_CASES) design.json
 	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --timescale 1ns/1ps \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --timescale 1ns/1ps --output-split-cfuncs 1000 \
 	  --top-module $(BENCH_TOP) $(addprefix -I,$(BENCH_INC)) --Mdir $(BENCH_DIR)/obj \
 	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (grep -m 20 '%Error' $(BENCH_DIR)/build.log; exit 1)
