@@ -104,7 +104,7 @@ module amo_ring_master (
       if (sent.size() >= 2) begin
         oldest = sent.pop_front();
         if (oldest.valid) begin
-          expected = expected_frame(oldest.frame, ring_out_data, oldest.sequence_number);
+          // a lost frame records no answer and changes no register, so the command is sent again
           if (!ring_out_valid) begin
             if (oldest.may_be_lost) begin
               frames_lost++;
@@ -112,11 +112,14 @@ module amo_ring_master (
             end else begin
               model.fail($sformatf("ring frame %012h did not leave two cycles after it was taken", oldest.frame));
             end
-          end else if (ring_out_data != expected) begin
-            model.fail($sformatf("ring frame %012h left as %012h, expected %012h", oldest.frame, ring_out_data,
-                                 expected));
           end else begin
-            frames_out++;
+            expected = expected_frame(oldest.frame, ring_out_data, oldest.sequence_number);
+            if (ring_out_data != expected) begin
+              model.fail($sformatf("ring frame %012h left as %012h, expected %012h", oldest.frame, ring_out_data,
+                                   expected));
+            end else begin
+              frames_out++;
+            end
           end
         end else if (ring_out_valid) begin
           model.fail($sformatf("ring frame %012h left with no frame taken two cycles before", ring_out_data));
@@ -193,6 +196,7 @@ module amo_ring_master (
       end
       lost.delete(sequence_number);
     end
+    model.fail($sformatf("ring command to register %02h lost three times after a ring reset", number));
   endtask
 
   task automatic write_register(bit [7:0] number, bit [31:0] data);

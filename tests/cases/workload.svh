@@ -37,6 +37,7 @@ task automatic test_workload();
   int unsigned id;
   real unsupported_at[5];
   real internal_max;
+  int latency_samples;
   real unsupported_min;
   real owned_max;
   real stream_max;
@@ -78,12 +79,14 @@ task automatic test_workload();
   // isolated owned-line requests, every operation and both halves
   owned_max = 0;
   internal_max = 0;
+  latency_samples = 0;
   for (int i = 0; i < 15; i++) begin
     bit [3:0] op;
     bit [2:0] size;
     op = i % 4;
     size = (op == 4'd2) ? 3'd2 + i % 3 : 3'd2 + i % 2;
     isolated_latency(op, size, address_of(i, i % 2, (op == 4'd3) ? 5'd0 : 5'd16), i % 5, id);
+    latency_samples++;
     if (port_latency(id) > owned_max) owned_max = port_latency(id);
     if (port_latency(id) - unsupported_at[phase_of(id)] > internal_max) internal_max = port_latency(id) - unsupported_at[phase_of(id)];
   end
@@ -101,6 +104,7 @@ task automatic test_workload();
   stream_max = 0;
   for (int unsigned id = first_id; id <= last_id; id++) begin
     if (port_latency(id) > stream_max) stream_max = port_latency(id);
+    latency_samples++;
     if (port_latency(id) - unsupported_at[phase_of(id)] > internal_max) internal_max = port_latency(id) - unsupported_at[phase_of(id)];
   end
   if (stream_max > owned_max) owned_max = stream_max;
@@ -187,9 +191,13 @@ task automatic test_workload();
 
   $display("FIGURE owned_cycles_per_request %0.3f", owned_cycles);
   $display("FIGURE same_line_cycles_per_atomic %0.3f", same_line_cycles);
-  // no request writes the completion queue later than W0, six cycles after its header read, so
-  // adding six to the difference from an unsupported request bounds the latency from above
+  // the ports cannot see the header read or the completion-queue write, so the figure rests on an
+  // unsupported request sent at the same phase and written to the completion queue by W0
   $display("FIGURE owned_latency_cycles %0.1f", internal_max + 6.0);
+  $display("owned_latency_cycles is the largest port latency of %0d owned-line requests, with no older request on their line and no fabric traffic, less the shortest port latency of an unsupported request sent at the same phase, plus 6",
+           latency_samples);
+  $display("owned_latency_cycles bounds their time from header read to completion-queue write from above if an unsupported request writes the completion queue at most 6 cycles after its header read, within one link_clk period (%0.1f core cycles) by which the completion crossing rounds the difference",
+           link_period_ns / core_period_ns);
   $display("FIGURE owned_port_latency_cycles %0.1f", owned_max);
   $display("FIGURE owned_stream_port_latency_cycles %0.1f", stream_max);
   $display("FIGURE unsupported_port_latency_cycles %0.1f", unsupported_min);
