@@ -6,7 +6,6 @@ module amo_ingress_queue (
   input  logic         write_valid,
   input  logic [63:0]  write_header,
   input  logic [319:0] write_operand,
-  output logic [6:0]   link_write_pointer,
   output logic [6:0]   link_retire_pointer,
 
   // core side
@@ -55,7 +54,6 @@ module amo_ingress_queue (
     end
   end
 
-  assign link_write_pointer = write_pointer;
 
   // retire pointer into the link domain
   amo_sync #(

@@ -15,7 +15,6 @@ module amo_link_rx (
   output logic         tl_req_credit,
 
   // ingress queue link side
-  input  logic [6:0]   write_pointer,
   input  logic [6:0]   retire_pointer,
   output logic         write_valid,
   output logic [63:0]  write_header,
@@ -26,7 +25,6 @@ module amo_link_rx (
   logic [95:0]  request_header;
   logic [31:0]  request_enables;
   logic [255:0] request_data;
-  logic         request_gate_enable;
   logic         request_gate_open;
   logic         request_clk;
   logic [6:0]   credit_pointer;
@@ -48,13 +46,9 @@ module amo_link_rx (
     request_data <= tl_req_data;
   end
 
-  // the beat registers clock only while the transaction layer holds a credit
-  always_ff @(posedge link_clk) begin
-    request_gate_enable <= (credit_pointer != write_pointer) || !link_gate_en;
-  end
-
-  // reset opens the gate for its own first edge
-  assign request_gate_open = request_gate_enable || link_port_rst;
+  // The valid pin drives the gate enable of the beat registers, so the data
+  // registers clock only for a beat and the data pins still reach flops directly.
+  assign request_gate_open = tl_req_valid || !link_gate_en || link_port_rst;
 
   amo_clock_gate u_gate_request (
     .clk(link_clk),

@@ -12,6 +12,7 @@ module amo_ring #(
   output logic        ring_out_valid,
   output logic [47:0] ring_out_data,
   input  logic [2:0]  ring_station,
+  input  logic        scan_en,
 
   // core domain, ungated
   input  logic        core_clk,
@@ -101,6 +102,16 @@ module amo_ring #(
   logic [31:0]  unsupported_copy;
   logic [6:0]   cq_used;
 
+  // local clock gates
+  logic         frame_clk;
+  logic         answer_clk;
+  logic         counter_gate_open;
+  logic         counter_clk;
+  logic         snapshot_gate_open;
+  logic         snapshot_clk;
+  logic         copy_gate_open;
+  logic         copy_clk;
+
   // ring port registers
   always_ff @(posedge ring_clk) begin
     if (ring_port_rst) begin
@@ -110,8 +121,20 @@ module amo_ring #(
     end
   end
 
-  always_ff @(posedge ring_clk) begin
+  // The valid pin drives the gate enable of the frame register, so the frame
+  // clocks only when one arrives and the data pins still reach flops directly.
+  amo_clock_gate u_gate_frame (
+    .clk(ring_clk),
+    .enable(ring_in_valid),
+    .test_enable(scan_en),
+    .gated_clk(frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
     frame <= ring_in_data;
+  end
+
+  always_ff @(posedge ring_clk) begin
     station <= ring_station;
   end
 
@@ -145,7 +168,14 @@ module amo_ring #(
     end
   end
 
-  always_ff @(posedge ring_clk) begin
+  amo_clock_gate u_gate_answer (
+    .clk(ring_clk),
+    .enable(frame_valid),
+    .test_enable(scan_en),
+    .gated_clk(answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
     if (frame_read) begin
       ring_out_data <= {1'b1, frame[46:32], read_value};
     end else if (frame_write) begin
@@ -300,7 +330,16 @@ module amo_ring #(
     event_status <= ev_cpl_status;
   end
 
-  always_ff @(posedge core_clk) begin
+  assign counter_gate_open = event_written || core_ring_rst;
+
+  amo_clock_gate u_gate_counter (
+    .clk(core_clk),
+    .enable(counter_gate_open),
+    .test_enable(scan_en),
+    .gated_clk(counter_clk)
+  );
+
+  always_ff @(posedge counter_clk) begin
     if (core_ring_rst) begin
       count_completions <= 32'd0;
       count_retries <= 32'd0;
@@ -333,7 +372,16 @@ module amo_ring #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  assign snapshot_gate_open = !core_ring_rst && status_acknowledge_core == status_request;
+
+  amo_clock_gate u_gate_snapshot (
+    .clk(core_clk),
+    .enable(snapshot_gate_open),
+    .test_enable(scan_en),
+    .gated_clk(snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
     if (!core_ring_rst && status_acknowledge_core == status_request) begin
       status_held <= {count_unsupported, count_retries, count_completions, cq_used, iq_used, stat_snoop_held, stat_entries_used};
     end
@@ -346,7 +394,16 @@ module amo_ring #(
     .data_out(status_request_ring)
   );
 
-  always_ff @(posedge ring_clk) begin
+  assign copy_gate_open = ring_core_rst || status_request_ring != status_acknowledge;
+
+  amo_clock_gate u_gate_copy (
+    .clk(ring_clk),
+    .enable(copy_gate_open),
+    .test_enable(scan_en),
+    .gated_clk(copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
     if (ring_core_rst) begin
       status_acknowledge <= 1'b0;
       status_copy <= 21'd0;

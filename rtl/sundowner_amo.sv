@@ -124,7 +124,6 @@ module sundowner_amo
   logic         iq_write_valid;
   logic [63:0]  iq_write_header;
   logic [319:0] iq_write_operand;
-  logic [6:0]   iq_link_write_pointer;
   logic [6:0]   iq_link_retire_pointer;
   logic         cq_read_available;
   logic         cq_read_valid;
@@ -387,7 +386,6 @@ module sundowner_amo
     .tl_req_be(tl_req_be),
     .tl_req_data(tl_req_data),
     .tl_req_credit(tl_req_credit),
-    .write_pointer(iq_link_write_pointer),
     .retire_pointer(iq_link_retire_pointer),
     .write_valid(iq_write_valid),
     .write_header(iq_write_header),
@@ -401,7 +399,6 @@ module sundowner_amo
     .write_valid(iq_write_valid),
     .write_header(iq_write_header),
     .write_operand(iq_write_operand),
-    .link_write_pointer(iq_link_write_pointer),
     .link_retire_pointer(iq_link_retire_pointer),
     .core_clk(core_clk),
     .clk_ingress(clk_ingress),
@@ -470,6 +467,7 @@ module sundowner_amo
     .ring_out_valid(ring_out_valid),
     .ring_out_data(ring_out_data),
     .ring_station(ring_station),
+    .scan_en(scan_en),
     .core_clk(core_clk),
     .core_rst(core_rst),
     .core_queue_rst(core_queue_rst),
