@@ -72,14 +72,13 @@ views: $(PNR_DIR)/6_final.gds
 
 # feed points of the drop analysis, from the M9 straps of the routed design
 bumps: $(PNR_DIR)/6_final.def
-	python3 flow/lib/bump_sites.py $< 50 > signoff/$(TOP).bumps.toml
+	python3 flow/lib/bump_sites.py $< 50 16 > signoff/$(TOP).bumps.toml
 
 # the whole level from its sources to GDS, the sign-off run, and the
 # project's own checks on the routed design
-SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 .PHONY: signoff bumps
-signoff: $(PNR_DIR)/6_final.gds
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) > $(BUILD)/signoff.log 2>&1; status=$$?; tail -n 40 $(BUILD)/signoff.log; \
+signoff: $(PNR_DIR)/6_final.gds bumps
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1; status=$$?; tail -n 40 $(BUILD)/signoff.log; \
 	$(MAKE) --no-print-directory -k checks CHECK_NETLIST=$(PNR_DIR)/6_final.v CHECK_DEF=$(PNR_DIR)/6_final.def \
 		CLOCK_DEF=$(PNR_DIR)/6_final.def CHECK_SPEF=$(PNR_DIR)/6_final.spef CLOCK_NOTE="routed design" CHECK_TAG=routed \
 		|| status=1; exit $$status

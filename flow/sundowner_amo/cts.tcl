@@ -24,14 +24,19 @@ foreach name $trunk_insts { [$block findInst $name] setPlacementStatus FIRM }
 # The macros' clock pins leave their nets during tree building, so that the
 # tree builder puts them on no tree of their own, and join the nearest leaf
 # of their region's tree after it.
+# every clock gate's output gets a tree of its own
 set gated_nets {}
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net ne "NULL"} { dict set gated_nets [$gate getName] [$net getName] }
+}
 foreach name {u_clock_ctrl.u_gate_ingress.u_cell u_clock_ctrl.u_gate_tracker.u_cell
     u_clock_ctrl.u_gate_linebuf.u_cell u_clock_ctrl.u_gate_cpl.u_cell
     u_link_rx.u_gate_request.u_cell u_link_tx.u_gate_completion.u_cell} {
-    set gate [$block findInst $name]
-    if {$gate eq "NULL"} { error "clock: no clock gate $name" }
-    dict set gated_nets $name [[[$gate findITerm GCLK] getNet] getName]
+    if {![dict exists $gated_nets $name]} { error "clock: no clock gate $name" }
 }
+puts "clock: [dict size $gated_nets] clock gates, each with a tree"
 set macro_pins {}
 foreach macro [macro_instances] {
     foreach iterm [$macro getITerms] {

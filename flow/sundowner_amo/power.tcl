@@ -15,11 +15,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # rail walls off vertical routes.
 add_pdn_stripe -grid core -layer M8 -width 0.14 -spacing 0.13 -pitch 0.54 -offset 0.13
 
-add_pdn_stripe -grid core -layer M9 -width 0.5 -spacing 0.5 -pitch 6.48 -offset 1.0
+# M9 is thin, so its straps are wide; their stacks to the rails stay four
+# cuts wide to leave the vertical tracks under them to signals
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 6.48 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M8} -max_columns 1 -max_rows 1
 # V6 cuts at the default pitch stand 34 nm apart, and the rule deck wants 45
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.078 0.078} -max_columns 4
 
 # M8 to M9 vias at the spacing that the rule deck wants
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
@@ -27,6 +29,6 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # via stacks from M9 to the macros' M4 supply pins
 define_pdn_grid -name macros -voltage_domains CORE -macro \
     -cells {fakeregfile_64x64 fakeram7_64x256} -halo {0 0 0 0}
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.078 0.078} -max_columns 4
 
 pdngen
