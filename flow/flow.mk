@@ -86,3 +86,7 @@ signoff: $(PNR_DIR)/6_final.gds bumps
 # the routed layout, small enough to commit
 $(PNR_DIR)/6_final.png: $(PNR_DIR)/6_final.gds scripts/picture.tcl
 	DEF=$(PNR_DIR)/6_final.def IMAGE=$@ WIRES=1 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init scripts/picture.tcl > $(PNR_DIR)/picture_final.log 2>&1 || (tail $(PNR_DIR)/picture_final.log; exit 1)
+
+# the committed picture, made small
+runs/6_final.png: $(PNR_DIR)/6_final.png
+	convert $< -resize 640x -colors 64 $@

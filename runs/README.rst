@@ -12,7 +12,23 @@ scan_allocation_depth32   32    scan      ..       ..       ..       ..    ..   
 place_depth24             24    placement +37      +386     +4542    0     not run  not run  not run 13,368
 flow_checks               24    placement +99      +394     +4545    0     not run  not run  not run 13,466
 place_3908e41             24    placement +70      +391     +4543    0     not run  not run  not run 13,177
+route_grid_walls          24    global    ..       ..       ..       ..    ..       57,685   not run 14,083
+route_grid_walls          24    route     +32      +374     +4526    0     ..       0        38      14,083
+clock_trunk               24    route     +155     +365     +4545    0     +21.5    0        0       14,951
+signoff_first             24    sign-off  +65      ..       ..       0     +5.3     0        14,064  14,043
+signoff_second            24    sign-off  ..       ..       ..       ..    ..       0        ..      14,966
 ========================= ===== ========= ======== ======== ======== ===== ======== ======== ======= ========
+
+Rows from the clock tree on are timed with propagated clocks, hold at the
+fast corner. The route rows give the flow's own figures on extracted wires
+and the router's violations. The sign-off rows give the sign-off run's
+slack, the worst over all clocks at SS for setup and at FF for hold, and
+its rule deck's markers. The area is that of cells and macros.
+
+The routed layout of the last run, drawn by ``make build/pnr/6_final.png``
+and made small by ``make runs/6_final.png``:
+
+.. image:: 6_final.png
 
 Cell counts after synthesis, at each accepted tracker depth, on the RTL of
 commit 3908e41 and on the first full RTL. The RTL still changes, and the count
