@@ -57,6 +57,10 @@ module amo_fabric
   output logic                   wbm_ready,
   output logic                   wb_done_valid,
   output logic [ENTRY_WIDTH-1:0] wb_done_entry,
+  output logic                   wb_done_evict,
+  output logic                   wb_free_valid,
+  output logic [ENTRY_WIDTH-1:0] wb_free_entry,
+  output logic [LINE_WIDTH-1:0]  wb_free_line,
 
   // writeback reads of the line buffer
   output logic                   wbr_valid,
@@ -413,6 +417,11 @@ module amo_fabric
 
   assign message_done = single_push || (wbr_valid && wbr_grant && wbr_half);
   assign wbm_ready = !message_valid || message_done;
+
+  // an eviction has read its data once its message is done, so its entry may be reused
+  assign wb_free_valid = message_valid && message_done && !message_kind[1];
+  assign wb_free_entry = message_entry;
+  assign wb_free_line = message_addr;
   assign message_take = wbm_valid && wbm_ready;
   assign take_data = (wbm_kind == WB_EVICT_DIRTY) || (wbm_kind == WB_SNOOP_DATA);
 
@@ -544,6 +553,7 @@ module amo_fabric
 
   always_ff @(posedge clk) begin
     wb_done_entry <= wb_pin_entry;
+    wb_done_evict <= !fab_wb_kind[1];
   end
 
   assign fabric_busy = fab_own_valid || own_skid_valid[0] || fill_pin_valid || fill_skid_valid[0] || snp_pin_valid || snp_skid_valid[0] || message_valid || (wb_inflight != 3'd0) || (wb_held != 3'd0) || wb_done_valid;

@@ -72,6 +72,10 @@ module amo_tracker
   input  logic                          wbm_ready,
   input  logic                          wb_done_valid,
   input  logic [ENTRY_WIDTH-1:0]        wb_done_entry,
+  input  logic                          wb_done_evict,
+  input  logic                          wb_free_valid,
+  input  logic [ENTRY_WIDTH-1:0]        wb_free_entry,
+  input  logic [LINE_WIDTH-1:0]         wb_free_line,
 
   // status
   output logic [5:0]                    stat_entries_used,
@@ -80,6 +84,7 @@ module amo_tracker
 );
 
   localparam int DEPTH = TRACKER_DEPTH;
+  localparam int TABLE_DEPTH = 4;
 
   // entry records
   logic [2:0]            state [DEPTH];
@@ -153,13 +158,74 @@ module amo_tracker
     end
   end
 
-  // writeback done and the entries that become free with it
+  // An eviction frees its entry once its data has been read from the line buffer, and its
+  // line waits in the writeback table until the last beat is taken at the pins. Requests and
+  // snoops to a line in the table wait as they would on an EVICTING entry.
   logic [DEPTH-1:0] done_onehot;
+  logic [DEPTH-1:0] retiring;
   logic [DEPTH-1:0] becoming_free;
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      done_onehot[e] = wb_done_valid && (wb_done_entry == ENTRY_WIDTH'(e));
+      done_onehot[e] = wb_done_valid && !wb_done_evict && (wb_done_entry == ENTRY_WIDTH'(e));
+      retiring[e] = wb_free_valid && (wb_free_entry == ENTRY_WIDTH'(e));
+    end
+  end
+
+  // writeback table, in pin order
+  logic [TABLE_DEPTH-1:0] table_valid;
+  logic [LINE_WIDTH-1:0]  table_line [TABLE_DEPTH];
+  logic [1:0]             table_push_pointer;
+  logic [1:0]             table_pop_pointer;
+  logic                   table_pop;
+  logic [TABLE_DEPTH-1:0] table_push_onehot;
+  logic [TABLE_DEPTH-1:0] table_pop_onehot;
+  logic [TABLE_DEPTH-1:0] table_kept;
+
+  assign table_pop = wb_done_valid && wb_done_evict;
+
+  always_comb begin
+    for (int k = 0; k < TABLE_DEPTH; k++) begin
+      table_push_onehot[k] = wb_free_valid && (table_push_pointer == 2'(k));
+      table_pop_onehot[k] = table_pop && (table_pop_pointer == 2'(k));
+    end
+  end
+
+  assign table_kept = table_valid & ~table_pop_onehot;
+
+  // an entry that retired into the table sends its next ownership request only after the
+  // eviction's last beat, so the fabric never sees one entry number on two lines
+  logic [DEPTH-1:0] entry_in_table;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (rst) begin
+        entry_in_table[e] <= 1'b0;
+      end else if (retiring[e]) begin
+        entry_in_table[e] <= 1'b1;
+      end else if (table_pop && (wb_done_entry == ENTRY_WIDTH'(e))) begin
+        entry_in_table[e] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_valid <= '0;
+      table_push_pointer <= 2'd0;
+      table_pop_pointer <= 2'd0;
+    end else begin
+      table_valid <= table_kept | table_push_onehot;
+      table_push_pointer <= table_push_pointer + 2'(wb_free_valid);
+      table_pop_pointer <= table_pop_pointer + 2'(table_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < TABLE_DEPTH; k++) begin
+      if (table_push_onehot[k]) begin
+        table_line[k] <= wb_free_line;
+      end
     end
   end
 
@@ -167,7 +233,7 @@ module amo_tracker
   logic [DEPTH-1:0] released;
   logic [DEPTH-1:0] regrant_pick;
 
-  assign becoming_free = (done_onehot & is_evicting & ~waiting) | (released & ~waiting);
+  assign becoming_free = (done_onehot & is_evicting & ~waiting) | retiring | (released & ~waiting);
   assign regrant_pick = lowest(released & waiting);
 
   // snoop in progress
@@ -175,6 +241,7 @@ module amo_tracker
   logic [LINE_WIDTH-1:0]  snoop_line;
   logic [1:0]             snoop_op;
   logic [DEPTH-1:0]       snoop_match;
+  logic                   snoop_table;
   logic                   snoop_after_evict;
   logic [DEPTH-1:0]       snoop_block;
   logic                   answer_active;
@@ -196,6 +263,8 @@ module amo_tracker
 
   // d2 decision
   logic [DEPTH-1:0]       d2_match;
+  logic [TABLE_DEPTH-1:0] d2_table;
+  logic                   d2_in_table;
   logic                   d2_supported;
   logic                   d2_hit;
   logic                   d2_hit_evicting;
@@ -224,9 +293,9 @@ module amo_tracker
   assign free_any = |is_free;
 
   assign noline_unsupported = d2_valid && !d2_supported;
-  assign noline_retry = d2_valid && d2_supported && !d2_hit && !free_any && d2_write;
-  assign d2_wait_free = d2_valid && d2_supported && !d2_hit && !free_any && !d2_write;
-  assign d2_alloc_want = d2_valid && d2_supported && !d2_hit && free_any;
+  assign noline_retry = d2_valid && d2_supported && !d2_hit && !d2_in_table && !free_any && d2_write;
+  assign d2_wait_free = d2_valid && d2_supported && !d2_hit && !d2_in_table && !free_any && !d2_write;
+  assign d2_alloc_want = d2_valid && d2_supported && !d2_hit && !d2_in_table && free_any;
   assign d2_join = d2_valid && d2_supported && d2_hit && !d2_hit_evicting;
 
   // a line given up with waiters reserves for its head first, so d2 waits a cycle
@@ -262,6 +331,27 @@ module amo_tracker
       d2_match <= d2_match & ~becoming_free;
     end
   end
+
+  // table bits of the d2 line, set as its entry retires into the table
+  logic [TABLE_DEPTH-1:0] d1_table_compare;
+
+  always_comb begin
+    for (int k = 0; k < TABLE_DEPTH; k++) begin
+      d1_table_compare[k] = table_valid[k] && (table_line[k] == d1_line);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      d2_table <= '0;
+    end else if (d1_advance) begin
+      d2_table <= (d1_table_compare & table_kept) | ((|(d1_compare & retiring)) ? table_push_onehot : '0);
+    end else begin
+      d2_table <= (d2_table & table_kept) | ((|(d2_match & retiring)) ? table_push_onehot : '0);
+    end
+  end
+
+  assign d2_in_table = |d2_table;
 
   // heads offered to issue
   always_comb begin
@@ -337,9 +427,9 @@ module amo_tracker
   // next snoop waits for the last beat of a data answer that keeps its line, which has one record
   always_comb begin
     if (snoop_after_evict) begin
-      snoop_hold = (|(snoop_hit_vector & is_evicting)) || answer_active;
+      snoop_hold = (|(snoop_hit_vector & is_evicting)) || snoop_table || answer_active;
     end else begin
-      snoop_hold = (|(snoop_hit_vector & (is_pending | is_busy | is_evicting))) || answer_active;
+      snoop_hold = (|(snoop_hit_vector & (is_pending | is_busy | is_evicting))) || snoop_table || answer_active;
     end
   end
 
@@ -375,7 +465,7 @@ module amo_tracker
       snoop_valid <= 1'b0;
       snoop_after_evict <= 1'b0;
     end else begin
-      snoop_after_evict <= snoop_after_evict || (|(snoop_hit_vector & is_evicting));
+      snoop_after_evict <= snoop_after_evict || (|(snoop_hit_vector & is_evicting)) || snoop_table;
     end
   end
 
@@ -394,6 +484,20 @@ module amo_tracker
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
       snoop_match[e] <= !is_free[e] && (line[e] == match_line);
+    end
+  end
+
+  // a snoop to a line in the writeback table is held until its last beat is taken
+  always_ff @(posedge clk) begin
+    logic found;
+    found = wb_free_valid && (wb_free_line == match_line);
+    for (int k = 0; k < TABLE_DEPTH; k++) begin
+      found = found || (table_kept[k] && (table_line[k] == match_line));
+    end
+    if (rst) begin
+      snoop_table <= 1'b0;
+    end else begin
+      snoop_table <= found;
     end
   end
 
@@ -431,6 +535,7 @@ module amo_tracker
   logic                   evict_want;
   logic                   evict_go;
   logic                   evict_fire;
+  logic [2:0]             evictions_out;
 
   assign evict_candidate = is_owned & ~waiting & ~answer_block & ~(snoop_valid ? snoop_match : '0) & ~(d2_valid ? d2_match : '0);
   assign evict_unused = evict_candidate & ~used;
@@ -470,7 +575,7 @@ module amo_tracker
   // entries already on their way out count as free, so the target is not overshot
   // a miss waiting in d2 keeps up to four evictions going, whatever the target
   assign evict_want = ((7'(free_count) + 7'(evicting_count) + 7'(evict_started)) < 7'(ctrl_free_target)) || (d2_wait_free && ((7'(evicting_count) + 7'(evict_started)) < 7'd4));
-  assign evict_go = evict_want && victim_valid && (|(victim & evict_candidate));
+  assign evict_go = evict_want && victim_valid && (|(victim & evict_candidate)) && (evictions_out != 3'(TABLE_DEPTH));
 
   always_comb begin
     victim_line = '0;
@@ -479,6 +584,14 @@ module amo_tracker
     end
   end
   assign evict_fire = evict_go && !snoop_act && wbm_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      evictions_out <= 3'd0;
+    end else begin
+      evictions_out <= evictions_out + 3'(evict_fire) - 3'(table_pop);
+    end
+  end
 
   // writeback messages, snoop answers first
   always_comb begin
@@ -501,7 +614,7 @@ module amo_tracker
   logic [DEPTH-1:0]       own_pick;
   logic                   own_blocked;
 
-  assign own_pick = lowest(request_due);
+  assign own_pick = lowest(request_due & ~entry_in_table);
 
   always_comb begin
     own_addr = '0;
@@ -513,7 +626,7 @@ module amo_tracker
   end
 
   assign own_blocked = snoop_valid && !snoop_hit && (own_addr == snoop_line);
-  assign own_valid = (request_due != '0) && !own_blocked && !queue_rst;
+  assign own_valid = ((request_due & ~entry_in_table) != '0) && !own_blocked && !queue_rst;
   assign own_id = index_of(own_pick);
 
   // slot table
@@ -700,6 +813,6 @@ module amo_tracker
   end
 
   assign stat_entries_used = 6'(DEPTH) - free_count;
-  assign tracker_busy = |(~is_free & ~is_owned) || (released != '0) || (waiting != '0) || snoop_valid || (request_due != '0) || answer_active || evict_want || evict_started;
+  assign tracker_busy = |(~is_free & ~is_owned) || (released != '0) || (waiting != '0) || snoop_valid || (request_due != '0) || answer_active || evict_want || evict_started || (evictions_out != 3'd0);
 
 endmodule

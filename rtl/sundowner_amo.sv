@@ -237,6 +237,10 @@ module sundowner_amo
   logic                   wbm_ready;
   logic                   wb_done_valid;
   logic [ENTRY_WIDTH-1:0] wb_done_entry;
+  logic                   wb_done_evict;
+  logic                   wb_free_valid;
+  logic [ENTRY_WIDTH-1:0] wb_free_entry;
+  logic [LINE_WIDTH-1:0]  wb_free_line;
   logic                   wbr_valid;
   logic                   wbr_half;
   logic [ENTRY_WIDTH-1:0] wbr_entry;
@@ -591,6 +595,10 @@ module sundowner_amo
     .wbm_ready(wbm_ready),
     .wb_done_valid(wb_done_valid),
     .wb_done_entry(wb_done_entry),
+    .wb_done_evict(wb_done_evict),
+    .wb_free_valid(wb_free_valid),
+    .wb_free_entry(wb_free_entry),
+    .wb_free_line(wb_free_line),
     .stat_entries_used(stat_entries_used),
     .stat_snoop_held(stat_snoop_held),
     .tracker_busy(tracker_busy)
@@ -746,6 +754,10 @@ module sundowner_amo
     .wbm_ready(wbm_ready),
     .wb_done_valid(wb_done_valid),
     .wb_done_entry(wb_done_entry),
+    .wb_done_evict(wb_done_evict),
+    .wb_free_valid(wb_free_valid),
+    .wb_free_entry(wb_free_entry),
+    .wb_free_line(wb_free_line),
     .wbr_valid(wbr_valid),
     .wbr_half(wbr_half),
     .wbr_entry(wbr_entry),
