@@ -189,6 +189,17 @@ module amo_fabric_model (
 
   // ownership request
 
+  function automatic bit own_kind_waiting(amo_line line, bit [1:0] kind);
+    foreach (line.pending[i]) begin
+      if (line.pending[i].supported) begin
+        if (!line.pending[i].is_write() && kind == 2'd0) return 1;
+        if (line.pending[i].is_write() && line.pending[i].size() == 3'd5 && kind == 2'd1) return 1;
+        if (line.pending[i].is_write() && line.pending[i].size() == 3'd6 && kind == 2'd3) return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   task automatic take_own();
     amo_line line;
     int entry;
@@ -219,6 +230,13 @@ module amo_fabric_model (
     if (fab_own_op == 2'd2) begin
       model.fail($sformatf("ownership request kind 2 for line %012h", fab_own_addr));
     end
+    // a line asked for again after a snoop may keep the kind of its first request
+    if (line.pending.size() > 0 && fab_own_op != 2'd2 && !own_kind_waiting(line, fab_own_op)
+        && line.own_kind_last != int'(fab_own_op)) begin
+      model.fail($sformatf("ownership request kind %0d for line %012h, which no waiting request has",
+                           fab_own_op, fab_own_addr));
+    end
+    line.own_kind_last = fab_own_op;
     entry_state[entry] = LINE_GRANTED;
     entry_line[entry] = fab_own_addr;
     entry_fills[entry] = 0;

@@ -113,6 +113,7 @@ package amo_ref_pkg;
     bit waiter_at_grant;
     bit phantom;
     longint phantom_cycle;
+    int own_kind_last;
   endclass
 
   class amo_ref_model;
@@ -197,6 +198,7 @@ package amo_ref_pkg;
       line.ops_since_grant = 0;
       line.waiter_at_grant = 0;
       line.phantom = 0;
+      line.own_kind_last = -1;
       lines[address] = line;
       return line;
     endfunction

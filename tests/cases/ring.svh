@@ -102,11 +102,22 @@ task automatic test_ring();
   if (u_fab.held_entries() != model.depth) begin
     model.fail($sformatf("FREE_TARGET 0 left %0d of %0d entries held", u_fab.held_entries(), model.depth));
   end
-  u_ring.write_control(32'h0000_0057);
-  core_cycles(300);
-  if (u_fab.held_entries() > model.depth - 5) begin
-    model.fail($sformatf("FREE_TARGET 5 left %0d of %0d entries held", u_fab.held_entries(), model.depth));
+
+  // each bit of FREE_TARGET, from a full tracker
+  for (int target = 1; target <= 8; target = target * 2) begin
+    u_ring.write_control(32'h0000_0007);
+    for (int i = 0; i < model.depth; i++) fetch_add(address_of(1000 + 100 * target + i, 1, 0), 3'd2, 32'd1);
+    wait_quiet();
+    core_cycles(300);
+    if (u_fab.held_entries() != model.depth) begin
+      model.fail($sformatf("FREE_TARGET 0 left %0d of %0d entries held", u_fab.held_entries(), model.depth));
+    end
+    u_ring.write_control({24'd0, 4'(target), 4'h7});
+    core_cycles(300);
+    if (u_fab.held_entries() > model.depth - target) begin
+      model.fail($sformatf("FREE_TARGET %0d left %0d of %0d entries held", target, u_fab.held_entries(), model.depth));
+    end
+    check_idle_status($sformatf("with FREE_TARGET %0d", target));
   end
-  check_idle_status("with FREE_TARGET 5");
   u_ring.write_control(32'h0000_0027);
 endtask
