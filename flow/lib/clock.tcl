@@ -177,11 +177,15 @@ proc balance_groups {groups corner cell step rounds estimate} {
             }
             foreach loads $pins {
                 set anchor [[ord::get_db_block] findInst [lindex [split [lindex $loads 0] /] 0]]
+                # a trunk cell at the head gives way to the trim buffers in front of it
+                set held [$anchor isDoNotTouch]
+                if {$held} { $anchor setDoNotTouch 0 }
                 for {set index 0} {$index < $count} {incr index} {
                     insert_buffer -buffer_cell $cell -load_pins $loads -location [inst_pin_location $anchor] \
                         -buffer_name trim_$name -net_name trim_net_$name -load_pins_on_diff_nets
                     incr added
                 }
+                if {$held} { $anchor setDoNotTouch 1 }
             }
         }
         if {!$added} break

@@ -132,10 +132,10 @@ proc flow_hook {name} {
     if {[file exists $file]} { uplevel #0 [list source $file] }
 }
 
-# An input port that meets logic, not a register, gets a buffer of its own at
-# the pin, and the net from the pin is kept from repairs. Clock ports and
-# ports held by case analysis are left as they are. With count, nothing is
-# changed and the ports that need a buffer are counted.
+# An input port that meets anything but buffers, registers included, gets a
+# buffer of its own at the pin, and the net from the pin is kept from
+# repairs. Clock ports and ports held by case analysis are left as they are.
+# With count, nothing is changed and the ports that need a buffer are counted.
 proc buffer_logic_inputs {cell skip {count_only 0}} {
     set count 0
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -145,7 +145,7 @@ proc buffer_logic_inputs {cell skip {count_only 0}} {
         set logic 0
         foreach iterm [$net getITerms] {
             set master [[$iterm getInst] getMaster]
-            if {[$master isBlock] || [regexp {^(BUF|SDF|DFF)} [$master getName]]} continue
+            if {[regexp {^BUF} [$master getName]]} continue
             set logic 1
         }
         if {!$logic} continue
@@ -159,7 +159,7 @@ proc buffer_logic_inputs {cell skip {count_only 0}} {
         set_dont_touch [get_nets [$net getName]]
         incr count
     }
-    if {!$count_only} { puts "ports: $count inputs that meet logic buffered" }
+    if {!$count_only} { puts "ports: $count inputs buffered" }
     return $count
 }
 

@@ -14,6 +14,15 @@ foreach {region name} {ingress u_clock_ctrl.u_gate_ingress.u_cell tracker u_cloc
 }
 dict set core_groups free [list clock_trunk_free/A clock_trunk_free_out]
 
+# any other clock gate of core_clk has a branch and is a group of its own
+set regional {u_clock_ctrl.u_gate_ingress.u_cell u_clock_ctrl.u_gate_tracker.u_cell
+    u_clock_ctrl.u_gate_linebuf.u_cell u_clock_ctrl.u_gate_cpl.u_cell}
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || [$gate getName] in $regional} continue
+    if {[clock_root [[$gate findITerm CLK] getNet]] ne "core_clk"} continue
+    dict set core_groups [$gate getName] [list [$gate getName]/CLK [gated_net [$gate getName]]]
+}
+
 # The link macros hang on their own buffers far from the link band, so they
 # form a group of their own, and the link registers are delayed to them.
 set link_groups [dict create \

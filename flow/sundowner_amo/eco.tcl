@@ -23,7 +23,7 @@ set hold [worst_slack min]
 set limits [limit_violations $::env(FLOW_OUT)/6_0_routed.limits.rpt]
 set port_skip {core_clk link_clk ring_clk scan_en}
 set ports [buffer_logic_inputs BUFx4_ASAP7_75t_L $port_skip 1]
-puts [format "eco: routed setup %.1f ps, hold %.1f ps, %d limit violations, %d inputs meet logic" $setup $hold $limits $ports]
+puts [format "eco: routed setup %.1f ps, hold %.1f ps, %d limit violations, %d inputs unbuffered" $setup $hold $limits $ports]
 
 # One round on the routed design when it misses: repair the last setup,
 # slew and hold misses, place what changed, and route its nets again, also

@@ -18,6 +18,7 @@ report_stage 5_0_global
 
 # Trimming again on the routes' estimate: the macros' clock wires come out
 # longer than the placement's estimate of them.
+source $::env(FLOW_ROOT)/flow/lib/scan.tcl
 source $::env(FLOW_ROOT)/flow/lib/clock.tcl
 source $::env(FLOW_ROOT)/flow/sundowner_amo/clock_groups.tcl
 global_route -start_incremental

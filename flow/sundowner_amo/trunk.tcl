@@ -16,6 +16,14 @@ set gates {
 set port [$block findBTerm core_clk]
 set port_net [$port getNet]
 set port_x [port_x core_clk]
+
+# other clock gates on the pin, those of the control registers, get a
+# branch of their own too
+foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in [dict values $gates]} continue
+    dict set gates [regsub -all {\W+} [regsub {\.u_cell$} [$inst getName] ""] _] [$inst getName]
+}
 set gate_y {}
 dict for {region name} $gates {
     set gate [$block findInst $name]
@@ -69,7 +77,7 @@ set free_net [clock_buffer clock_trunk_free $trunk_cell $spine [expr {$hub_x + $
 lappend trunk_insts clock_trunk_free
 set free 0
 foreach iterm $port_loads {
-    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+    if {[[$iterm getInst] getName] in [dict values $gates]} continue
     $iterm disconnect
     $iterm connect $free_net
     incr free
