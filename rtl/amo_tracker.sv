@@ -537,7 +537,22 @@ module amo_tracker
   logic                   evict_fire;
   logic [2:0]             evictions_out;
 
-  assign evict_candidate = is_owned & ~waiting & ~answer_block & ~(snoop_valid ? snoop_match : '0) & ~(d2_valid ? d2_match : '0);
+  // An entry may be evicted in the cycle in which its last operation writes the line (W0),
+  // because W0 writes take the macro first and the victim read follows in a later cycle. It is
+  // chosen as victim a cycle earlier.
+  logic [DEPTH-1:0] busy_closing;
+  logic [DEPTH-1:0] busy_ending;
+  logic [DEPTH-1:0] dirtying;
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      busy_closing[e] = is_busy[e] && (busy_count[e] == 3'd2);
+      busy_ending[e] = is_busy[e] && (busy_count[e] == 3'd1);
+      dirtying[e] = w0_valid && w0_modified && (w0_entry == ENTRY_WIDTH'(e));
+    end
+  end
+
+  assign evict_candidate = (is_owned | busy_ending) & ~waiting & ~answer_block & ~(snoop_valid ? snoop_match : '0) & ~(d2_valid ? d2_match : '0);
   assign evict_unused = evict_candidate & ~used;
 
   // the victim is chosen from owned lines with no waiters and checked against snoops, the d2
@@ -545,7 +560,7 @@ module amo_tracker
   logic [DEPTH-1:0] candidate_seen;
   logic [DEPTH-1:0] unused_seen;
 
-  assign candidate_seen = is_owned & ~waiting;
+  assign candidate_seen = (is_owned | busy_closing | busy_ending) & ~waiting;
   assign unused_seen = candidate_seen & ~used;
 
   always_ff @(posedge clk) begin
@@ -603,7 +618,7 @@ module amo_tracker
       wbm_tracked = snoop_tracked;
     end else begin
       wbm_valid = evict_go;
-      wbm_kind = (|(victim & dirty)) ? WB_EVICT_DIRTY : WB_EVICT_CLEAN;
+      wbm_kind = (|(victim & (dirty | dirtying))) ? WB_EVICT_DIRTY : WB_EVICT_CLEAN;
       wbm_addr = victim_line;
       wbm_entry = index_of(victim);
       wbm_tracked = 1'b1;
@@ -687,11 +702,11 @@ module amo_tracker
         state[e] <= STATE_OWNED;
       end else if (queue_rst && is_pending[e] && request_due[e]) begin
         state[e] <= STATE_FREE;
+      end else if (evict_fire && victim[e]) begin
+        state[e] <= STATE_EVICTING;
       end else if (is_busy[e] && (busy_count[e] == 3'd1)) begin
         state[e] <= STATE_OWNED;
       end else if (snoop_fire && snoop_invalidate && snoop_hit_vector[e]) begin
-        state[e] <= STATE_EVICTING;
-      end else if (evict_fire && victim[e]) begin
         state[e] <= STATE_EVICTING;
       end else if (becoming_free[e]) begin
         state[e] <= STATE_FREE;
