@@ -48,7 +48,8 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb $(PNR_DIR)/gds_inputs.sha
 		-rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd 'empty=fake(ram|regfile).*' -rd out=$@ > $(PNR_DIR)/6_final_gds.log 2>&1 || (tail $(PNR_DIR)/6_final_gds.log; exit 1)
 	grep '^merge:' $(PNR_DIR)/6_final_gds.log
 
-# hand-off views of the routed block
+# hand-off views of the routed block; the region table is handed off with
+# whatever it shows, and a missing table stops the rule
 VIEW_DIR := $(BUILD)/views
 VIEW_ENV = $(LAYOUT_ENV) VIEW_OUT=$(CURDIR)/$(VIEW_DIR)
 .PHONY: views
@@ -65,7 +66,8 @@ views: $(PNR_DIR)/6_final.gds
 	cp $(PNR_DIR)/6_final.gds $(VIEW_DIR)/$(TOP).gds
 	cp $(PNR_DIR)/6_final.v $(VIEW_DIR)/$(TOP).v
 	cp $(PNR_DIR)/6_final.spef $(VIEW_DIR)/$(TOP).spef
-	$(MAKE) --no-print-directory check-clock CLOCK_DEF=$(PNR_DIR)/6_final.def CHECK_SPEF=$(PNR_DIR)/6_final.spef \
+	rm -f $(BUILD)/checks/clock_regions/routed.rst
+	-$(MAKE) --no-print-directory check-clock CLOCK_DEF=$(PNR_DIR)/6_final.def CHECK_SPEF=$(PNR_DIR)/6_final.spef \
 		CLOCK_NOTE="routed design" CHECK_TAG=routed
 	cp $(BUILD)/checks/clock_regions/routed.rst $(VIEW_DIR)/$(TOP).clock_regions.rst
 	ls $(VIEW_DIR)

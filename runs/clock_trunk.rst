@@ -35,7 +35,8 @@ link_clk skew             455          93           63
 ========================= ============ ============ ============
 
 The first column is the tree stage's estimate, the others the project's
-region table on the routed, extracted design. The last routed table:
+region table on the routed, extracted design. That table met both limits
+on the RTL of that hour:
 
 ========= ======== ===== ======== ======= =====
 Clock     Region   Sinks Earliest Latest  Skew
@@ -49,6 +50,32 @@ core_clk  all      9819  215.0    279.8   64.8
 link_clk  all      1408  209.2    272.6   63.4
 ========= ======== ===== ======== ======= =====
 
-The trunk and gate take about 150 ps and the regional trees about 120 ps,
-against budgets of 150 and 170 ps. Figures that rest on the macros' typical
-views are estimates.
+Later RTL added two clock gates on core_clk for the ring's counters and
+status snapshot, wired straight to the pin. They stayed on the pin net, so
+their 213 flops were clocked 136 ps after the edge while the rest came at
+about 280 ps (skew 204 ps). Moved onto the ungated tree, they came 100 ps
+late instead, and trimming lifted every region to 650 ps. Each such gate
+now gets a trunk branch of its own, like the regional gates, and is trimmed
+as a group. The tracker region grew to 5,991 sinks with it. The routed
+table of the last database:
+
+========= ======== ===== ======== ======= =====
+Clock     Region   Sinks Earliest Latest  Skew
+========= ======== ===== ======== ======= =====
+core_clk  INGRESS  313   255.4    337.5   82.1
+core_clk  TRACKER  5991  263.8    323.8   60.0
+core_clk  LINEBUF  3332  262.1    325.8   63.7
+core_clk  CPL      94    277.4    339.3   61.8
+core_clk  ungated  313   283.6    330.8   47.2
+core_clk  all      10043 255.4    339.3   83.9
+link_clk  all      1406  195.4    253.6   58.2
+========= ======== ===== ======== ======= =====
+
+core_clk skew misses the 80 ps limit by 4 ps, at the early end of the
+ingress region, and insertion is 11 ps under its limit. The trunk and gate
+take about 150 ps and the regional trees up to 190 ps against budgets of 150
+and 170 ps. The trim runs on estimated wires, at the tree stage and again on
+the global routes, and the routed means moved by up to 35 ps from those
+estimates. A trim on the routed database, in the ECO stage, is the next
+step and was not tried. Figures that rest on the macros' typical views are
+estimates.
