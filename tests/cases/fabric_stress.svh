@@ -49,6 +49,19 @@ task automatic half_stream_with_fills();
   wait_quiet();
 endtask
 
+// cold misses into a full tracker of dirty lines while the fabric takes writeback beats slowly,
+// so entries are taken again while their evictions are still leaving
+task automatic slow_writeback_churn();
+  u_ring.write_control(32'h0000_0027);
+  for (int i = 0; i < model.depth; i++) write_half(address_of(800 + i, i % 2, 0), random_data(), '1);
+  wait_quiet();
+  u_fab.wb_ready_pct = 5;
+  for (int i = 0; i < 3 * model.depth; i++) fetch_add(address_of(900 + i, i % 2, 5'd8), 3'd3, 64'(i));
+  wait_quiet(60000);
+  u_fab.wb_ready_pct = 100;
+  wait_quiet();
+endtask
+
 task automatic test_fabric_stress();
   int lines;
   int requests;
@@ -57,6 +70,7 @@ task automatic test_fabric_stress();
   if (!$value$plusargs("requests=%d", requests)) requests = 3000;
   eviction_pick_sweep();
   half_stream_with_fills();
+  slow_writeback_churn();
 
   for (int i = 0; i < lines; i++) u_fab.snoop_pool.push_back(line_of(i));
   u_fab.snoop_pool.push_back(line_of(lines + 7));

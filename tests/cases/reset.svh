@@ -136,21 +136,24 @@ task automatic test_reset_link();
     wait_quiet();
   end
 
-  // a link reset while the fabric has not taken the ownership request, which frees its entry
+  // a link reset while the fabric takes no ownership request, so that the last of six
+  // cold misses has not yet left its tracker entry
   for (int trial = 0; trial < 2; trial++) begin
     u_fab.own_ready_pct = 0;
-    fetch_add(address_of(70 + trial, trial, 0), 3'd3, 64'd7);
+    for (int i = 0; i < 6; i++) fetch_add(address_of(70 + 8 * trial + i, i % 2, 0), 3'd3, 64'd7);
     start = u_fab.cycle;
     while (!fab_own_valid && u_fab.cycle - start < 1000) @(negedge core_clk);
     if (!fab_own_valid) model.fail("no ownership request for a cold line");
-    core_cycles(5 + 20 * trial);
+    core_cycles(30 + 10 * trial);
     pulse_reset(0, 1, 0);
     wait_ready();
     u_fab.own_ready_pct = 100;
-    check_idle_status("after a link reset with an ownership request not taken");
-    fetch_add(address_of(70 + trial, 1 - trial, 0), 3'd3, 64'd8);
     wait_quiet();
-    check_idle_status("after a request to the line whose ownership request a link reset dropped");
+    core_cycles(200);
+    check_idle_status("after a link reset with ownership requests not taken");
+    for (int i = 0; i < 6; i++) fetch_add(address_of(70 + 8 * trial + i, 1 - i % 2, 0), 3'd3, 64'd8);
+    wait_quiet();
+    check_idle_status("after requests to the lines whose ownership requests a link reset held");
   end
 
   crossing_sweep(0, 1, 0, 30, 1);
