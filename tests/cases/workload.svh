@@ -51,6 +51,9 @@ task automatic test_workload();
   real owned_cycles;
   real same_line_cycles;
   real cold_pct;
+  real cold_stream_pct;
+  realtime cold_times[$];
+  realtime cold_window;
   longint cold_start_cycle;
   realtime cold_start_ns;
   int cold_requests;
@@ -183,7 +186,22 @@ task automatic test_workload();
   for (int unsigned id = first_id; id <= last_id; id++) begin
     if (u_tl.completion_time.exists(id) && u_tl.completion_time[id] > last_ns) last_ns = u_tl.completion_time[id];
   end
-  cold_pct = 100.0 * (cold_requests / ((last_ns - cold_start_ns) / core_period_ns)) * 120.0 / model.depth;
+  cold_stream_pct = 100.0 * (cold_requests / ((last_ns - cold_start_ns) / core_period_ns)) * 120.0 / model.depth;
+
+  // rate in steady state: the first depth completions carry the pipeline fill
+  // and the first round of dirty victims, so the window opens after them
+  cold_times.delete();
+  for (int unsigned id = first_id; id <= last_id; id++) begin
+    if (u_tl.completion_time.exists(id)) cold_times.push_back(u_tl.completion_time[id]);
+  end
+  cold_times.sort();
+  if (cold_times.size() != cold_requests) begin
+    model.fail($sformatf("cold phase completed %0d of %0d requests", cold_times.size(), cold_requests));
+    cold_pct = 0.0;
+  end else begin
+    cold_window = cold_times[cold_requests - 1] - cold_times[model.depth - 1];
+    cold_pct = 100.0 * ((cold_requests - model.depth) / (cold_window / core_period_ns)) * 120.0 / model.depth;
+  end
   if (u_fab.dirty_evictions - evictions_before < cold_requests - model.depth) begin
     model.fail($sformatf("cold phase had %0d dirty victims for %0d requests", u_fab.dirty_evictions - evictions_before,
                          cold_requests));
@@ -202,6 +220,9 @@ task automatic test_workload();
   $display("FIGURE owned_stream_port_latency_cycles %0.1f", stream_max);
   $display("FIGURE unsupported_port_latency_cycles %0.1f", unsupported_min);
   $display("FIGURE cold_rate_pct %0.1f", cold_pct);
+  $display("cold_rate_pct counts the last %0d of %0d cold requests, from the completion of request %0d to the last; over the whole stream from the first ownership request it is %0.1f",
+           cold_requests - model.depth, cold_requests, model.depth, cold_stream_pct);
+  $display("FIGURE cold_stream_rate_pct %0.1f", cold_stream_pct);
   $display("FIGURE tracker_depth %0d", model.depth);
   $display("FIGURE idle_start_ns %0.0f", idle_start_ns);
   $display("FIGURE idle_end_ns %0.0f", idle_end_ns);
