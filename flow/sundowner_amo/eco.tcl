@@ -43,12 +43,16 @@ if {$refused || $setup < 0 || $hold < 0 || $limits > 0 || $ports > 0} {
     check_placement -verbose
     global_connect
 
-    # a short left by the router stops extraction, and a second route takes it up
-    if {[catch {extract_parasitics -ext_model_file $rules} message]} {
-        puts "eco: extraction refused ($message), routing again"
+    # further routes take up what the first left, up to three in all
+    for {set pass 2} {$pass <= 3} {incr pass} {
+        set channel [open $::env(FLOW_OUT)/6_1_eco.drc.rpt]
+        set left [regexp -all -line {^violation type} [read $channel]]
+        close $channel
+        if {!$left} break
+        puts "eco: $left router violations left, route $pass"
         detailed_route -output_drc $::env(FLOW_OUT)/6_1_eco.drc.rpt -verbose 1
-        extract_parasitics -ext_model_file $rules
     }
+    extract_parasitics -ext_model_file $rules
 }
 
 check_constraints 6_1_eco
