@@ -27,3 +27,46 @@ timing check that does not rest on the bench or on the constraint audit,
 which took 59 minutes of the first run. The bench, coverage, mutants,
 gate-level simulation, goals, clocks, sdc, constrained and exceptions were
 judged only in the first whole run, on the earlier database.
+
+The run of the last database (cell area 9,922 um2 with 5,219 um2 of
+macros, 61.2% utilisation, 49,751 logic cells)::
+
+    PASS  structure    6 of 6     PASS  crossings    7 of 7
+    PASS  equiv        6 of 6     PASS  lvs          7 of 7
+    PASS  electrical  13 of 13    PASS  slack       39 of 39
+    PASS  macros      11 of 11    PASS  power        5 of 5
+    FAIL  drc          3 of 5
+          fail rule/M3.S.6: 1 at (186.26, 35.35)
+          fail rule/V0.M1.AUX.3: 2 at (49.76, 79.24), (182.42, 67.64)
+    FAIL  routing      5 of 6
+          fail rules/Corner_Spacing/M3: 1, VDD and _015572_ at 186.257 35.346 um
+    FAIL  ir           0 of 2
+          fail drop/VDD: 5.5549 % (at most 3), 38.9 mV at u_cpl_queue.g_macro[1]
+          fail drop/VSS: 5.2394 % (at most 3), 36.7 mV at u_cpl_queue.g_macro[0]
+    SIGNOFF FAIL sundowner_amo (not signed off): 13 passed; failed: routing, ir, drc
+
+========================= ============ ============
+Figure                    first run    last run
+========================= ============ ============
+setup slack, func SS      +65 ps       +55 ps
+hold slack, FF            +5.3 ps      +14.1 ps
+V6 spacing markers        14,063       0
+port_buffers              3 ports      0
+IR drop VDD / VSS         50.7 / 60.8% 5.55 / 5.24%
+router violations         0            1
+========================= ============ ============
+
+The router's marker and the M3.S.6 marker are one corner spacing that the
+ECO stage's second route left. A route that loops until it is clean was
+added to the ECO stage afterwards, and on the next database, built after
+the RTL moved again, the router still left seven markers near
+(82.2, 7.6) um after three routes, among the pin buffers in the south
+keep-out, so that stage now stops there.
+
+The project's own checks on the last database: scan shift, four-state
+reset, gating (96.9% behind a regional gate), SLVT (3.5%) and idle power
+(13.1% of full load) pass; the clock region table misses by 4 ps of skew.
+
+Not run on the last database: the bench, coverage, mutants, gate-level
+simulation, goals, the RTL comparison, and the constraint audit (clocks,
+sdc, constrained, exceptions).
