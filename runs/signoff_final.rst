@@ -61,7 +61,15 @@ ECO stage's second route left. A route that loops until it is clean was
 added to the ECO stage afterwards, and on the next database, built after
 the RTL moved again, the router still left seven markers near
 (82.2, 7.6) um after three routes, among the pin buffers in the south
-keep-out, so that stage now stops there.
+keep-out, so that stage now stops there. Removing the wires of the nets at
+the markers before each further route left 12, and was not kept. A rebuild
+from a clean checkout therefore stops in the ECO stage until that spot is
+given room.
+
+The global-route stage repairs hold with a margin of 30 ps at the fast
+corner. In the last database that put 12,372 hold buffers on the paths,
+9,133 of them in front of scan inputs, against 935 at a margin of 10 ps in
+the first run, and raised the utilisation from 57% to 61%.
 
 The project's own checks on the last database: scan shift, four-state
 reset, gating (96.9% behind a regional gate), SLVT (3.5%) and idle power
