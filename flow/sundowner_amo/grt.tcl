@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
 # repair on the global routes, then the routes of what changed
 repair_design
 repair_timing -setup -setup_margin 25
-repair_timing -hold -hold_margin 30
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
