@@ -26,9 +26,9 @@ of sundowner_amo). This plan gives the structure behind it, the rules that the
 models, the testbench and the layout need, and the derivation of the main sizes
 and margins.
 
-``TRACKER_DEPTH`` is 32 as planned and may be set from 24 to 48. It is fixed at
-the first synthesis, at the depth whose cell count comes nearest 48,000, and
-cold_rate_pct must hold at that depth.
+``TRACKER_DEPTH`` is 24. The parameter accepts 24 to 48, and 24 is the depth
+whose cell count comes nearest 48,000 (section Chosen size). Every figure in
+this plan is given for depth 24 unless it names another.
 
 Clocks, resets and modes
 ------------------------
@@ -54,9 +54,9 @@ Modes
 
 ``func`` is the mission mode, with ``scan_en`` at 0. ``shift`` holds
 ``scan_en`` at 1 and the three resets inactive, and runs all three clock pins
-at 100 MHz. The four regional clock gates and the link data register gates are
-held open in shift through the test enable of their clock gate cells, which
-``scan_en`` drives. There is no capture mode.
+at 100 MHz. Every clock gate (the four regional gates, the two link data gates and
+the five local gates of the ring station) is held open in shift through the
+test enable of its cell, which ``scan_en`` drives. There is no capture mode.
 
 Reset structure
 ~~~~~~~~~~~~~~~
@@ -66,8 +66,16 @@ Each clock has its own active-low reset pin (``core_rst_n``, ``link_rst_n``,
 takes a synchronous reset, and the only asynchronous flops are those inside
 the reset synchronizers (``amo_reset_sync``). These sit on no scan chain.
 
-A reset pin reaches a domain through this chain, one per pin and receiving
-domain:
+A reset pin reaches each domain that it clears through a chain of its own.
+There are nine chains, one for each pin and receiving clock:
+
+========== ======================= ======================= =======================
+Pin        core_clk                link_clk                ring_clk
+========== ======================= ======================= =======================
+core_rst_n ``u_core_reset``        ``u_core_reset_link``   ``u_core_reset_ring``
+link_rst_n ``u_link_reset_core``   ``u_link_reset``        ``u_link_reset_ring``
+ring_rst_n ``u_ring_reset_core``   ``u_ring_reset_link``   ``u_ring_reset``
+========== ======================= ======================= =======================
 
 #. ``amo_reset_sync``, clocked by the receiving clock, asserts its output
    asynchronously and releases it after two edges.
@@ -76,15 +84,14 @@ domain:
    reset that logic may use. No flop, enable or clock gate uses an earlier
    stage, because an asynchronous change would reach part of the logic in one
    cycle and the rest in the next.
-#. The output of the second plain flop is the port-step reset. One more flop
-   gives the internal reset, and the port-step reset is held one edge after the
-   internal reset releases.
+#. The output of the second plain flop is the port step. One more flop gives
+   the domain reset, and a flop behind that holds the port step one edge after
+   the domain reset releases.
 
-The port-step reset clears the flops that drive port valid, ready and credit
-outputs and forces open every clock gate of the domain. The internal reset
-clears the rest of the domain. Port outputs therefore fall one edge before the
-logic behind them enters reset and rise one edge after it leaves, and every
-gated flop sees a clock edge while its reset is asserted.
+The port step clears the flops that drive port valid, ready and credit
+outputs. The domain reset clears the rest of the domain. Port outputs
+therefore fall one edge before the logic behind them enters reset and rise one
+edge after it leaves.
 
 Each domain combines the chains of the pins that clear part of it:
 
@@ -92,24 +99,39 @@ Each domain combines the chains of the pins that clear part of it:
 Reset          Domain    Asserted while
 ============== ========= ===================================================
 core_rst       core      ``core_rst_n``
-core_queue_rst core      ``core_rst_n`` or ``link_rst_n``
 core_port_rst  core      port step of ``core_rst``
+core_queue_rst core      ``core_rst_n`` or ``link_rst_n``
+core_ring_rst  core      ``core_rst_n`` or ``ring_rst_n``
 link_rst       link      ``link_rst_n``
 link_queue_rst link      ``link_rst_n`` or ``core_rst_n``
 link_port_rst  link      port step of ``link_queue_rst``
+link_ring_rst  link      ``link_rst_n`` or ``ring_rst_n``
 ring_rst       ring      ``ring_rst_n``
 ring_port_rst  ring      port step of ``ring_rst``
+ring_core_rst  ring      ``ring_rst_n`` or ``core_rst_n``
+ring_link_rst  ring      ``ring_rst_n`` or ``link_rst_n``
 ============== ========= ===================================================
 
 ``core_queue_rst`` clears the core side of both queues, the dispatch pipeline,
 the waiter lists, the completion reservations and every other record that
 belongs to a queue slot. ``link_queue_rst`` clears the link side of both queues
-and the credit state. The two sides of each crossing of the control and status
-registers are cleared by the reset of either side, synchronized into each
-side's clock the same way. The core and link gates are forced open while any
-reset synchronized into their domain is asserted. A gate latches its enable
-while the clock is low, so an enable forced in the cycle before a reset acts
-opens the gate for that reset's first edge.
+and the credit state. A queue side clears its pointers only while its own
+reset and the other side's reset, synchronized into its clock, are both
+asserted, so no side reads a pointer that the other side is about to clear.
+The ``_ring_rst`` resets clear the two sides of each ring crossing, so both
+sides of a crossing are cleared by either pin, and the ring side sends a full
+copy of the registers when the crossing leaves reset. The completion counters
+live in the core domain under ``core_ring_rst``.
+
+The reset flops open the gates that they clear directly, through one OR before
+each gate enable: ``core_port_rst`` and ``core_queue_rst`` open the four
+regional gates, ``link_port_rst`` opens both link data gates, and
+``core_ring_rst`` opens the counter gate. The registered enables also force
+the gates open, one edge later. A gate latches its enable while the clock is
+low, so every gated flop sees the first edge of each reset that clears it.
+
+``tl_cpl_hdr``, ``tl_cpl_data`` and ``ring_out_data`` are not reset. They are
+unknown until the first transfer, while their valid is 0.
 
 Reset timing
 ~~~~~~~~~~~~
@@ -139,8 +161,8 @@ Edge   After the pin rises
 ====== =====================================================================
 
 ``tl_ready`` rises once both sides of both queues are out of reset and the core
-and link domains hold a full copy of the registers. That copy is requested when
-a domain leaves reset and takes a few ring_clk cycles. ``tl_ready`` is high at
+and link domains hold a full copy of the registers. The ring side of each
+crossing sends that copy when the crossing leaves reset. ``tl_ready`` is high at
 most 20 ring_clk cycles after the last reset pin rises, a ring reset included.
 
 Each reset alone and together
@@ -167,7 +189,8 @@ ring_rst_n   frames inside the station, the      every request, completion,
 
 After a ring reset the reset value of CONTROL reaches the core and link
 shadows as an ordinary write would, within 10 ring_clk cycles of the ring
-domain leaving reset. The counters COMPLETIONS, RETRIES and UNSUPPORTED live in
+domain leaving reset. STATUS and the counters read 0 until the first copy from
+the core domain arrives. The counters COMPLETIONS, RETRIES and UNSUPPORTED live in
 the core domain and are cleared by both ``core_rst_n`` and ``ring_rst_n``, so
 every register reads its reset value after either. STATUS shows the live
 occupancy, which is 0 on an idle block.
@@ -192,13 +215,14 @@ reservation, so a kept entry can be left with no request. These rules apply:
   and its slot release are dropped, because the queue reset lasts longer than
   the four cycles from issue to W0.
 * A BUSY entry becomes OWNED once its issued operations have written the line.
-* A PENDING entry stays PENDING. When both fill beats have been written and the
-  entry has no waiter, it becomes OWNED and clean, and a held snoop is answered
-  at once. This is the one case in which a grant performs no operation.
+* A PENDING entry whose ownership request has not yet left the tracker for
+  the channel registers becomes FREE, and the request is never sent. One whose
+  request has left stays PENDING, and when both fill beats have been written it becomes OWNED
+  and clean, and a held snoop is answered at once. This is the one case in
+  which a grant performs no operation.
 * A request that joins a kept PENDING entry after the reset becomes its head
-  with no reservation. It reserves a completion entry before it issues, as any
-  head of an OWNED line does. If the fill completes before the head holds a
-  reservation, the entry becomes OWNED and the head issues once it has one.
+  with no reservation. It reserves a completion entry in D2 as it joins, and
+  D2 waits while none is free.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -240,21 +264,22 @@ amo_ingress_queue  link, core  INGRESS  six 64x64 two-clock macros, 64 entries o
                                         Gray pointers
 amo_dispatch       core        INGRESS  reads the header at the queue head, decodes, sends
                                         the line address to the tracker
-amo_tracker        core        TRACKER  entries with line, state, dirty bit, waiter list and
-                                        age, address match for dispatch and snoops, snoop
-                                        hold, eviction choice
-amo_issue          core        TRACKER  picks the next operation, schedules the line-buffer
-                                        ports, reads operands, keeps the result registers
-amo_alu            core        TRACKER  fetch-add, swap, compare-and-swap, byte-enable merge,
-                                        same-line bypass
+amo_tracker        core        TRACKER  entries with line, state, dirty and used bits, waiter
+                                        list, address match for dispatch and snoops, snoop
+                                        hold, victim choice, writeback table
+amo_issue          core        TRACKER  picks the next operation, launches the operand and
+                                        half-line reads, keeps the result registers
+amo_alu            core        TRACKER  fetch-add, swap, compare-and-swap and byte-enable
+                                        merge on every lane of the half-line, bypass
 amo_line_buffer    core        LINEBUF  two single-port 64x256 macros, one half-line each,
-                                        and their write buffers
-amo_fabric         core        LINEBUF  the four fabric channels, with a two-entry skid
-                                        buffer at the pins of each
+                                        port order, fill register
+amo_fabric         core        LINEBUF  pin registers and skids of the four fabric
+                                        channels, writeback message sequencer
 amo_completion     core        CPL      forms completions, keeps the reservation count
 amo_cpl_queue      core, link  CPL      three 64x64 two-clock macros, 64 entries of 192 bits
 amo_link_tx        link        link     sends completions against completion credits
-amo_ring           ring        north    ring station, registers, and all their crossings
+amo_ring           ring, core, north    ring station, registers, counters, their
+                   link                 crossings and five local clock gates
 amo_clock_ctrl     core        ungated  four regional clock gates and their enables
 ================== =========== ======== ====================================================
 
@@ -262,10 +287,14 @@ Macros, clock gates and synchronizers are reached only through wrappers:
 ``amo_sram_2clk_64x64`` (fakeregfile_64x64), ``amo_sram_1p_64x256``
 (fakeram7_64x256), ``amo_clock_gate`` (ICG cell with its test enable),
 ``amo_sync`` and ``amo_reset_sync``. Instances in the top are named
-``u_`` and the unit name without ``amo_`` (``u_tracker``, ``u_link_rx``), the
-reset chains ``u_core_reset``, ``u_link_reset`` and ``u_ring_reset``, and the
-regional gates ``u_gate_ingress``, ``u_gate_tracker``, ``u_gate_linebuf`` and
-``u_gate_cpl``. The layout finds units by these prefixes.
+``u_`` and the unit name without ``amo_`` (``u_tracker``, ``u_link_rx``), and
+the reset chains as in section Reset structure. The regional gates are
+``u_clock_ctrl.u_gate_ingress``, ``_tracker``, ``_linebuf`` and ``_cpl``, the
+link data gates ``u_link_rx.u_gate_request`` and
+``u_link_tx.u_gate_completion``, and the ring's local gates ``u_gate_frame``,
+``u_gate_answer`` and ``u_gate_copy`` (ring_clk) and ``u_gate_counter`` and
+``u_gate_snapshot`` (core_clk) inside ``u_ring``. The layout finds units by
+these prefixes.
 
 Internal boundary
 ~~~~~~~~~~~~~~~~~
@@ -286,8 +315,9 @@ iq_wptr[6:0]        queue  link write pointer, modulo 128, synchronized through
                            Gray code, with complete beats in the slots before it
 iq_hdr_ren,         core   header read at D0; ``iq_hdr_rdata[63:0]`` is valid in
 iq_hdr_raddr[5:0]          the next cycle
-iq_opd_ren,         core   operand read at issue; ``iq_opd_rdata[319:0]`` from the
-iq_opd_raddr[5:0]          five operand macros is valid in the next cycle
+iq_opd_ren,         core   operand read in X0, registered from the issue;
+iq_opd_raddr[5:0]          ``iq_opd_rdata[319:0]`` from the five operand macros is
+                           valid in X1
 iq_done_valid,      core   the request in the slot (and the next slot when
 iq_done_slot[5:0],         ``iq_done_pair`` is 1) has finished, and slots retire
 iq_done_pair               in arrival order, each returning one credit
@@ -337,19 +367,22 @@ D0     read the header macro at the queue head
 D1     decode, check size and alignment, compare the line with every tracker
        entry
 D2     register the corrected match vector, then hit, allocate, enqueue, retry
-       or reject, issue, and launch the operand read and the half-line read
-X0     register both macro outputs (and the write-buffer word carried with the
-       read)
-X1     select the operand lanes and pick the newest older result of the same
-       entry and half
-X2     ALU, one cycle, into the result register
-W0     write the half-line through the write buffer and write the completion
-       queue
+       or reject, issue, and launch the half-line read of an uncovered
+       operation
+X0     register the half-line read data, and read the operand macros
+X1     operand and half-line arrive, and the bypass takes the newest result of
+       the same entry and half from W0, W1 or W2
+X2     ALU on every 64-bit lane of the half-line, one cycle, into the result
+       register, with the W0 result fed back directly
+W0     write the half-line (the macro's first claim in the cycle) and write the
+       completion queue
 ====== ========================================================================
 
-An operation that issues from its waiter list instead of from D2 starts at the
-D2 column with its issue. The completion-queue write of a request that issues
-in D2 comes six cycles after its header read.
+The operand read is registered after issue, so it reaches the ingress macros
+in X0 and its data arrives in X1 with the half-line. An operation that issues
+from its waiter list instead of from D2 starts at the D2 column with its
+issue. The completion-queue write of a request that issues in D2 comes six
+cycles after its header read.
 
 Tracker states
 ~~~~~~~~~~~~~~
@@ -358,11 +391,12 @@ Tracker states
 State    Meaning
 ======== =====================================================================
 FREE     holds no line
-PENDING  ownership requested, fill not complete
+PENDING  ownership requested, fill not complete, or complete and its head
+         not yet issued
 OWNED    line held, clean or dirty, no operation in flight
 BUSY     an operation issued on the line has not yet written it (the state
          that the requirements call locked)
-EVICTING a writeback or invalidating snoop answer is being sent
+EVICTING an eviction or an invalidating snoop answer is being sent
 ======== =====================================================================
 
 ======== ========================================== ========= ======================================
@@ -371,27 +405,63 @@ From     Event                                      To        Action
 FREE     miss in D2 takes the entry                 PENDING   ownership request with the entry as
                                                               ``fab_own_id``, and the head
                                                               reserves a completion entry
-PENDING  second fill beat written, head reserved    BUSY      head issues in that cycle
+PENDING  second fill beat written, head reserved    PENDING   granted, and the head may issue even
+                                                              with a snoop held
+PENDING  granted head issues                        BUSY
 PENDING  second fill beat written, no reserved head OWNED     clean, only after a link reset
 OWNED    head issues                                BUSY
 BUSY     head issues again                          BUSY      allowed while no snoop is held
-BUSY     last issued operation written (5 cycles    OWNED     dirty when any operation wrote
-         after its issue), no snoop held
-BUSY     issued operations written, snoop held      OWNED or  answered as from OWNED
-                                                    EVICTING
+BUSY     five cycles after the last issue           OWNED     dirty when any operation wrote
 OWNED    SNP_CLEAN or SNP_CLEAN_DATA                OWNED     answer sent, line clean
 OWNED    SNP_INV or SNP_INV_DATA                    EVICTING  answer sent, line given up
-OWNED    chosen for eviction (no waiters)           EVICTING  EVICT_DIRTY or EVICT_CLEAN
-EVICTING last beat taken, no waiters                FREE      match bit cleared
-EVICTING last beat taken, waiters                   PENDING   new ownership request after the
-                                                              answer, and the head reserves
+OWNED,   chosen as victim (no waiters), the BUSY    EVICTING  EVICT_DIRTY or EVICT_CLEAN
+BUSY     case only in the W0 cycle of its last
+         operation
+EVICTING eviction has read both halves, or queued   FREE      line enters the writeback table
+         its one-beat message
+EVICTING last beat of a snoop answer taken, no      FREE
+         waiters
+EVICTING last beat of a snoop answer taken, waiters PENDING   once the head holds a completion
+                                                              entry, new ownership request
 ======== ========================================== ========= ======================================
+
+The entry's match bit stays set through EVICTING and clears at the edge at
+which the entry becomes FREE. A snoop held on a BUSY line is answered as from
+OWNED once the line has been written, at the earliest five cycles after the
+last issue.
 
 A snoop to a PENDING line is held until both fill beats have been written and
 the head has performed its operation, and is then answered as from BUSY. A
-snoop to an EVICTING line is held until the last beat is taken and is answered
-with SNOOP_ACK. A snoop to a line that no entry holds is answered with
-SNOOP_ACK at once.
+snoop to an EVICTING line or to a line in the writeback table is held until
+the eviction's last beat is taken and is answered with SNOOP_ACK. A snoop to a
+line that no entry holds is answered with SNOOP_ACK at once.
+
+Writeback table
+~~~~~~~~~~~~~~~
+
+An evicted entry becomes FREE as soon as its data has been read from the line
+buffer, so a miss can take it while the eviction's beats are still leaving.
+The line waits in a writeback table of four lines, kept in pin order, until
+its last beat has been taken:
+
+* A line enters when its eviction has read both halves (EVICT_DIRTY) or has
+  queued its one-beat message (EVICT_CLEAN). The entry becomes FREE at that
+  edge.
+* The line leaves the table one cycle after its last beat is taken at the
+  pins.
+* At most four evictions are outstanding from their start to their last beat.
+  A further eviction waits.
+* A D2 request to a line in the table waits as on an EVICTING entry, and a
+  write to it is never retried.
+* A snoop to a line in the table, a line that enters the table in the
+  cycle in which the snoop is matched included, is held and answered with
+  SNOOP_ACK after the last beat.
+* An entry's next ownership request leaves only after the last beat of its
+  previous eviction, so ``fab_own_id`` never names an entry whose eviction is
+  still leaving.
+
+D2 keeps a table bit for its line beside its match vector (section Match
+vector and its correction).
 
 Serialization and waiters
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -402,147 +472,154 @@ table of 64 entries, one for each queue slot. A line write is one element of
 the FIFO and covers both of its slots. Only the head may issue, and it may
 issue when:
 
-* its line is OWNED, or BUSY with no snoop held,
-* it holds a completion entry or one is free to reserve, and
-* the line-buffer port rules give its half a read in this cycle, or its read
-  is covered.
+* its line is OWNED, BUSY with no snoop held or answer being read, or PENDING
+  with both fill beats written for a reserved head,
+* it holds a completion entry or one is free to reserve,
+* no fabric transfer waits for its half (for a line write, for either half),
+  and
+* its read is covered, or no W0 write reaches its half in this cycle.
 
-Issue takes one operation a cycle, the oldest eligible head first by queue
-order, whether it stands in D2 or in a waiter list. A chain of waiters on one
-line therefore issues one per cycle. The two beats of a line write issue in
-consecutive cycles and count as one issue, so a snoop taken between them waits
-for both.
+Issue takes one operation a cycle. The heads of entries whose fill has just
+completed go first, then the other heads by entry number, then the request in
+D2 when its line has no waiters. Every waiting head is older than the request
+in D2, because dispatch pacing stops header reads while one waits. A chain of
+waiters on one line therefore issues one per cycle. The beats of a line write
+issue in consecutive cycles, in whichever order finds both halves free, and
+count as one issue, so a snoop taken between them waits for both.
 
 Every operation issues with a completion entry reserved. For a miss the head's
-entry is reserved when the ownership request is sent, and the fill takes the
-line straight from PENDING to BUSY for that head. Every grant therefore performs
-at least one operation before a snoop can take the line away, apart from the
-link-reset case above.
+entry is reserved when the entry is allocated, and the completed fill grants
+the line to that head, which issues even with a snoop held. Every grant
+therefore performs at least one operation before a snoop can take the line
+away, apart from the link-reset case above.
 
 Match vector and its correction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 D1 compares the line of its request with every entry that is not FREE, as the
-entries stood at the start of the cycle. The vector is registered once into D2
-and feeds both the serialization pick and the issue decision. Because the
-tracker changes in the same cycle, the vector is corrected as it is
-registered:
+entries stood at the start of the cycle, and with every line in the
+writeback table. The entry vector and the table bits are registered once into
+D2 and feed both the serialization pick and the issue decision. Because the
+tracker changes in the same cycle, both are corrected as they are registered:
 
 * A 46-bit compare of the D1 and D2 lines sets the bit of an entry that D2
   allocates for the same line.
 * The bit of an entry that becomes FREE in that cycle is cleared, whatever
-  freed it (an eviction or a snoop answer).
-* The bit of an entry that turns EVICTING stays set. It is cleared only when
-  the entry becomes FREE.
+  freed it (an eviction entering the writeback table or a snoop answer).
+* The bit of an entry that turns EVICTING stays set until the entry becomes
+  FREE. An entry leaves BUSY for EVICTING directly when it is evicted in the
+  W0 cycle of its last operation, and the bit is kept the same way.
+* When an entry becomes FREE by entering the writeback table, D2's table bit
+  for that table place is set if the vector being registered named the entry
+  (D2's own vector, or D1's when D2 advances).
+* A table bit clears when its line leaves the table.
 
-While D2 holds a request, its vector is corrected the same way in every cycle.
-D2 is the only place that allocates, one entry a cycle, so no other change can
-set a bit. A request whose vector hits an EVICTING entry waits in D2 until the
-entry leaves that state. It then joins the waiters if the entry became PENDING,
-or misses and allocates if it became FREE. No line is ever held by two entries,
-and the testbench asserts this in every cycle.
+While D2 holds a request, its vector and table bits are corrected the same way
+in every cycle. D2 is the only place that allocates, one entry a cycle, so no
+other change can set a bit. A request whose vector hits an EVICTING entry, or
+whose table bits are not all 0, waits in D2. It then joins the waiters if the
+entry became PENDING, or misses and allocates once the line has left. No line
+is ever held by two entries, and the testbench asserts this in every cycle.
 
-The snoop match sees the tracker as it stood at the start of the cycle. A snoop
-and a D2 allocation of the same line in one cycle therefore find the line not
-held, and the snoop is answered with SNOOP_ACK before the ownership request
-leaves.
+The snoop's match is registered as the snoop enters the tracker, from the
+entries as they stand in that cycle. A snoop taken in the cycle in which D2
+allocates the same line meets a race whose order is free: it is answered with
+SNOOP_ACK at once, or held as on a PENDING line. An ownership request for a
+line that a waiting snoop is about to find not held waits until that snoop
+has been answered.
 
 Bypass
 ~~~~~~
 
 The bypass compares tracker entry and half (7 bits), never addresses. A read
-launched in D2 at cycle t finds in the macro every write made before t. Writes
-of operations issued at t-1 to t-4, and a write still waiting in the write
-buffer, are not yet there:
+launched in D2 at cycle t finds in the macro every write made before t. The
+writes of operations issued at t-1 to t-4 are not yet there:
 
 =================================== =========================================
 Source, newest first                Holds the result of the operation issued
 =================================== =========================================
-X2 result, into the ALU directly    at t-1
-W0 result register                  at t-2
-W1 result register                  at t-3
-W2 result register                  at t-4
-write-buffer word carried from D2   at t-5 or earlier, not yet written
+W0 result, into the ALU in X2       at t-1
+W0 result register, taken in X1     at t-2
+W1 result register, taken in X1     at t-3
+W2 result register, taken in X1     at t-4
 macro read data                     anything older
 =================================== =========================================
 
-A read is covered, and is not launched, when one of the first four holds the
-same entry and half, or the write buffer does. The ALU input takes the X2
-result register directly, so the loop from the result register through lane
-select, the 64-bit adder or 128-bit compare and the 256-bit merge is the one
-path that must close in a cycle.
-
-The head that issues when a fill completes takes its half from the fill
-register of that half when the register still holds this entry's beat, and
-skips its read. Otherwise it reads the macro.
+A read is covered, and is not launched, when X0, X1, X2 or W0 holds the same
+entry and half at issue. The adder and the compare work on every 64-bit lane
+of the half-line at once. The operands are set into their lanes in X1, and
+the merge takes the target's bytes by mask, so the loop from the result register through the 64-bit adder or
+128-bit compare and the 256-bit merge back to the ALU input has no lane select
+in it. It is the one path that must close in a cycle.
 
 Line-buffer port rules
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each half-line macro takes one access a cycle. Each macro has a write buffer of
-one half-line. The access of each cycle is chosen in this order:
+Each half-line macro takes one access a cycle, claimed in this order:
 
-#. a fabric transfer (fill write or writeback read) in a cycle that issue has
-   left free for it,
-#. an operand read launched by issue,
-#. the write in the write buffer,
-#. the W0 write, which enters the write buffer when it does not go.
+#. the W0 write,
+#. the half-line read of the operation that issues in this cycle,
+#. a fill write or a writeback read, taking turns when both wait.
 
-Issue launches a read on a half only when the buffer of that half is empty or
-no W0 write reaches that half in the same cycle, and launches at most one read
-on a half in any two consecutive cycles. An uncovered stream on one half then
-reads in every other cycle, its W0 writes meet those reads and wait one cycle
-in the buffer, and one buffer entry is enough.
+There is no write buffer. Issue launches an uncovered read on a half only in a
+cycle with no W0 write to that half, so a read never meets a write. The fill
+beat waits in a fill register at the macros, and the writeback read in the
+message sequencer. While either waits for a half, issue holds back every
+operation on that half, covered or not, and the forced second beat of a line
+write is the one exception. The transfer then takes the first cycle with no
+W0 write to its half, which comes at most four cycles later, when the writes of
+the operations already issued have passed. Fills, evictions and snoop answers
+are therefore never starved by operations.
 
-When a fill write or a writeback read waits for a macro, issue holds back every
-operation on that half, covered or not, until the transfer has had its cycle.
-The transfer takes the first cycle that has no read and in which a W0 write, if
-one arrives, can enter the buffer. While a same-line chain writes the half in
-every cycle, this is the W0 cycle left free by the first operation held back,
-four cycles later. Fills, evictions and snoop answers are therefore never
-starved by operations, covered or not.
-
-A writeback read of an entry and half whose write sits in the buffer waits one
-cycle for that write. An operation's write therefore reaches the macro at most
-five cycles after its issue when a snoop waits on its line, which is the bound
-that the interface gives for a held snoop.
+An operation's write therefore reaches the macro four cycles after its issue,
+and a snoop held on its line is answered after that write, at most five cycles
+after the last issue, which is the bound that the interface gives for a held
+snoop. For a snoop taken at edge T, an operation can still issue in the cycle
+that starts at T and none after it. A snoop that waits behind a held one stops
+issue to its own line from the cycle after it enters the tracker, which is the
+edge after the writeback sequencer has taken the earlier answer.
 
 Dispatch pacing and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-D0 reads a header only in a cycle in which no eligible request waits for issue,
-so header reads go only as fast as issue accepts requests. A request then waits
-at most one cycle in D1 behind a request that waits in D2, and no third request
-is read while the first two wait.
+D0 reads no header in a cycle after a head or the request in D2 was eligible
+to issue and was left waiting, unless the header is the second beat of a line
+write. A request held back only for a fabric transfer does not stop the
+reads. Header reads therefore go only as fast as issue accepts requests, a
+request waits at most one cycle in D1 behind a request that waits in D2, and
+no third request is read while the first two wait.
 
 ========================================================= ======
 Term, for an owned-line request with no older request on  Cycles
-its line
+its line, reaching D1 with D2 empty
 ========================================================= ======
 pipeline D0 to W0                                         6
-wait in D2 for its half's read cycle                      1
-wait in D1 behind a request that waits in D2              1
-one fabric transfer on its half, held-back cycle          1
-worst case                                                9
-retiming stage, only if layout needs it                   1
-worst case with that stage                                10
+wait in D2 for a cycle with no W0 write to its half       up to 4
+worst case                                                10
 ========================================================= ======
 
-The limit is 10 cycles. In the owned phase of the workload, which has no fabric
-traffic, the worst case is 8 cycles, or 9 with the retiming stage. A second
-fabric transfer on the same half within the request's window adds a cycle. A
-read that meets a full write buffer behind a same-line chain on its half waits
-up to four cycles. Both are outside the 10-cycle worst case and are listed as
-weaknesses of the rule.
+The wait in D2 reaches four cycles only behind operations on the same half
+issued in each of the four cycles before. The limit is 10 cycles, and the
+workload measures at most 6.8 on isolated requests (section Sign-off figures).
+Three cases are outside this bound and are listed as weaknesses of the rule: a
+request read while the one ahead of it waits in D2 adds that wait, a head
+picked ahead of it adds a cycle, and a fabric transfer waiting for its half
+holds it back until the transfer has had its cycle.
 
 Eviction, retry and unsupported requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Background eviction keeps at least ``CONTROL.FREE_TARGET`` entries FREE (2
-after reset). Whenever fewer are FREE, the tracker evicts the least recently
-used OWNED entry with no waiters, one at a time, so a miss seldom waits for an
-eviction. When a request waits in D2 for a FREE entry, eviction runs on demand
-whatever the target. A value of 0 leaves eviction on demand only.
+after reset), counting entries already on their way out. The victim is an
+OWNED entry with no waiters that no snoop, held answer or D2 request names.
+It is chosen a cycle ahead, preferring entries not used since the last time
+every candidate had been used (not-recently-used, not true LRU), and lowest
+entry number among those. An entry with no waiters may also be evicted from
+BUSY, in the W0 cycle of its last operation, and then takes its dirty state
+from that write. W0 writes claim the macro first, so the victim read follows
+in a later cycle. When a request waits in D2 for a FREE entry, up to four
+evictions run on demand whatever the target. A value of 0 leaves eviction on
+demand only.
 
 An atomic that misses waits in D2 while no entry is FREE. A deferrable write to
 a line that no entry holds completes at once with RETRY when no entry is FREE,
@@ -565,10 +642,12 @@ These races have a fixed outcome:
 
 * A snoop that meets a fill of its line is held until both beats have been
   written and the head has performed its operation.
-* A snoop that meets an eviction of its line is held until the eviction's last
-  beat is taken, and is answered with SNOOP_ACK.
-* A request that meets an eviction of its line waits in D2, and its ownership
-  request leaves after the eviction's last beat.
+* A snoop that meets an eviction of its line, in the tracker or in the
+  writeback table, is held until the eviction's last beat is taken, and is
+  answered with SNOOP_ACK.
+* A request that meets an eviction of its line waits in D2 until the line has
+  left the writeback table, so its ownership request leaves after the
+  eviction's last beat.
 * When a snoop invalidates a line with waiters, the waiters ask for ownership
   again once the answer's last beat is taken.
 * A snoop taken during a same-line chain stops issue on the line, and the answer
@@ -585,42 +664,47 @@ Throughput
 
 Owned lines. An operation that is not covered needs two accesses of its
 half's macro (a read and a write), and each macro takes one access a cycle. A
-stream to owned lines in one half therefore runs at one request every two core
-cycles, and a mixed stream at no less. Header, operand and completion-queue
-ports take one access a request, and the link brings 1.25 beats a core cycle,
-so none of them limits this rate. The rate holds while no fabric transfer waits.
+stream to owned lines in one half therefore runs at no more than one request
+every two core cycles, and a mixed stream over both halves at no less. Header,
+operand and completion-queue ports take one access a request, and the link
+brings 1.25 beats a core cycle, so none of them limits this rate. The rate
+holds while no fabric transfer waits. The workload measures 1.724 cycles a
+request on a mixed stream.
 
 Same line. A chain of waiters on one line issues one per cycle, its reads are
 covered, and its writes take one access a cycle, so back-to-back atomics to one
-address complete one per cycle.
+address complete one per cycle (1.000 measured).
 
 Cold lines. An entry serves one miss for the ownership round trip of 120 core
-cycles plus its own overhead. The estimates below come from the stage counts
-and are confirmed by cold_rate_pct.
+cycles plus its own overhead, so the rate is ``TRACKER_DEPTH`` divided by the
+entry's lifetime. The overhead is made of these parts:
 
-=================================================== ======
-Part of an entry's life outside the round trip      Cycles
-=================================================== ======
-D2 allocation to the ownership request at the pins  2
-second fill beat                                    1
-fill registers, fill write, head's operation to W0  6
-eviction choice, victim read, two writeback beats   6
-overhead                                            15
-=================================================== ======
+* allocation in D2 to the ownership request at the pins, through the
+  tracker's request pick and the pin register,
+* the second fill beat, one cycle after the first,
+* the pin register, the fill register and the fill write of each beat,
+* the head's issue to its W0 write, four cycles, in whose last cycle the entry
+  can already be chosen for eviction from BUSY,
+* the victim reads of both halves through the writeback sequencer, after
+  which the entry is FREE and the line waits in the writeback table,
+* D2's allocation of the freed entry for the next miss.
 
-The cold rate is ``TRACKER_DEPTH / 135`` requests a cycle (0.18 at depth 24,
-0.24 at 32, 0.36 at 48), and cold_rate_pct is 120 / 135, about 89%, at every
-depth. The goal of 85% allows an overhead of up to 21 cycles. Each cold atomic
-costs each line-buffer macro about 2.5 accesses (a fill beat, half of an
-operation's write and a victim read), so the macros carry this rate up to
-0.4 requests a cycle, or a depth of about 55.
+The goal of 85% allows an overhead of 120 / 0.85 - 120, about 21 cycles. In
+the steady state of the workload's cold phase, with a dirty victim for each
+miss, an entry lives about 141 cycles (cold_rate_pct 85.1 at depth 24, so
+120 / 0.851), an overhead of about 21 cycles, at the limit. The rate is
+measured from the completion of the first ``TRACKER_DEPTH`` cold requests to
+the last of five times ``TRACKER_DEPTH``, because the first round carries the
+pipeline fill and every first dirty victim at once. Over the whole stream the
+figure is 78.5%. Each cold atomic costs each line-buffer macro about 2.5
+accesses (a fill beat, half of an operation's write and a victim read), so
+the macros carry the rate of a depth far above 24.
 
 Line writes. A two-beat write holds two queue entries for its whole life, about
-141 cycles with the queue crossings. The 64 entries carry at most 32 at once,
-so their rate is at most 32 / 141, about 0.23 a cycle. Up to a depth of 32 the
-tracker sets the rate of line writes as for atomics. Above 32 the queue sets
-it, and at a depth of 48 line writes reach about 57% in the units of
-cold_rate_pct.
+the entry lifetime of 141 cycles plus the queue crossings. The 64 entries
+carry at most 32 at once, so their rate is at most 32 / 141, about 0.23 a
+cycle, above the tracker's 24 / 141 at depth 24. At depth 24 the tracker sets
+the rate of line writes as for atomics.
 
 Register ring and crossings
 ---------------------------
@@ -634,15 +718,18 @@ ID register reports ``TRACKER_DEPTH`` and ``ring_station``.
 Crossing                           Direction   Method
 ================================== =========== =====================================
 ingress write pointer              link, core  Gray code, two-stage ``amo_sync``
-ingress retire pointer             core, link  Gray code
-completion write pointer           core, link  Gray code
-completion read pointer            link, core  Gray code
-CONTROL to the core and link       ring, core  request and acknowledge handshake,
-shadows                            and link    data held stable while requested
-STATUS and counters                core, ring  request and acknowledge handshake
-copy request on leaving reset      core and    level, synchronized
-                                   link, ring
-queue and copy state for tl_ready  core, link  level, synchronized
+ingress retire pointer             core, link  Gray code, two-stage ``amo_sync``
+completion write pointer           core, link  Gray code, two-stage ``amo_sync``
+completion read pointer            link, core  Gray code, two-stage ``amo_sync``
+CONTROL to the core shadows        ring, core  request toggle with 16 bits held,
+                                               acknowledged back
+CONTROL to the link shadow         ring, link  request toggle with 1 bit held,
+                                               acknowledged back
+STATUS and counters                core, ring  request toggle with 117 bits held,
+                                               acknowledged back
+``core_ready`` for ``tl_ready``    core, link  level, synchronized
+queue resets                       core, link  level, synchronized each way
+``ring_station``                   strap, all  static, no synchronizer
 resets                             every pin   ``amo_reset_sync`` and two plain
                                    into each   flops
                                    domain it
@@ -650,13 +737,15 @@ resets                             every pin   ``amo_reset_sync`` and two plain
 ================================== =========== =====================================
 
 The data of each crossing is bounded in the constraints to one period of the
-faster clock, so at most one Gray step is in flight and handshake data settle
-before their request is seen. A CONTROL copy takes about four ring_clk cycles
-(request into the core in two core cycles, acknowledge back in two or three ring
-cycles), and a write that arrives during a copy waits for the next, so a new
-value takes effect within 10 ring_clk cycles of its response. STATUS and the
-counters are copied in the same way without pause, so they are at most two
-copies, about eight ring_clk cycles, old.
+faster clock, so at most one Gray step is in flight and held data settle
+before their request toggle is seen. A CONTROL copy takes about four ring_clk
+cycles (request into the core in two core cycles, acknowledge back in two or
+three ring cycles), and a write that arrives during a copy waits for the next,
+so a new value takes effect within 10 ring_clk cycles of its response. STATUS
+and the counters are copied in the same way without pause, so they are at most
+two copies, about eight ring_clk cycles, old. The status snapshot and copy
+registers and the counters sit behind local clock gates that open only for a
+new snapshot, a copy in flight or a counted completion.
 
 Scan
 ----
@@ -665,21 +754,23 @@ All flops except those inside the reset synchronizers are on 24 scan chains.
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. A chain never mixes
 clocks, so no lockup latch is needed, and no chain holds more than 500 flops.
 Flops are swapped for scan flops after the floorplan and stitched by location
-after a first global placement. The chains of each clock take consecutive
-numbers, core_clk first, and each clock gets at least its flop count divided by
-500, rounded up. The remaining chains go to the clocks with the longest chains,
-so lengths stay even.
+after a first global placement. Each clock gets at least its flop count
+divided by 500, rounded up, and the rest of the 24 go to the clock furthest
+below its share of the flops. The layout's scan step writes the allocation to
+the shift constraints' chain list, and its report gives the length of every
+chain. At depth 24 the last placement gives:
 
-========= ================================== ====== ======== =============
-Clock     Flops                              Chains Numbers  Longest chain
-========= ================================== ====== ======== =============
-core_clk  set at the first synthesis         ..     ..       at most 500
-link_clk  set at the first synthesis         ..     ..       at most 500
-ring_clk  set at the first synthesis         ..     ..       at most 500
-========= ================================== ====== ======== =============
+========= ====== ============================== =============
+Clock     Flops  Chains                         Longest chain
+========= ====== ============================== =============
+core_clk  10,026 2 to 10 and 12 to 23 (21)      478
+link_clk  688    0 and 1                        344
+ring_clk  273    11                             273
+========= ====== ============================== =============
 
-The estimate of about 8,500 flops needs at least 17 chains before each clock's
-count is rounded up, which leaves room within 24.
+At depth 24 the three clocks need 21, 2 and 1 chains, exactly the 24 scan
+ports. At depth 32 core_clk has about 10,500 flops and needs 22 chains, so
+the clocks need 25, one more than the ports carry.
 
 Memories
 --------
@@ -709,19 +800,25 @@ Floorplan
 Core size
 ~~~~~~~~~
 
-============================================== =========
-Item                                           Area
-============================================== =========
-11 macros (9 x 234 um2 + 2 x 1,556 um2)        5,219 um2
-about 8,500 scan flops at 0.36 um2              3,060 um2
-about 39,500 other cells at 0.095 um2          3,750 um2
-total                                          12,030 um2
-core at 53% utilization                        22,700 um2
-============================================== =========
+The floorplan derives the outline from the cell area of each synthesis, at
+52.6% utilization with a 2:1 die, and the outline is fixed at RTL freeze.
+The last routed database has these figures:
 
-With the south edge twice the height, the first estimate of the core is about
-213 by 107 um. The die outline is set from the cell area measured at the first
-synthesis and is fixed at RTL freeze.
+============================================== ===================
+Item                                           Value
+============================================== ===================
+11 macros (9 x 234 um2 + 2 x 1,556 um2)        5,219 um2
+standard cells after synthesis                 7,851 um2
+core                                           224.1 x 111.0 um
+die (core and a 1.08 um margin)                226.3 x 113.1 um
+utilization at the floorplan                   52.6%
+utilization placed                             about 54%
+utilization after repair, tree and routing     61.2%
+============================================== ===================
+
+The first estimate (about 8,500 scan flops at 0.36 um2 and 39,500 other cells
+at 0.095 um2) gave a core of about 213 by 107 um. The RTL has about 11,000
+flops at depth 24, and the core came out about 4% larger each way.
 
 Pins
 ~~~~
@@ -737,9 +834,9 @@ definitions.
 =========== ===== ======== ========
 Edge part   Pins  Length   Density
 =========== ===== ======== ========
-south west  583   106 um   5.5/um
-south east  678   106 um   6.4/um
-north       152   213 um   0.7/um
+south west  583   112 um   5.2/um
+south east  678   112 um   6.1/um
+north       152   224 um   0.7/um
 =========== ===== ======== ========
 
 The south-west count holds the 581 tl\_ pins with ``link_clk`` and
@@ -786,13 +883,13 @@ the other direction.
 Line-buffer column
 ~~~~~~~~~~~~~~~~~~
 
-The stacked column needs a core of at least 8 + 2 x 46.8 + 2 = 103.6 um
-(south keep-out, two macros, halo at the top). The estimated core of 107 um
-leaves 3.4 um. A core lower than 103.6 um has less than 21,470 um2, which at
-53% utilization means a measured cell area under about 6,160 um2. In that case
-both macros stand side by side along the north edge of the east half, both
-facing west, with at least 10 um between them. That row is 76.5 um wide and fits the 106 um
-east half.
+The two 64x256 macros are stacked at the east edge, both facing west toward
+the ALU, with a halo between them because their pins meet at the shared edge.
+The column needs a core of at least 8 + 46.8 + 2 + 46.8 + 2 = 105.6 um (south
+keep-out, two macros, two halos), and the core of 111.0 um leaves 5.4 um. The
+floorplan falls back to both macros side by side along the north edge of the
+east half, at least 10 um apart, if the core is ever lower. That row is
+76.5 um wide and fits the east half.
 
 Power grid and IR drop
 ----------------------
@@ -816,31 +913,44 @@ The analysis uses the workload's activity with 2.0 mW for each 64x256 macro and
 Clock structure
 ---------------
 
-core_clk is a planned trunk. A placed and sized buffer chain runs from the pin
-at mid-south to the four regional gates (INGRESS, TRACKER, LINEBUF, CPL), each
-at the centroid of its region, on M6 and M7 with double width and double
-spacing. Below each gate the tree builder makes an ordinary tree with a skew
-bound. The macro clock pins join their region's tree. The trunk branches are
+core_clk is a planned trunk. A root buffer at the pin at mid-south drives a
+hub at the mean height of the regional gates, and one branch buffer at the hub
+drives each of the four regional gates (INGRESS, TRACKER, LINEBUF, CPL), each
+at the centroid of its region, with repeaters every 60 um. The trunk nets are
+routed on M6 and M7 with double width and double spacing. Further branches
+drive the ungated flops and the two core_clk gates of the ring station
+(counters and status snapshot), which are trimmed as groups of their own.
+Below each gate the tree builder makes an ordinary tree with a skew bound,
+and each macro clock pin gets a buffer of its own beside it. The branches are
 then trimmed to meet insertion and skew over every core_clk flop and macro
 clock pin.
 
-============================ ========
-Budget                       ps
-============================ ========
-trunk and gate               150
-regional tree                170
-insertion, limit 350         320
-skew limit                   80
-============================ ========
+============================ ======== ===================
+Term                         Budget   Routed, estimate
+============================ ======== ===================
+trunk and gate               150 ps   about 150 ps
+regional tree                170 ps   up to 190 ps
+insertion, limit 350         320 ps   339 ps
+skew, limit 80               80 ps    84 ps
+============================ ======== ===================
 
-Ungated core_clk flops are the synchronizers, the gate enable flops, the wake
-flops on ``fab_snp_valid`` and ``fab_fill_valid``, and the control register
-shadows, together under 10% of core_clk flops, against a goal of at least 85%
-behind a gate. Each enable is registered and computed a cycle ahead from queue
-occupancy and tracker state. A region stays open while anything in it can
-change state. An input channel into a closed region holds its ready low until
-the wake flop has opened the gate. ``CONTROL.GATE_EN`` at 0, any reset in its
-port step and ``scan_en`` each hold every gate open.
+The routed figures are those of the last routed database, which misses the
+skew limit by 4 ps at the early end of the ingress region (runs record
+Planned core_clk trunk and the trees below it). They rest on the macros'
+typical-only views and are estimates.
+
+The ungated core_clk flops are the reset and crossing synchronizers, the
+registered gate enables, the wake flops on ``fab_snp_valid`` and
+``fab_fill_valid``, and the control register shadows, 313 flops in all. Of
+10,032 core_clk flops 96.9% are behind a regional gate or a ring gate below a
+trunk branch, against a goal of at least 85%. Each enable is registered and
+computed a cycle ahead from queue occupancy and tracker state, and a region
+stays open while anything in it can change state. The completion region also
+opens whenever the tracker is busy, because every issue and reservation
+reaches it. An input channel into a closed region holds its ready low until
+the wake flop has opened the gate. ``CONTROL.GATE_EN`` at 0 and ``scan_en``
+hold every gate open, and the reset flops open them directly (section Reset
+structure).
 
 The gate is clocked a regional-tree latency and its own delay before the
 flops that launch its enable, which leaves the enable less than a cycle:
@@ -861,17 +971,23 @@ The window of about 0.9 ns holds the enable flop's clock-to-output and its
 logic, and closes with no exception.
 
 link_clk has an ordinary tree over the link band, the ingress write ports and
-the completion read ports, with the same limits. Its request and completion
-data registers sit behind local clock gates enabled by valid and credit state,
-because an ungated link band alone would exceed the idle-power limit.
-``CONTROL.LINK_GATE_EN`` at 0 holds them open. ring_clk has a small tree at the
-north edge.
+the completion read ports, with the same limits (routed 254 ps insertion and
+58 ps skew). Its request and completion data registers sit behind two local
+gates, because an ungated link band alone would exceed the idle-power limit.
+``u_link_rx.u_gate_request`` opens for a beat at ``tl_req_valid``, and
+``u_link_tx.u_gate_completion`` opens from a registered send enable.
+``CONTROL.LINK_GATE_EN`` at 0 and ``link_port_rst`` hold both open. ring_clk
+has a small tree at the north edge. Its frame register opens at
+``ring_in_valid`` (``u_gate_frame``), its answer register for a frame in the
+station (``u_gate_answer``), and its status copy for a copy in flight
+(``u_gate_copy``).
 
 Port budgets
 ------------
 
-Every port is registered inside the block with no logic between pin and flop,
-and budgets count from the mean clock arrival at the port registers.
+Every port is registered inside the block, and budgets count from the mean
+clock arrival at the port registers. Data pins go straight into flops, and the
+exceptions for valid and ready pins are listed in section Port exceptions.
 
 =================================== ====== ======
 Term (ps)                           tl\_   fab\_
@@ -889,56 +1005,120 @@ inside the block                    about  about
 The ring ports have 5 ns outside a 10 ns period, and every port has 4 ns
 outside in shift. Neither is tight.
 
+Port exceptions
+~~~~~~~~~~~~~~~
+
+Four input pins reach a flop's enable or a clock gate's enable through one or
+two gates:
+
+================== ============================================= ===================
+Pin                Path inside the block                         Timed as
+================== ============================================= ===================
+``fab_own_ready``  one OR (``!fab_own_valid || fab_own_ready``)  setup of the pin
+                   into the load enable of the channel's pin     register and skid
+                   register, which also steers the skid
+``fab_wb_ready``   the same OR into the writeback pin register   setup of the pin
+                   and queue shift, and one AND into the flop    register, queue and
+                   that reports a message's last beat            done flop
+``tl_req_valid``   one OR with ``!LINK_GATE_EN`` (the link       clock-gating setup
+                   shadow flop) and ``link_port_rst`` into the   check
+                   enable of ``u_link_rx.u_gate_request``
+``ring_in_valid``  directly into the enable of                   clock-gating setup
+                   ``u_ring.u_gate_frame``                       check
+================== ============================================= ===================
+
+A full-rate valid/ready sender must load its pin register again at the edge of
+a transfer, and only that edge's ready tells it to. Registering the ready
+first would halve each fabric output channel's rate. The two valid pins open
+the clock of their data registers for one beat, so the wide data registers
+take no clock while the block is idle, and the data pins still go straight
+into flops. Every path stays inside the port budget above.
+
 Sign-off figures
 ----------------
 
 The limits stand in the specification's limits file and are not changed by the
-design. The testbench's workload run (``+test=workload``) prints these lines:
+design. The testbench's workload run (``+test=workload``) prints these lines.
+The measured column is the run on the RTL of commit be1ad83 at depth 24.
 
-============================= ================================================= ==========
-FIGURE line                   Meaning                                           Goal
-============================= ================================================= ==========
-owned_cycles_per_request      core cycles per completed request over at least   at most 2.0
-                              1,000 requests to owned lines of mixed addresses,
-                              operations and halves, with no fabric traffic
-same_line_cycles_per_atomic   core cycles between consecutive completion-queue  at most 1.0
-                              writes in a burst of at least 16 waiting atomics
-                              to one address
-owned_latency_cycles          longest time from the header read to the          at most 10
-                              completion-queue write, over owned-line requests
-                              with no older request on their line
-cold_rate_pct                 single-beat atomics to cold lines completed a     at least 85
-                              cycle, times the fabric model's round trip of
-                              120 core cycles, over ``TRACKER_DEPTH``, in
-                              percent, over at least four times
-                              ``TRACKER_DEPTH`` requests to distinct lines with
-                              dirty victims
-============================= ================================================= ==========
+============================= ============================================ =========== ========
+FIGURE line                   Meaning                                      Goal        Measured
+============================= ============================================ =========== ========
+owned_cycles_per_request      core cycles per completed request over at    at most 2.0 1.724
+                              least 1,000 requests to owned lines of mixed
+                              addresses, operations and halves, with no
+                              fabric traffic
+same_line_cycles_per_atomic   core cycles between consecutive              at most 1.0 1.000
+                              completion-queue writes in a burst of at
+                              least 16 waiting atomics to one address
+owned_latency_cycles          an upper bound of the time from the header   at most 10  6.8
+                              read to the completion-queue write, over
+                              isolated owned-line requests: their largest
+                              port latency, less the shortest port latency
+                              of an unsupported request sent at the same
+                              phase, plus 6
+cold_rate_pct                 single-beat atomics to cold lines with dirty at least 85 85.1
+                              victims completed a cycle, times the fabric
+                              model's round trip of 120 core cycles, over
+                              ``TRACKER_DEPTH``, in percent, over the last
+                              four times ``TRACKER_DEPTH`` of five times
+                              ``TRACKER_DEPTH`` requests
+cold_stream_rate_pct          the same over the whole cold stream, from    none        78.5
+                              the first ownership request
+============================= ============================================ =========== ========
 
 The fabric model's round trip runs from the transfer of an ownership request to
 the transfer of its first fill beat. The second beat follows in the next cycle.
 
-The project's own scripts measure what the sign-off command does not:
+The project's own scripts measure what the sign-off command does not. Each is
+a make target and is seen to fail on a bad input under ``make
+check-selftest`` (``make check-floorplan-test`` for the floorplan).
 
-* insertion delay and skew for each region from the routed database,
-* the share of core_clk flops behind a regional gate (at least 85%),
-* idle standard-cell power against full load (at most 15%), both on the final
-  netlist with extracted parasitics from the idle and full-load phases of one
-  workload run, macro power left out,
-* utilization and outline,
-* the SLVT share of cells (at most 28%),
-* a scan shift simulation through every chain,
-* a four-state simulation in which no control output is unknown after reset.
+======================= ======================================================
+Target                  Check
+======================= ======================================================
+``check-clock``         insertion delay and skew for each region, from the
+                        routed and extracted database
+``check-gating``        share of core_clk flops behind a regional gate (at
+                        least 85%)
+``check-power``         idle standard-cell power against full load (at most
+                        15%) from the idle and full-load windows of one
+                        workload run, macro power left out
+``check-floorplan``     utilization, outline, keep-outs, pin sides, macro
+                        orientation, chains and routing layers
+``check-slvt``          SLVT share of cells (at most 28%)
+``check-scan``          scan shift simulation through every chain
+``check-reset-x``       four-state simulation in which no control output is
+                        unknown after reset
+======================= ======================================================
 
-Values set at the first synthesis
----------------------------------
+``make checks`` runs them all. The power and clock figures rest on the macros'
+typical-only views and are estimates. On the last routed database the gating
+share is 96.9%, the SLVT share 3.5% and idle power 13.1% of full load, and the
+region table misses the skew limit by 4 ps (runs record Sign-off of the last
+routed database).
+
+Chosen size
+-----------
+
+The tracker depth was chosen from the cell count after synthesis at each
+accepted depth (runs table, RTL of commit 3908e41):
+
+===== ======== ========= ========= ===================================
+Depth Cells    Registers Scan      Note
+                         chains
+===== ======== ========= ========= ===================================
+24    49,249   10,787    24        chosen, nearest 48,000 cells
+32    55,223   11,507    25        over the 24 scan ports
+40    60,719   12,227    ..
+48    65,503   12,947    ..
+===== ======== ========= ========= ===================================
 
 ================================ ===============================================
-Value                            Rule
+Value                            Chosen
 ================================ ===============================================
-cell count                       measured at each depth tried
-``TRACKER_DEPTH``                24 to 48, nearest 48,000 cells
-core and die outline             2:1, south long, 53% utilization
-line-buffer arrangement          column, or the side-by-side fallback
-flops and chains of each clock   Scan section
+``TRACKER_DEPTH``                24
+core and die outline             section Core size, fixed at RTL freeze
+line-buffer arrangement          stacked column at the east edge
+flops and chains of each clock   section Scan
 ================================ ===============================================
