@@ -163,6 +163,12 @@ back until the transfer has had its cycle) is not in the model, so that
 arrangement and its bounds are not yet checked. Dispatch pacing is not modelled
 either; D0 reads a header whenever D0 is empty.
 
+Neither model holds the writeback table or eviction from BUSY. In the RTL an
+evicted entry becomes FREE once its data has been read, while its line waits
+in the table for the last beat, and an entry with no waiters can be evicted in
+the W0 cycle of its last operation. Neither is model-checked, and both rest on
+the testbench (``+test=fabric_stress``, ``+test=cex``).
+
 Properties
 ~~~~~~~~~~
 
