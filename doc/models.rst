@@ -17,17 +17,17 @@ Running the models
 to ``build/model``. A run fails on any reported error, a crash or a run time
 over 300 s. The target is not part of CI.
 
-========= ============ ====================================== ============= ========
-Model     Size         Checked                                States        Time
-========= ============ ====================================== ============= ========
-fabric    2 completers see section Fabric model               4,786,846     143 s
+========= =============== ====================================== ============= ========
+Model     Size            Checked                                States        Time
+========= =============== ====================================== ============= ========
+fabric    2 completers    see section Fabric model               4,786,846     143 s
           2 lines
           1 entry each
           2 requests each
-pipeline  2 lines      see section Pipeline model             2,531,158     47 s
+pipeline  2 lines         see section Pipeline model             2,531,158     47 s
           2 entries
           3 requests
-========= ============ ====================================== ============= ========
+========= =============== ====================================== ============= ========
 
 Times are wall-clock seconds on four threads. Deadlock detection is set to
 stuck states, and every model has a state that stutters once all work is done,
