@@ -10,10 +10,14 @@ set_dont_use $dont_use
 set_propagated_clock [all_clocks]
 set rules $platform/rcx_patterns.rules
 
-# a short that the router left stops extraction, and the round below
-# routes it again, so the routes' estimate stands in
+# A short that the router left stops extraction, and the round below routes
+# it again, so the routes' estimate stands in. Extracted wires reach timing
+# only through the written SPEF, so it is read back before any slack is taken.
 set refused [catch {extract_parasitics -ext_model_file $rules} message]
-if {$refused} {
+if {!$refused} {
+    write_spef $::env(FLOW_OUT)/6_0_routed.spef
+    read_spef $::env(FLOW_OUT)/6_0_routed.spef
+} else {
     puts "eco: extraction refused ($message), timed on the routes' estimate"
     estimate_parasitics -global_routing
 }
@@ -53,6 +57,8 @@ if {$refused || $setup < 0 || $hold < 0 || $limits > 0 || $ports > 0} {
         detailed_route -output_drc $::env(FLOW_OUT)/6_1_eco.drc.rpt -verbose 1
     }
     extract_parasitics -ext_model_file $rules
+    write_spef $::env(FLOW_OUT)/6_1_eco.spef
+    read_spef $::env(FLOW_OUT)/6_1_eco.spef
 }
 
 check_constraints 6_1_eco

@@ -22,5 +22,6 @@ write_verilog -include_pwr_gnd $::env(FLOW_OUT)/6_final_power.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(FLOW_OUT)/6_final.spef
+read_spef $::env(FLOW_OUT)/6_final.spef
 report_stage 6_final
 report_clock_latency
