@@ -15,10 +15,10 @@ MACRO_MODELS := $(sort $(wildcard macros/*.sv))
 
 -include tools/checks.mk
 
-.PHONY: checks check-selftest check-gating check-slvt check-clock check-power
+.PHONY: checks check-selftest check-gating check-slvt check-clock check-power check-ir
 
 # outline and utilization are held by check-floorplan
-checks: check-scan check-reset-x check-gating check-slvt check-clock check-power check-floorplan
+checks: check-scan check-reset-x check-gating check-slvt check-clock check-power check-ir check-floorplan
 
 # run a script in OpenROAD and print its result line
 openroad_check = \
@@ -48,6 +48,17 @@ check-power: $(CHECKS_DIR)/power/workload.vcd $(CHECK_DEF)
 	@python3 scripts/vcd_window.py $< $(BENCH_TOP).dut $(POWER_LOG) $(CHECKS_DIR)/power/$(CHECK_TAG)/
 	@$(call openroad_check,power,DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) IDLE=$(CHECKS_DIR)/power/$(CHECK_TAG)/idle.vcd \
 		LOAD=$(CHECKS_DIR)/power/$(CHECK_TAG)/load.vcd,power_windows.tcl)
+
+# static drop of each rail from the bump sites on the routed database, with
+# the full-load window that check-power writes for it (CHECK_TAG=routed)
+IR_DEF ?= $(PNR_DIR)/6_final.def
+IR_SPEF ?= $(PNR_DIR)/6_final.spef
+IR_ACTIVITY ?= $(CHECKS_DIR)/power/routed/load.vcd
+IR_BUMPS ?= signoff/sundowner_amo.bumps.toml
+
+check-ir:
+	@$(call openroad_check,ir_drop,DEF=$(IR_DEF) SPEF=$(IR_SPEF) ACTIVITY=$(IR_ACTIVITY) BUMPS=$(IR_BUMPS) \
+		OUT=$(CHECKS_DIR)/ir_drop/$(CHECK_TAG),ir_drop.tcl)
 
 # Kit cell models renamed for the L and SL libraries. The project's own ICG
 # model replaces the kit's. Flop outputs get 10 ps, because a flop behind a
@@ -83,3 +94,4 @@ check-selftest: $(CHECK_NETLIST)
 	$(call expect_failure,check-slvt,CHECK_EDIT=tests/cases/slvt_bad.tcl,slvt)
 	$(call expect_failure,check-clock,CHECK_EDIT=tests/cases/clock_cpl_load.tcl,clock_regions)
 	$(call expect_failure,check-power,POWER_LOG=tests/cases/power_busy_idle.log,power)
+	$(call expect_failure,check-ir,IR_BUMPS=tests/cases/ir_single_bump.toml,ir_drop)
