@@ -17,6 +17,7 @@ route_grid_walls          24    route     +32      +374     +4526    0     ..   
 clock_trunk               24    route     +155     +365     +4545    0     +21.5    0        0       14,951
 signoff_first             24    sign-off  +65      ..       ..       0     +5.3     0        14,064  14,043
 signoff_final             24    sign-off  +55      ..       ..       0     +14.1    0        3       15,141
+clean_rebuild             24    route     +37      +327     +4506    0     +7.1     0        0       14,295
 ========================= ===== ========= ======== ======== ======== ===== ======== ======== ======= ========
 
 Rows from the clock tree on are timed with propagated clocks, hold at the
