@@ -6,11 +6,14 @@ reviewers who had no part in it. They worked concrete cases through it and
 recomputed its budgets, and each finding below has a case that fails. Findings
 are grouped as ordinary operation (O), limits, errors and mode changes (L) and
 budgets (B). A second reading of the fixed plan gave R1 to R5. Every finding
-was taken into the plan (Plan of sundowner_amo), and the design handles each as
-the plan states.
+was taken into the plan (Plan of sundowner_amo). Where the design as built
+handles a finding differently from the first fix, the fix column says so.
 
-Testbench runs are named by their plusargs (``+test=NAME``). The Murphi models
-run under ``make model`` and their counterexamples are cases of ``+test=cex``.
+Testbench runs are named by their plusargs, as the bench list of the design
+file gives them (``+test=fabric_stress +seed=2 +lines=6``). The Murphi models
+run under ``make model``, and their counterexamples are cases of
+``+test=cex``. The project's own checks are named by their make targets, and
+the sign-off command runs under ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +33,9 @@ run under ``make model`` and their counterexamples are cases of ``+test=cex``.
      - The match vector is corrected as it is registered. A compare of the D1
        and D2 lines sets the bit that D2 allocates. A request that hits an
        EVICTING entry waits in D2.
-     - ``+test=same_line``, ``+test=fabric_stress``, ``+test=cex``, pipeline
-       model
+     - ``+test=same_line`` (back-to-back misses), ``+test=cex``
+       (counterexamples 4 and 5), both ``+test=fabric_stress`` runs (request
+       at the eviction pick), pipeline model
    * - O2
      - serious
      - Issue to OWNED lines alone gives one same-line atomic every five
@@ -42,8 +46,9 @@ run under ``make model`` and their counterexamples are cases of ``+test=cex``.
        held snoop stops issue to its line at once. X1 takes the newest result
        from W0, W1 and W2, and the ALU takes the X2 result directly.
      - ``+test=same_line`` (distances 1 to 4 on one half, values checked by the
-       model), ``+test=snoop`` (snoop during a chain), same_line_cycles_per_atomic
-       in ``+test=workload``
+       reference model), ``+test=cex`` (counterexamples 6 and 7),
+       ``+test=snoop`` (snoop during a chain), same_line_cycles_per_atomic in
+       ``+test=workload`` (1.000)
    * - O3, L1
      - serious
      - At the rated owned load on one half every cycle of that macro is used,
@@ -53,18 +58,22 @@ run under ``make model`` and their counterexamples are cases of ``+test=cex``.
        issue on its half. The owned rate is stated with no fabric transfer
        waiting. R3 extends the rule to covered operations.
      - ``+test=snoop`` (snoop and fill during a one-half stream, answer time
-       bounded), ``+test=fabric_stress``
+       bounded), both ``+test=fabric_stress`` runs (one-half stream with cold
+       misses)
    * - O4
      - serious
      - At depth 32 each miss in a full tracker waits about five cycles for a
        dirty victim while dispatch stays in order, so the cold rate is about
        75% against 85%. At depth 48 the line-buffer ports and the 64 queue
        entries set the rate, not the tracker.
-     - Background eviction keeps two entries FREE. The first waiter after a
-       fill takes its half from the fill register. cold_rate_pct is measured on
-       single-beat atomics with dirty victims at the chosen depth, and the plan
+     - Background eviction keeps two entries FREE. As built, the victim is
+       chosen a cycle ahead, an entry can be evicted in the W0 cycle of its
+       last operation, and an evicted entry is FREE once its data is read,
+       its line waiting in the writeback table. The fill-register bypass of
+       the first fix was not built. cold_rate_pct is measured in steady state
+       on single-beat atomics with dirty victims at depth 24, and the plan
        derives the rate of line writes.
-     - cold_rate_pct in ``+test=workload``
+     - cold_rate_pct in ``+test=workload`` (85.1 against 85)
    * - O5
      - serious
      - The last credit is spent on beat 0 of a line write to an owned line.
@@ -72,7 +81,8 @@ run under ``make model`` and their counterexamples are cases of ``+test=cex``.
        after a cold fill, so a snoop to the line blocks the snoop channel for a
        whole round trip.
      - A line write is dispatched only when both beats are in the queue.
-     - ``+test=ops`` (line write with its second beat held back by credits)
+     - ``+test=ops`` (line write whose second beat waits for a credit behind a
+       cold miss)
    * - L2
      - serious
      - Two completers pass a contended line back and forth. Each fill is
@@ -81,29 +91,34 @@ run under ``make model`` and their counterexamples are cases of ``+test=cex``.
      - The head's completion entry is reserved with the ownership request, and
        the fill takes the line from PENDING straight to BUSY for it. The message
        model checks that every grant performs an operation.
-     - message model, ``+test=cex``, ``+test=snoop`` (snoop in the cycle after
-       a fill completes)
+     - message model, ``+test=cex`` (counterexample 8), ``+test=snoop``
+       (snoop in the cycle after a fill completes, also with the completion
+       queue full)
    * - L3
      - serious
      - A region whose gate is closed sees no edge during a synchronous reset.
        After power-up, after a core reset of an idle block or after scan shift
        it keeps stale or unknown state, and dirty lines survive a core reset.
-     - Every clock gate of a domain is forced open while a reset of that domain
-       is in its port step, and the minimum reset length counts those edges.
-     - four-state reset simulation, ``+test=reset_core`` (idle block with dirty
-       lines), ``+test=reset_all`` (random start state)
+     - The reset flops open every clock gate of their domain directly, so
+       gated flops see the first edge of each reset, and the minimum reset
+       length counts those edges.
+     - ``make check-reset-x``, ``+test=reset_core`` (idle block with dirty
+       lines), ``+test=reset_all`` (together and in pairs from random
+       traffic)
    * - L4
      - serious
      - ``core_rst_n`` alone returns the core control shadows to defaults while
        the ring keeps written values. ``link_rst_n`` alone clears the block's
        completion credit count while the transaction layer still counts its
        grants, so completions stop after 64 operations.
-     - Shadows request a full copy of the registers on leaving reset, before
-       ``tl_ready`` rises. After ``tl_ready`` rises the transaction layer grants
-       its full completion credit count against a block count of zero.
+     - Both sides of each ring crossing are reset by either pin, and the ring
+       side sends a full copy of the registers when the crossing leaves reset,
+       before ``tl_ready`` rises. After ``tl_ready`` rises the transaction
+       layer grants its full completion credit count against a block count of
+       zero.
      - ``+test=reset_link``, ``+test=reset_core``, ``+test=reset_ring`` (each
        in mid-traffic with non-default CONTROL, and an access in the first
-       cycle after it ends)
+       cycle after it ends), ``+test=ring``
    * - L5
      - serious
      - A reset asserted between edges reaches the port ready flops at the same
@@ -113,7 +128,8 @@ run under ``make model`` and their counterexamples are cases of ``+test=cex``.
        of their domain and leave it one edge after. The transfer taken before
        the internal reset is listed as lost.
      - ``+test=reset_link``, ``+test=reset_core``, ``+test=reset_ring`` (reset
-       asserted in each cycle of a transfer, at the minimum length)
+       asserted in each cycle of a transfer between clocks and of a register
+       copy, at the minimum length), ``+test=reset_all``
    * - B1
      - serious
      - The grid passes at 2.9% measured from whole M9 straps, and the
@@ -121,13 +137,15 @@ run under ``make model`` and their counterexamples are cases of ``+test=cex``.
      - M9 is the kit's top metal, so the drop is analysed from bump sites on
        the M9 straps at a 50 um pitch for each rail, covering the whole on-die
        path. At least one M9 pair crosses every 64x64 macro.
-     - sign-off IR check with its feed points at the bump sites
+     - the ir check of ``make signoff`` with its feed points at the bump sites
+       (``make bumps``), which misses at 5.55% on VDD and 5.24% on VSS and
+       is listed as a miss
    * - B2
      - minor
      - The plan claimed over 550 ps inside the port budgets. The port register
        allowance and clock OCV leave about 500 ps on tl\_ and 530 ps on fab\_.
      - Figures corrected.
-     - sign-off slack and port skew
+     - the slack and port checks of ``make signoff``
    * - B3
      - minor
      - The outline estimate used 0.124 um2 a cell. A realistic mix gives a core
@@ -135,13 +153,13 @@ run under ``make model`` and their counterexamples are cases of ``+test=cex``.
        least 101.6 um plus its halo.
      - Estimate corrected, and a side-by-side arrangement is given for a lower
        core.
-     - floorplan check in CI
+     - ``make check-floorplan``
    * - B4
      - minor
      - The enable window of the regional gates is about 0.9 ns, not 1.05 ns,
        once the gate's delay, its setup and OCV are counted.
      - Figure corrected.
-     - sign-off gating slack
+     - the slack check of ``make signoff`` (gating setup)
    * - R1
      - serious
      - Entry 5 holds line L dirty and is chosen for eviction in the cycle in
@@ -152,9 +170,10 @@ run under ``make model`` and their counterexamples are cases of ``+test=cex``.
      - The bit stays set while the entry is EVICTING and is cleared only when
        the entry becomes FREE, whatever the cause. A request that hits an
        EVICTING entry waits in D2. The pipeline model covers the rule.
-     - ``+test=fabric_stress`` (request in D1 at the eviction choice and at a
-       snoop that frees the entry), ``+test=cex``, assertion that no line is
-       held by two entries
+     - both ``+test=fabric_stress`` runs (request in D1 at the eviction
+       choice and at a snoop that frees the entry), ``+test=cex``
+       (counterexamples 1, 2 and 5), the testbench fabric's failure on a second
+       ownership request for a held line
    * - R2
      - serious
      - The reset synchronizers assert asynchronously, and their outputs fed
@@ -165,8 +184,9 @@ run under ``make model`` and their counterexamples are cases of ``+test=cex``.
      - Each synchronizer output passes two plain flops in the receiving domain
        before any logic, enable or gate uses it, and the minimum reset lengths
        count these edges.
-     - ``+test=reset_link`` (reset falling in each cycle of an allocation),
-       assertion that ``fab_own_valid`` has a PENDING entry behind it
+     - ``+test=reset_link`` (reset falling in each cycle of a request's
+       crossing and allocation), the testbench fabric's failure on an
+       ownership request with no request waiting for it
    * - R3
      - serious
      - Continuous fetch-adds to one address in half 0 issue one per cycle.
@@ -176,16 +196,18 @@ run under ``make model`` and their counterexamples are cases of ``+test=cex``.
      - A waiting fabric transfer holds back every operation on its half,
        covered or not, and takes the W0 cycle that this leaves free.
      - ``+test=snoop`` (snoop to a dirty line during a same-address stream on
-       its half, answer time bounded)
+       its half, answer time bounded), both ``+test=fabric_stress`` runs
    * - R4
      - serious
      - Requests to different owned lines, all in half 0, with dispatch at one
        per cycle and issue at one per two. Writes take the port ahead of reads,
        so the fifth request completes 10 cycles after its header read and the
        ninth 14. A waiting fill or the retiming stage adds one more.
-     - Header reads go only as fast as issue accepts requests. Reads go ahead
-       of W0 writes through a write buffer of one half-line per macro, which
-       the bypass also searches. The latency budget counts a fabric slot.
+     - Header reads go only as fast as issue accepts requests. As built there
+       is no write buffer. W0 writes claim the macro first, and an uncovered
+       read issues only in a cycle with no W0 write to its half, so it waits
+       at most four cycles. The plan lists the cases outside the 10-cycle
+       bound.
      - owned_latency_cycles in ``+test=workload``, ``+test=fabric_stress``
        (one-half stream with fills waiting)
    * - R5
@@ -197,4 +219,39 @@ run under ``make model`` and their counterexamples are cases of ``+test=cex``.
      - A fill with no reserved head makes the line OWNED. A head on a kept
        PENDING entry reserves its own completion entry before it issues.
      - ``+test=reset_link`` (reset with a PENDING atomic, then the fill and a
-       snoop, and a new atomic before the fill with the completion queue full)
+       snoop, a new atomic before the fill with the completion queue full, and
+       six cold misses held at the ownership pins across the reset)
+
+Later cases as they stand
+-------------------------
+
+======== =================================================================
+Finding  State in the design as built
+======== =================================================================
+R1       Handled. The match bit stays set through EVICTING and clears only
+         when the entry becomes FREE. Since the writeback table was added an
+         evicted entry becomes FREE before its last beat, so D2 also keeps a
+         bit for its line in the table and waits on it. The table is not
+         model-checked, and the slow writeback churn of
+         ``+test=fabric_stress`` and ``+test=cex`` cover it.
+R2       Handled. Each of the nine reset chains passes two plain flops before
+         any logic uses it. ``+test=reset_link`` sweeps the reset over every
+         cycle of a request's crossing and passes.
+R3       Handled. A waiting transfer holds back covered operations too, and
+         takes the first cycle with no W0 write on its half. ``+test=snoop``
+         bounds the answer time during a same-address stream.
+R4       Handled differently. No write buffer was built. Pacing and the
+         W0-first port order keep an isolated owned request within 10
+         cycles (owned_latency_cycles 6.8 in ``+test=workload``), and the
+         plan lists three cases outside that bound.
+R5       Handled. A link reset withdraws a PENDING entry's ownership request
+         that has not yet left the tracker, a fill with no reserved head
+         leaves the line OWNED and clean, and a new head on a kept PENDING
+         entry reserves in D2. ``+test=reset_link`` covers all three.
+======== =================================================================
+
+All twelve bench runs pass on the RTL of commit be1ad83. The first whole
+sign-off run saw ``+test=snoop``, ``+test=fabric_stress +seed=2 +lines=6`` and
+``+test=reset_ring`` fail on the RTL and netlists of that hour, and the
+netlist runs, coverage and mutants have not been run since. Those misses stand
+in the sign-off list until the next whole run.
