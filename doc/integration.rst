@@ -9,6 +9,16 @@ south-east edge. Ports, formats and protocols are defined in the interface
 of sundowner_amo). These notes give what the chip team needs to place, connect,
 power and time the block.
 
+Outline
+-------
+
+The block is a rectangle of 226.3 by 113.1 um (core 224.1 by 111.0 um) at
+tracker depth 24, with the south edge long. The outline follows the cell area
+of each synthesis until RTL freeze, when it is fixed. It holds 11 SRAM macros
+and about 49,000 standard cells. The two 64x256 line-buffer macros are stacked
+at the east edge, and the nine 64x64 macros stand in the west half.
+``TRACKER_DEPTH`` is 24, and the ID register reports it.
+
 Views
 -----
 
@@ -34,7 +44,8 @@ clock table      insertion delay and skew for each region, measured on the
 
 Both macro types (fakeregfile_64x64 and fakeram7_64x256) have only a typical
 timing view and carry a 10% derate at every corner. Timing in the Liberty view
-that passes through a macro is therefore an estimate.
+that passes through a macro, the clock table and the power figures are
+therefore estimates.
 
 Pins
 ----
@@ -65,7 +76,25 @@ scan     49    scan access, 4 ns in shift
 ======== ===== ===============================================
 
 Budgets count from the mean clock arrival at the block's port registers. Every
-port is registered inside the block with no logic between pin and flop.
+port is registered inside the block, and every data pin goes straight into a
+flop. Four valid and ready inputs pass one or two gates first:
+
+================== =========================================================
+Pin                What the neighbour sees
+================== =========================================================
+``fab_own_ready``  one OR into the load enable of the ownership pin register
+``fab_wb_ready``   one OR into the load enable of the writeback pin register
+                   and queue, and one AND into a flop
+``tl_req_valid``   one OR into the enable of the clock gate of the request
+                   data registers, timed as a clock-gating setup check
+``ring_in_valid``  directly into the enable of the clock gate of the frame
+                   register, timed as a clock-gating setup check
+================== =========================================================
+
+The sign-off timing of the last database met the port budget on each of these
+paths, so the neighbour times the pins as ordinary registered inputs. The ready pins decide the pin register's
+load at the transfer edge, which a full-rate valid/ready channel needs. The
+Liberty view carries the setup of each of them.
 
 Supply
 ------
@@ -96,7 +125,15 @@ ring_clk  100 MHz     north edge                             small tree
 
 The three clocks are asynchronous to each other, and the block synchronizes
 every signal between them. In ``shift`` all three pins run at 100 MHz. The
-measured insertion and skew of each region are given in the clock table.
+measured insertion and skew of each region are given in the clock table. On
+the last routed database core_clk arrives at its flops and macros 255 to
+339 ps after the pin, a skew of 84 ps that misses the 80 ps limit by 4 ps,
+and link_clk 195 to 254 ps (skew 58 ps). Both are estimates and will be set
+again by the next database.
+
+core_clk feeds four regional clock gates below a planned trunk, and 96.9% of
+its flops sit behind a gate. The block's idle standard-cell power was 13.1%
+of its full-load power on the last routed database, an estimate.
 
 Resets
 ------
@@ -117,6 +154,8 @@ Transaction layer:
   than 64 unspent, against a block count that starts at 0.
 * ``tl_ready`` is high at most 20 ring_clk cycles after the last reset pin
   rises.
+* ``tl_cpl_hdr`` and ``tl_cpl_data`` are not reset and are unknown until the
+  first completion, while ``tl_cpl_valid`` is 0.
 * Requests dropped by a link or core reset get no completion.
 * The two beats of a line write are sent one after the other, with no other
   request between them.
@@ -137,7 +176,10 @@ Fabric:
 Ring:
 
 * ``ring_out_valid`` is 0 while the ring domain is in reset, and frames that
-  reach the station during that time are lost.
+  reach the station during that time are lost. ``ring_out_data`` is not reset
+  and is unknown until the first frame leaves.
+* After a ring reset STATUS and the counters read 0 until the first copy from
+  the core domain arrives.
 * ``ring_station[2:0]`` is a strap that gives each of the eight instances its
   own ring address, 0 to 7. It must not change while ``ring_rst_n`` is high. It
   is reported in the ID register and in the completer field of every
@@ -148,8 +190,18 @@ Scan
 
 ``scan_en``, ``scan_in[23:0]`` and ``scan_out[23:0]`` are on the north edge.
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, each chain lies in one
-clock domain, and no chain holds more than 500 flops. The chain numbers of each
-clock are listed in the plan, section Scan. In ``shift``, ``scan_en`` is 1, the
+clock domain, and no chain holds more than 500 flops:
+
+========= ================== =============
+Clock     Chains             Longest chain
+========= ================== =============
+link_clk  0, 1               344
+core_clk  2 to 10, 12 to 23  478
+ring_clk  11                 273
+========= ================== =============
+
+The lengths are those of the last placement, and the plan's section Scan
+gives the rule that sets them. In ``shift``, ``scan_en`` is 1, the
 resets are inactive, and all three clocks run at 100 MHz. The port registers are
 on the chains, so the block's outputs carry chain data while ``scan_en`` is 1,
 and the neighbours must ignore them then.
