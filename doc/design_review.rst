@@ -252,6 +252,5 @@ R5       Handled. A link reset withdraws a PENDING entry's ownership request
 
 All twelve bench runs pass on the RTL of commit be1ad83. The first whole
 sign-off run saw ``+test=snoop``, ``+test=fabric_stress +seed=2 +lines=6`` and
-``+test=reset_ring`` fail on the RTL and netlists of that hour, and the
-netlist runs, coverage and mutants have not been run since. Those misses stand
-in the sign-off list until the next whole run.
+``+test=reset_ring`` fail on the RTL and netlists of that hour. What the
+sign-off command still misses stands in its list of open items.
