@@ -10,7 +10,11 @@ Ports
 -----
 
 Every port is registered inside the block with no logic between the pin and
-its flop. Inputs are sampled on the rising edge of the clock in the table.
+its flop, with four exceptions that the plan gives with their reasons (Port
+exceptions). ``fab_own_ready`` and ``fab_wb_ready`` reach the load enable of
+their channel's output registers through one gate, and ``tl_req_valid`` and
+``ring_in_valid`` drive the enables of the clock gates of the registers that
+take their beat or frame. Inputs are sampled on the rising edge of the clock in the table.
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -314,8 +318,9 @@ eviction in progress                held until the eviction's last beat is
                                     taken, then SNOOP_ACK
 =================================== =========================================
 
-A snoop that waits behind a held snoop stops issue to its own line from the
-cycle after the earlier answer has left. A snoop taken in the cycle in which
+A snoop that waits behind a held snoop stops issue to its own line no later
+than the first cycle in which the earlier answer is offered on the
+writeback channel. A snoop taken in the cycle in which
 a request allocates a tracker entry for the same line meets a race whose
 order is free: it is either answered with SNOOP_ACK at once or held as on a
 PENDING line.
