@@ -104,7 +104,7 @@ var
   link_resets_left: 0..LINK_RESETS;
   other_snoops_left: 0..OTHER_SNOOPS;
 
--- entry helpers
+-- entry functions
 
 function holds(c: Completer; l: Line): boolean;
 begin
@@ -140,7 +140,7 @@ begin
   endif;
 end;
 
--- channel helpers
+-- channel functions
 
 procedure push_out(c: Completer; k: OutKind; l: Line; h: Half; d: Value);
 begin
