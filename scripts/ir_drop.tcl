@@ -94,7 +94,6 @@ foreach {net volts} [list VDD $supply VSS 0.0] {
         }
     }
     set sources [open $::env(OUT)/$net.vsrc w]
-    puts $sources "x,y,size,voltage"
     set points 0
     foreach {- layer x y} [regexp -all -inline {\["(\w+)", ([-0-9.]+), ([-0-9.]+)\]} $list] {
         if {$layer ne "M9"} { fail "$net source on $layer, not M9" }
