@@ -19,7 +19,7 @@ ci:
 	bash .ci/run
 
 ci-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out $(BUILD)/ci/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(BUILD)/ci/function
 
 ci-flow: place
 
