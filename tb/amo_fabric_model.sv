@@ -54,6 +54,7 @@ module amo_fabric_model (
   bit fill_high_first;
   bit stall_after_first_beat;
   bit hold_fills;
+  int hold_below;
   bit [45:0] hold_line;
   bit hold_line_enable;
   int snoop_pct;
@@ -110,6 +111,7 @@ module amo_fabric_model (
     fill_high_first = 0;
     stall_after_first_beat = 0;
     hold_fills = 0;
+    hold_below = 0;
     hold_line_enable = 0;
     hold_line = 0;
     snoop_pct = 0;
@@ -433,7 +435,7 @@ module amo_fabric_model (
       fab_wb_ready = chance(wb_ready_pct);
       if (!fill_presented && !hold_fills) begin
         foreach (fills[i]) begin
-          if (!fill_presented && fills[i].due <= cycle
+          if (!fill_presented && fills[i].due <= cycle && fills[i].entry >= hold_below
               && !(hold_line_enable && entry_line[fills[i].entry] == hold_line)) begin
             fill_current = fills[i];
             fills.delete(i);

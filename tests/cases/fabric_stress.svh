@@ -62,12 +62,45 @@ task automatic slow_writeback_churn();
   wait_quiet();
 endtask
 
+// the entries below the chosen one wait for held fills and the ones above it are FREE; with the
+// fabric taking no writeback beat, background eviction retires the chosen entry into the writeback
+// table, and two cold misses take it and the next entry. The next entry must ask first: the fabric
+// model fails an ownership request from an entry whose eviction has not fully left.
+task automatic reuse_while_evicting();
+  int keep;
+  longint start;
+  for (int trial = 0; trial < 3; trial++) begin
+    keep = model.depth - 5 - 4 * trial;
+    pulse_reset(1, 0, 0);
+    wait_ready();
+    u_ring.write_control(32'h0000_0007);
+    u_fab.hold_below = keep;
+    for (int i = 0; i <= keep; i++) write_half(address_of(1200 + 40 * trial + i, i % 2, 0), random_data(), '1);
+    start = u_fab.cycle;
+    while ((u_tl.queued() > 0 || model.pending_requests() > keep) && u_fab.cycle - start < 3000) @(negedge core_clk);
+    if (model.pending_requests() != keep) begin
+      model.fail($sformatf("%0d writes open with fills held for %0d entries", model.pending_requests(), keep));
+    end
+    u_fab.wb_ready_pct = 0;
+    u_ring.write_control({24'd0, 4'(model.depth - keep), 4'h7});
+    core_cycles(100);
+    fetch_add(address_of(1230 + 40 * trial, 1, 5'd8), 3'd3, 64'd1);
+    fetch_add(address_of(1231 + 40 * trial, 0, 5'd8), 3'd3, 64'd2);
+    core_cycles(300);
+    u_fab.wb_ready_pct = 100;
+    u_fab.hold_below = 0;
+    wait_quiet();
+  end
+  u_ring.write_control(32'h0000_0027);
+endtask
+
 task automatic test_fabric_stress();
   int lines;
   int requests;
 
   if (!$value$plusargs("lines=%d", lines)) lines = 40;
   if (!$value$plusargs("requests=%d", requests)) requests = 3000;
+  reuse_while_evicting();
   eviction_pick_sweep();
   half_stream_with_fills();
   slow_writeback_churn();

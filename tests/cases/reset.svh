@@ -94,8 +94,72 @@ task automatic register_sweep(bit core, bit link, bit ring);
   u_ring.write_control(32'h0000_0027);
 endtask
 
+// every entry but four waits for its fill while requests stream to the four owned lines, and a
+// link reset drops the waiters; the fills are let go at a swept time around the reset, so lines
+// are filled before it, while the queues are in reset and after it. Every line must then be
+// held clean: a snoop answers with its data and a request completes without a new ownership request.
+bit stream_on;
+
+task automatic fill_across_link_reset();
+  int lines;
+  int first;
+  longint start;
+  lines = model.depth - 4;
+  for (int trial = 0; trial < 5; trial++) begin
+    int offset;
+    offset = -40 + 40 * trial;
+    first = 1400 + 40 * trial;
+    pulse_reset(1, 0, 0);
+    wait_ready();
+    warm(4);
+    u_fab.hold_fills = 1;
+    for (int i = 0; i < lines; i++) fetch_add(address_of(first + i, i % 2, 5'd8), 3'(2 + i % 2), 64'(i + 1));
+    start = u_fab.cycle;
+    while (u_fab.granted_entries() < lines && u_fab.cycle - start < 2000) @(negedge core_clk);
+    if (u_fab.granted_entries() != lines) begin
+      model.fail($sformatf("%0d of %0d cold lines asked for before the link reset", u_fab.granted_entries(), lines));
+    end
+
+    stream_on = 1;
+    fork
+      for (int k = 0; stream_on && k < 400; k++) begin
+        if (u_tl.queued() < 4) fetch_add(address_of(k % 4, k % 2, 5'(8 * (k % 4))), 3'd3, 64'(k));
+        @(negedge link_clk);
+      end
+    join_none
+    core_cycles(20);
+    if (offset < 0) begin
+      u_fab.hold_fills = 0;
+      core_cycles(-offset);
+      pulse_reset(0, 1, 0);
+    end else begin
+      assert_resets(0, 1, 0);
+      fork
+        begin
+          core_cycles(offset);
+          u_fab.hold_fills = 0;
+        end
+      join_none
+      #100.0;
+      release_resets();
+    end
+    stream_on = 0;
+    wait_ready();
+    while (u_fab.hold_fills) @(negedge core_clk);
+    wait_quiet();
+
+    for (int i = 0; i < lines; i++) u_fab.snoop(line_of(first + i), 2'd3);
+    wait_quiet();
+    for (int i = 0; i < lines; i++) fetch_add(address_of(first + i, 1 - i % 2, 5'd16), 3'd3, 64'd9);
+    wait_quiet();
+    check_idle_status("after fills across a link reset");
+  end
+endtask
+
 task automatic test_reset_link();
   longint start;
+
+  fill_across_link_reset();
 
   reset_in_traffic(0, 1, 0, 3);
 
