@@ -492,7 +492,7 @@ module amo_fabric_model (
     end
   end
 
-  // directed helpers
+  // directed tasks
 
   task automatic snoop(bit [45:0] address, bit [1:0] op);
     snoop_t item;

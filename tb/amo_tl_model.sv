@@ -186,7 +186,7 @@ module amo_tl_model (
     end
   end
 
-  // directed helpers
+  // directed tasks
 
   task automatic push(bit [95:0] header, bit [31:0] enable, bit [255:0] data, realtime not_before = 0);
     beat_t beat;

@@ -182,7 +182,7 @@ module sundowner_amo_tb;
     .ring_station  (ring_station)
   );
 
-  // request helpers
+  // request tasks
 
   int unsigned request_counter;
   bit [45:0] line_base;
