@@ -18,6 +18,7 @@ clock_trunk               24    route     +155     +365     +4545    0     +21.5
 signoff_first             24    sign-off  +65      ..       ..       0     +5.3     0        14,064  14,043
 signoff_final             24    sign-off  +55      ..       ..       0     +14.1    0        3       15,141
 clean_rebuild             24    route     +37      +327     +4506    0     +7.1     0        0       14,295
+signoff_rtl_freeze        24    sign-off  +53      ..       ..       0     +4.5     0        2       14,209
 ========================= ===== ========= ======== ======== ======== ===== ======== ======== ======= ========
 
 Rows from the clock tree on are timed with propagated clocks, hold at the
