@@ -108,3 +108,10 @@ max = 10
 [[goal]]
 figure = "bench_cold_rate_pct"
 min = 85
+
+# outline from RTL freeze: 53% utilization of the measured area, 2:1,
+# bracketed at 52% and 54%
+[[goal]]
+figure = "die_area_um2"
+min = 25120
+max = 26090
