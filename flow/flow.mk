@@ -51,26 +51,68 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb $(PNR_DIR)/gds_inputs.sha
 # hand-off views of the routed block; the region table is handed off with
 # whatever it shows, and a missing table stops the rule
 VIEW_DIR := $(BUILD)/views
-VIEW_ENV = $(LAYOUT_ENV) VIEW_OUT=$(CURDIR)/$(VIEW_DIR)
-.PHONY: views
+VIEW_WORK := $(BUILD)/views_work
+VIEW_CORNERS := slow typical fast
+VIEW_THREADS ?= 4
+
+# ports whose model figures are compared with the routed block, with their clocks
+VIEW_PORTS := fab_own_valid:core_clk fab_wb_data[0]:core_clk fab_own_ready:core_clk fab_fill_data[0]:core_clk \
+	tl_cpl_valid:link_clk tl_req_credit:link_clk tl_req_valid:link_clk tl_req_data[0]:link_clk \
+	ring_out_valid:ring_clk ring_in_valid:ring_clk
+VIEW_ENV = FLOW_ROOT=$(CURDIR) FLOW_OUT=$(abspath $(PNR_DIR)) VIEW_OUT=$(abspath $(VIEW_DIR)) VIEW_WORK=$(abspath $(VIEW_WORK)) \
+	VIEW_THREADS=$(VIEW_THREADS) VIEW_PORTS='$(VIEW_PORTS)'
+
+.PHONY: views views-readback views-readback-test
 
 views: $(PNR_DIR)/6_final.gds
-	rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR)
-	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEW_DIR)/func_undriven.sdc
-	for corner in slow typical fast; do \
-		$(VIEW_ENV) VIEW_CORNER=$$corner $(PNR) -exit flow/sundowner_amo/views.tcl > $(VIEW_DIR)/$$corner.log 2>&1 || { tail $(VIEW_DIR)/$$corner.log; exit 1; }; \
+	rm -rf $(VIEW_DIR) $(VIEW_WORK) && mkdir -p $(VIEW_DIR) $(VIEW_WORK)
+	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEW_WORK)/func_undriven.sdc
+	for corner in $(VIEW_CORNERS); do \
+		$(VIEW_ENV) VIEW_CORNER=$$corner $(PNR) -exit flow/sundowner_amo/views.tcl > $(VIEW_WORK)/$$corner.log 2>&1 || { tail $(VIEW_WORK)/$$corner.log; exit 1; }; \
 	done
 	for mode in func shift; do \
-		$(VIEW_ENV) VIEW_MODE=$$mode $(PNR) -exit flow/sundowner_amo/views_sdc.tcl > $(VIEW_DIR)/$$mode.log 2>&1 || { tail $(VIEW_DIR)/$$mode.log; exit 1; }; \
+		$(VIEW_ENV) VIEW_MODE=$$mode $(PNR) -exit flow/sundowner_amo/views_sdc.tcl > $(VIEW_WORK)/$$mode.log 2>&1 || { tail $(VIEW_WORK)/$$mode.log; exit 1; }; \
 	done
 	cp $(PNR_DIR)/6_final.gds $(VIEW_DIR)/$(TOP).gds
 	cp $(PNR_DIR)/6_final.v $(VIEW_DIR)/$(TOP).v
-	cp $(PNR_DIR)/6_final.spef $(VIEW_DIR)/$(TOP).spef
+	cp flow/sundowner_amo/pin_order.tcl $(VIEW_DIR)/$(TOP).pin_order.tcl
 	rm -f $(BUILD)/checks/clock_regions/routed.rst
-	-$(MAKE) --no-print-directory check-clock CLOCK_DEF=$(PNR_DIR)/6_final.def CHECK_SPEF=$(PNR_DIR)/6_final.spef \
+	-$(MAKE) --no-print-directory check-clock CLOCK_DEF=$(PNR_DIR)/6_final.def CHECK_SPEF=$(VIEW_DIR)/$(TOP)_slow.spef \
 		CLOCK_NOTE="routed design" CHECK_TAG=routed
 	cp $(BUILD)/checks/clock_regions/routed.rst $(VIEW_DIR)/$(TOP).clock_regions.rst
+	$(MAKE) --no-print-directory views-readback
 	ls $(VIEW_DIR)
+
+# Read-back of the views: the LEF and each corner's Liberty in a one-instance
+# wrapper, against the routed figures that the views step wrote, and the GDS
+# outline and pin labels against the LEF. Arguments: LEF, corners, log tag.
+view_readback = \
+	status=0; \
+	for corner in $(2); do \
+		CORNER=$$corner VIEWS=$(VIEW_DIR) LEF=$(1) CHECK_DIR=$(VIEW_WORK) PIN_ORDER=flow/sundowner_amo/pin_order.tcl \
+			FUNC_SDC=constraints/func.sdc PORTS='$(VIEW_PORTS)' $(PNR) -exit scripts/views_readback.tcl \
+			> $(VIEW_WORK)/readback_$${corner}$(3).log 2>&1 || status=1; \
+		grep '^views_readback: ' $(VIEW_WORK)/readback_$${corner}$(3).log; \
+		grep -q '^views_readback: pass' $(VIEW_WORK)/readback_$${corner}$(3).log || status=1; \
+		grep -q '^views_readback: \(pass\|FAIL\)' $(VIEW_WORK)/readback_$${corner}$(3).log \
+			|| echo "views_readback: FAIL, $$corner, stopped without a result, see $(VIEW_WORK)/readback_$${corner}$(3).log"; \
+	done; \
+	klayout -zz -r scripts/views_readback.py -rd gds=$(VIEW_DIR)/$(TOP).gds -rd lef=$(1) -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
+		> $(VIEW_WORK)/readback_gds$(3).log 2>&1 || status=1; \
+	grep '^views_readback: ' $(VIEW_WORK)/readback_gds$(3).log \
+		|| echo "views_readback: FAIL, gds, stopped without a result, see $(VIEW_WORK)/readback_gds$(3).log"; \
+	grep -q '^views_readback: pass, gds' $(VIEW_WORK)/readback_gds$(3).log || status=1
+
+views-readback:
+	@$(call view_readback,$(VIEW_DIR)/$(TOP).lef,$(VIEW_CORNERS),); exit $$status
+
+# the read-back must fail on a LEF that lost a pin
+views-readback-test:
+	sed -f tests/cases/lef_pin_removed.sed $(VIEW_DIR)/$(TOP).lef > $(VIEW_WORK)/pin_removed.lef
+	! cmp -s $(VIEW_DIR)/$(TOP).lef $(VIEW_WORK)/pin_removed.lef
+	@$(call view_readback,$(VIEW_WORK)/pin_removed.lef,slow,_bad); \
+	if [ $$status -ne 0 ] && grep -q '^views_readback: FAIL' $(VIEW_WORK)/readback_slow_bad.log && grep -q '^views_readback: FAIL' $(VIEW_WORK)/readback_gds_bad.log; \
+	then echo "views read-back fails on a LEF without a pin, as it must"; else echo "views read-back passed a LEF without a pin"; exit 1; fi
 
 # feed points of the drop analysis, from the M9 straps of the routed design
 bumps: $(PNR_DIR)/6_final.def

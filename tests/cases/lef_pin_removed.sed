@@ -1,0 +1,1 @@
+/^  PIN fab_own_ready$/,/^  END fab_own_ready$/d
