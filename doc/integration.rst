@@ -9,43 +9,121 @@ south-east edge. Ports, formats and protocols are defined in the interface
 of sundowner_amo). These notes give what the chip team needs to place, connect,
 power and time the block.
 
+Figures that come from the layout are those of the routed database of commit
+7994880 (RTL of commit 6578b55, tracker depth 24), the database of the runs
+record Sign-off at RTL freeze. They will be set again from the release
+database. Figures that rest on the macros' typical-only views are estimates.
+
 Outline
 -------
 
-The block is a rectangle of 226.3 by 113.1 um (core 224.1 by 111.0 um) at
-tracker depth 24, with the south edge long. The outline follows the cell area
-of each synthesis until RTL freeze, when it is fixed. It holds 11 SRAM macros
-and about 49,000 standard cells. The two 64x256 line-buffer macros are stacked
-at the east edge, and the nine 64x64 macros stand in the west half.
-``TRACKER_DEPTH`` is 24, and the ID register reports it.
+The block is a rectangle of 226.26 by 113.13 um (core 224.1 by 111.0 um) at
+tracker depth 24, with the south edge long. The outline has been fixed since RTL
+freeze. It holds 11 SRAM macros and about 49,800 standard cells. The two
+64x256 line-buffer macros are stacked at the east edge, and the nine 64x64
+macros stand in the west half. ``TRACKER_DEPTH`` is 24, and the ID register
+reports it.
 
 Views
 -----
 
-Every view is built by the Makefile from the routed database of one checkout.
+``make views`` builds every view from the routed database of one checkout, and
+reads the LEF, the Liberty views, the pin file and the GDS back before it ends.
 
-================ ===========================================================
-View             Content and source
-================ ===========================================================
-GDS              full layout, the routed database merged with the kit's cell
-                 and macro layouts
-LEF              abstract with the outline, signal pins on M3 and M5, the M9
-                 supply straps as pins, and obstructions on the layers below
-Liberty          timing of every port at the slow and fast corners, written
-                 from the routed database with extracted parasitics, from
-                 constraints that name no driving cell of the slow library
-Verilog netlist  the routed netlist, with scan flops and stitched chains
-SPEF             extracted parasitics of the routed block, one file a corner
-SDC              one file for each mode, ``func`` and ``shift``
-pin file         generated from the interface definitions
-clock table      insertion delay and skew for each region, measured on the
-                 routed database
-================ ===========================================================
+======================================= ======================================
+View                                    Content and source
+======================================= ======================================
+``sundowner_amo.gds``                   full layout, the routed database
+                                        merged with the kit's cell layouts,
+                                        the macros as empty cells
+``sundowner_amo.lef``                   abstract with the outline, signal
+                                        pins on M3 and M5, the 35 VDD and 35
+                                        VSS straps on M9 as supply pins, and
+                                        obstructions over the outline on M1
+                                        to M8
+``sundowner_amo_CORNER.lib``            one timing model at each of the slow,
+                                        typical and fast corners, each
+                                        written in a session with only that
+                                        corner loaded, with that corner's
+                                        SPEF, from constraints that name no
+                                        driving cell
+``sundowner_amo.v``                     the routed netlist, with scan flops
+                                        and stitched chains
+``sundowner_amo_CORNER.spef``           extracted parasitics at each corner
+``sundowner_amo_MODE.sdc``              the constraints of ``func`` and
+                                        ``shift``, with the port budgets
+                                        resolved on the routed clock tree
+``sundowner_amo.pin_order.tcl``         pin order of each edge, generated
+                                        from the port tables of the interface
+``sundowner_amo.pins.tcl``              the placed pins, layer and centre of
+                                        each
+``sundowner_amo.clock_regions.rst``     insertion delay and skew of each
+                                        region at the slow corner
+``sundowner_amo_CORNER.clock_pins.rst`` arrival at the sinks of each clock
+                                        pin at that corner
+======================================= ======================================
 
-Both macro types (fakeregfile_64x64 and fakeram7_64x256) have only a typical
-timing view and carry a 10% derate at every corner. Timing in the Liberty view
-that passes through a macro, the clock table and the power figures are
-therefore estimates.
+M8 is obstructed as well as the signal layers because its straps, on a
+0.54 um pitch, fill the layer. M9 carries nothing but the supply pins and is
+left open. The kit's extraction rules hold one process corner, so the three
+SPEF files carry the same parasitics, and they differ only in name so that a
+top reads one for each of its corners.
+
+The read-back (``make views-readback``) fails the views target when a view
+cannot be read or disagrees with another:
+
+* The LEF and each corner's Liberty are read in the layout tool with a
+  one-instance wrapper built from the interface's ports. Every port must be a
+  LEF pin on its edge in the interface's order, with its direction in the
+  Liberty, and the pin file must place it where the LEF has it.
+* The model's clock-to-output and setup at ten ports are compared with the
+  routed block's own timing at the same corner (table below). A difference
+  above 50 ps fails.
+* KLayout reads the GDS. Its outline must be the LEF's, and every pin label
+  must stand on its LEF pin, with a pin shape under every LEF pin shape.
+
+``make views-readback-test`` runs the read-back on a LEF with the pin
+``fab_own_ready`` removed, and passes only when both the layout tool's and
+KLayout's read-back fail on it.
+
+Placement of the copies
+-----------------------
+
+The neighbours froze their pins for the block in R0, with the wide
+interfaces on the south edge. MX and R180 move those interfaces to the north
+edge and suit only a bridge whose neighbours lie north of the block. MY and
+R180 reverse the bit order along the edge and suit only a bridge whose
+transaction layer and mesh stop are mirrored with it. A rotation by 90
+degrees turns the rows and the M9 straps, and is not allowed.
+
+The M9 straps run north to south on a 6.48 um pitch, 1.6 um wide. Measured
+from the west edge of the placed block, the west edges of the VSS straps lie
+at 1.28 um plus multiples of the pitch and those of VDD at 3.88 um in R0 and
+MX. In MY and R180 the VDD straps lie at 0.46 um and VSS at 3.06 um, so VSS
+falls east of VDD within each pitch, and no shift brings both nets onto the
+strap positions of an R0 copy.
+
+The drop analysis feeds each rail at bump sites on a 50 um square pattern,
+with the VSS sites offset by 25 um in both directions, and it connects each
+site to every strap of its rail under a 16 um pad. In the block's own
+coordinates the VDD sites are at 12.5 um plus multiples of 50 um in both x
+and y. A copy sees the same feed when its lower-left corner stands at these
+offsets from any VDD bump of the processor, modulo 50 um:
+
+=========== ======================= ============ ============ =================
+Orientation Wide interfaces         x offset     y offset     M9 straps against
+                                                              an R0 copy
+=========== ======================= ============ ============ =================
+R0          south, as frozen        -12.5 um     -12.5 um     same
+MX          north, as frozen        -12.5 um     -0.63 um     same
+MY          south, reversed         -13.76 um    -12.5 um     nets swapped
+R180        north, reversed         -13.76 um    -0.63 um     nets swapped
+=========== ======================= ============ ============ =================
+
+Eight R0 copies placed on a pitch of a whole multiple of 50 um (250 um
+across, for instance) all keep the analysed feed. The strap positions above
+come from the LEF of the routed database of commit 7994880 and will change if
+the grid changes.
 
 Pins
 ----
@@ -62,8 +140,9 @@ south   tl_cpl group (``tl_cpl_valid``, ``tl_cpl_hdr``, ``tl_cpl_data``,
         ``tl_req_be``, ``tl_req_data``), then ``core_clk`` and
         ``core_rst_n`` at the middle, then fab_own, fab_snp, fab_fill
         and fab_wb
-north   ring ports, ``ring_station``, ``ring_clk``, ``ring_rst_n``,
-        ``scan_en``, ``scan_in`` and ``scan_out``
+north   ``scan_in`` and ``scan_out`` of chains 0 to 11 in pairs, the ring
+        ports with ``ring_clk``, ``ring_rst_n`` and ``ring_station`` at the
+        middle, then ``scan_en`` and the pairs of chains 12 to 23
 ======= ================================================================
 
 ======== ===== ===============================================
@@ -91,10 +170,35 @@ Pin                What the neighbour sees
                    register, timed as a clock-gating setup check
 ================== =========================================================
 
-The sign-off timing of the last database met the port budget on each of these
-paths, so the neighbour times the pins as ordinary registered inputs. The ready pins decide the pin register's
-load at the transfer edge, which a full-rate valid/ready channel needs. The
-Liberty view carries the setup of each of them.
+The sign-off timing met the port budget on each of these paths, so the
+neighbour times the pins as ordinary registered inputs. The ready pins decide
+the pin register's load at the transfer edge, which a full-rate valid/ready
+channel needs. The Liberty view carries the setup of each of them.
+
+These are the read-back's figures at the slow corner, counted from the edge at
+the block's clock pin. The setup includes the clock's setup uncertainty and
+may be negative, because the capture flop is clocked after the pin.
+
+====================== ================= ================ ============= ==========
+Pin                    Figure            Routed block     Liberty model Difference
+====================== ================= ================ ============= ==========
+``fab_own_valid``      clock-to-output   521.8 ps         497.0 ps      -24.8 ps
+``fab_wb_data[0]``     clock-to-output   470.0 ps         447.7 ps      -22.3 ps
+``fab_own_ready``      setup             173.1 ps         173.1 ps      0.0 ps
+``fab_fill_data[0]``   setup             -93.2 ps         -93.2 ps      0.0 ps
+``tl_cpl_valid``       clock-to-output   355.3 ps         338.9 ps      -16.5 ps
+``tl_req_credit``      clock-to-output   334.0 ps         318.5 ps      -15.5 ps
+``tl_req_valid``       setup             28.5 ps          28.5 ps       0.0 ps
+``tl_req_data[0]``     setup             -28.9 ps         -28.9 ps      0.0 ps
+``ring_out_valid``     clock-to-output   268.1 ps         255.5 ps      -12.6 ps
+``ring_in_valid``      setup             332.6 ps         332.6 ps      0.0 ps
+====================== ================= ================ ============= ==========
+
+The model's setup equals the routed figure. Its clock-to-output is early by
+up to 24.8 ps at the slow corner, 18.2 ps at the typical and 14.4 ps at the
+fast one, so a neighbour timed against the Liberty view must keep that much
+margin on the block's outputs. The top must propagate its clocks, because the
+model's clock tree delay counts only then.
 
 Supply
 ------
@@ -103,12 +207,29 @@ VDD and VSS are the block's vertical M9 straps, which are its supply pins. M8
 carries the horizontal straps inside the block, and signals use M1 to M7 only.
 At least one VDD and VSS pair of straps crosses every 64x64 macro.
 
-The block's static IR drop is analysed with the straps fed at bump sites on a
-50 um square pattern for each rail, with the VSS sites offset by 25 um in both
-directions from the VDD sites. The processor must feed the straps from bumps at
-that pitch or finer, with the bumps landing on the straps. The analysis uses
-the workload's activity, 2.0 mW for each 64x256 macro and 1.2 mW for each
-64x64 macro.
+M9 is the kit's top metal, so within the block's footprint the processor's
+grid is the block's own M9, fed from bumps that land on the straps. The
+block's limit of 3% on each rail therefore covers the whole on-die path from
+bump to cell, and the drop of the bumps, the package and the processor's
+grid outside the footprint must be budgeted at the processor level on top of
+it. The processor must feed the straps at the pattern of the section above or
+finer. The analysis uses the workload's activity, 2.0 mW for each 64x256
+macro and 1.2 mW for each 64x64 macro.
+
+===================================== ================== =========================
+Analysis                              VDD                VSS
+===================================== ================== =========================
+sign-off ir, macro power from their   4.57% (32.0 mV)    5.24% (36.6 mV)
+Liberty and the specification
+the project's drop check, macros at   5.23% (36.6 mV)    5.59% (39.1 mV)
+exactly 2.0 and 1.2 mW
+limit                                 3%                 3%
+===================================== ================== =========================
+
+Both rails miss the limit, worst at the completion macros on the west edge,
+where the nearest VSS bump column stands about 30 um inside the die (runs
+record Sign-off at RTL freeze). The block takes the whole 3%, and none is left
+for the processor's grid within its footprint.
 
 Clocks
 ------
@@ -124,24 +245,103 @@ ring_clk  100 MHz     north edge                             small tree
 ========= =========== ====================================== ===================
 
 The three clocks are asynchronous to each other, and the block synchronizes
-every signal between them. In ``shift`` all three pins run at 100 MHz. The
-measured insertion and skew of each region are given in the clock table. On
-the last routed database core_clk arrives at its flops and macros 255 to
-339 ps after the pin, a skew of 84 ps that misses the 80 ps limit by 4 ps,
-and link_clk 195 to 254 ps (skew 58 ps). Both are estimates and will be set
-again by the next database.
+every signal between them. In ``shift`` all three pins run at 100 MHz.
+
+To balance its own tree against the block, the top takes the arrival at the
+block's sinks after each clock pin. These figures come from the views step,
+rising edge with 5% OCV and extracted wires, with no driving cell at the pin:
+
+========= ===== ============================ ============================ ============================
+Clock     Sinks Slow: earliest, mean, latest Typical                      Fast
+========= ===== ============================ ============================ ============================
+core_clk  10043 253.0, 305.7, 331.6 ps       190.3, 232.1, 248.8 ps       156.0, 191.6, 204.7 ps
+link_clk  703   186.3, 232.0, 238.6 ps       138.9, 173.5, 179.9 ps       112.9, 141.6, 148.5 ps
+ring_clk  279   47.3, 119.7, 148.0 ps        36.6, 90.5, 112.2 ps         30.4, 74.1, 92.2 ps
+========= ===== ============================ ============================ ============================
+
+The sinks are the clock pins of flops and macros, a two-clock macro counting
+under both of its clocks. Each Liberty view also carries the clock tree delay
+of its clock pins (for core_clk at zero input slew, 266.3 to 315.8 ps at the
+slow corner and 164.2 to 194.9 ps at the fast one).
+
+The region table, which is the figure held against the limits, is measured
+with the driving buffer of the functional constraints (BUFx4) at the pin:
+
+========= ======== ===== =========== ========= ========
+Clock     Region   Sinks Earliest ps Latest ps Skew ps
+========= ======== ===== =========== ========= ========
+core_clk  INGRESS  313   277.8       341.9     64.0
+core_clk  TRACKER  5991  261.1       321.8     60.8
+core_clk  LINEBUF  3332  261.9       325.4     63.5
+core_clk  CPL      94    276.5       335.5     59.0
+core_clk  ungated  313   282.9       334.2     51.2
+core_clk  all      10043 261.1       341.9     80.8
+link_clk  all      703   206.6       261.9     55.4
+========= ======== ===== =========== ========= ========
+
+core_clk meets the insertion limit and misses the skew limit by 0.8 ps.
+link_clk meets both. The same table with an ideal edge at the pins reads
+exactly the arrivals of the table above, with 78.5 ps of core_clk skew, so the
+buffer's slow edge adds 8 to 10 ps of insertion and 2.3 ps of skew. The top
+must drive core_clk with an edge at least as sharp as that buffer's. The table's own file lists link_clk with 1,406 sinks,
+because its script counts each link_clk sink twice. The arrival figures are
+not affected.
 
 core_clk feeds four regional clock gates below a planned trunk, and 96.9% of
-its flops sit behind a gate. The block's idle standard-cell power was 13.1%
-of its full-load power on the last routed database, an estimate.
+its flops sit behind a gate.
+
+Power
+-----
+
+Power is taken from the testbench's workload run (``+test=workload``) on the
+routed netlist, at the typical corner with extracted wires. The run completes
+1,458 requests, and the testbench marks its full-load window (2,920 to
+5,505 ns) and its idle window (6,182 to 8,182 ns).
+
+=============================== ============= ==========
+Window                          Standard      Macros
+                                cells
+=============================== ============= ==========
+full load                       24.19 mW      49.41 mW
+idle                            2.97 mW       25.63 mW
+idle against full load          12.3%
+=============================== ============= ==========
+
+These are the figures of ``check-power`` on the routed netlist, whose limit
+of 15% applies to the standard cells. The sign-off command's own power check
+on the same workload gives 64.2 mW for the whole block (runs record
+Sign-off at RTL freeze). The macro figures are
+the internal power of the macros' typical-only Liberty views and are
+estimates. The drop analysis replaces them with the specification's 14.8 mW.
 
 Resets
 ------
 
 ``core_rst_n``, ``link_rst_n`` and ``ring_rst_n`` are active low, asserted
-asynchronously and released synchronously inside the block. Each must be held
-low for at least 100 ns. They may be asserted in any order and at any time,
-alone or together. In ``shift`` all three are held inactive.
+asynchronously and released synchronously inside the block. They may be
+asserted and released in any order and at any time, alone or together, and
+each must be held low for at least the interface's 100 ns (section Resets).
+Every reset clears one side of a ring crossing, so ring_clk sets the length
+that the block needs.
+
+============ ============================================ ======== ========
+Reset        Clocks it clears                             Needed   Required
+============ ============================================ ======== ========
+core_rst_n   core, link (queue sides), ring (side of the  50 ns    100 ns
+             core crossing)
+link_rst_n   link, core (queue sides), ring (side of the  50 ns    100 ns
+             link crossing)
+ring_rst_n   ring, core and link (sides of the ring       50 ns    100 ns
+             crossings, counters)
+together     all three                                    50 ns    100 ns
+============ ============================================ ======== ========
+
+A reset must reach the fifth edge of every clock that it clears, and five
+ring_clk periods make the 50 ns.
+
+After a pin rises, each port takes transfers from the eighth edge of its
+clock, and ``tl_ready`` is high at most 20 ring_clk cycles after the last
+reset pin rises. In ``shift`` all three are held inactive.
 
 Transaction layer:
 
@@ -152,8 +352,6 @@ Transaction layer:
 * When ``tl_ready`` rises, the block returns 64 request credits, and the
   transaction layer grants its full completion credit count again, never more
   than 64 unspent, against a block count that starts at 0.
-* ``tl_ready`` is high at most 20 ring_clk cycles after the last reset pin
-  rises.
 * ``tl_cpl_hdr`` and ``tl_cpl_data`` are not reset and are unknown until the
   first completion, while ``tl_cpl_valid`` is 0.
 * Requests dropped by a link or core reset get no completion.
@@ -190,31 +388,50 @@ Scan
 
 ``scan_en``, ``scan_in[23:0]`` and ``scan_out[23:0]`` are on the north edge.
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, each chain lies in one
-clock domain, and no chain holds more than 500 flops:
+clock domain, and no chain holds more than 500 flops. The lengths are those of
+the scan report of the routed database:
 
-========= ================== =============
-Clock     Chains             Longest chain
-========= ================== =============
-link_clk  0, 1               344
-core_clk  2 to 10, 12 to 23  478
-ring_clk  11                 273
-========= ================== =============
+========= ======================= ==============
+Clock     Chains                  Flops a chain
+========= ======================= ==============
+link_clk  0, 1                    344
+core_clk  2 to 10, 12 to 23 (21)  477 or 478
+ring_clk  11                      273
+========= ======================= ==============
 
-The lengths are those of the last placement, and the plan's section Scan
-gives the rule that sets them. In ``shift``, ``scan_en`` is 1, the
-resets are inactive, and all three clocks run at 100 MHz. The port registers are
-on the chains, so the block's outputs carry chain data while ``scan_en`` is 1,
-and the neighbours must ignore them then.
+In ``shift``, ``scan_en`` is 1, the resets are inactive, and all three clocks
+run at 100 MHz. The port registers are on the chains, so the block's outputs
+carry chain data while ``scan_en`` is 1, and the neighbours must ignore them
+then. The flops inside the reset synchronizers are on no chain.
 
-What the block does not judge
------------------------------
+Not signed off
+--------------
 
-* The share of IR drop between levels. M9 is the kit's top metal, so within the
-  block's footprint the processor's grid is the block's own M9. The block's
-  3% on each rail covers the whole on-die path from bump to cell, and none is
-  left for a level above. Bump, package and off-footprint drops are the
-  processor's.
-* Current density in the straps and bumps.
+The block is not signed off. These items stand open on the routed database of
+commit 7994880, with the run that gave each figure:
+
+============================= ============================== ==========================
+Item                          Figure                         Run
+============================= ============================== ==========================
+static IR drop                VDD 4.57%, VSS 5.24% against   sign-off ir, runs record
+                              3%                             Sign-off at RTL freeze
+DRC                           2 markers of V0.M1.AUX.3, not  sign-off drc, the same
+                              diagnosed                      run
+core_clk skew                 80.8 ps against 80 ps          region table of
+                                                             ``make views``
+Liberty clock-to-output       up to 24.8 ps earlier than     views read-back
+                              the routed block
+============================= ============================== ==========================
+
+These are not judged by the block:
+
+* Current density in the straps and bumps, and electromigration.
+* The share of the drop at the processor level, above the block's 3%.
+* Hold at the ports through the Liberty view. The read-back compares only
+  the late figures of ten ports, and the model leaves out the path
+  exceptions that name ``-through`` or ``-to``.
+* The GDS beyond its outline, pins and labels. The macros are empty cells in
+  it, and LVS of the block runs on the routed database, not on the abstract.
 * Timing outside the port budgets, and clock jitter beyond the stated
   uncertainty.
 * The delivery of ``core_rst_n`` to the fabric, and the recovery of requests
