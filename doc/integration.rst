@@ -282,8 +282,9 @@ link_clk  all      703   206.6       261.9     55.4
 core_clk meets the insertion limit and misses the skew limit by 0.8 ps.
 link_clk meets both. The same table with an ideal edge at the pins reads
 exactly the arrivals of the table above, with 78.5 ps of core_clk skew, so the
-buffer's slow edge adds 8 to 10 ps of insertion and 2.3 ps of skew. The top
-must drive core_clk with an edge at least as sharp as that buffer's. The table's own file lists link_clk with 1,406 sinks,
+buffer's slow edge adds 8 to 10 ps of insertion and 2.3 ps of skew. The skew
+limit holds at the top only where core_clk arrives with a sharper edge than
+that buffer gives. The table's own file lists link_clk with 1,406 sinks,
 because its script counts each link_clk sink twice. The arrival figures are
 not affected.
 

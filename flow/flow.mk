@@ -147,6 +147,10 @@ $(PNR_DIR)/layout.png: $(PNR_DIR)/6_final.odb scripts/layout_picture.tcl scripts
 	grep '^picture:' $(PNR_DIR)/layout_picture.log
 	test $$(stat -c %s $@) -lt 400000
 
+# the committed copy of the README's picture
+runs/layout.png: $(PNR_DIR)/layout.png
+	cp $< $@
+
 # the committed picture, made small
 runs/6_final.png: $(PNR_DIR)/6_final.png
 	convert $< -resize 640x -colors 64 $@

@@ -175,8 +175,8 @@ close $channel
 set_propagated_clock [all_clocks]
 
 # Each port's figure from the model against the routed block's. A model
-# without its clock tree delay was seen to miss by 95 to 340 ps, while the
-# model's own rounding of output arcs stays within about 25 ps.
+# read without its clock tree delay missed by 95 to 340 ps, while the
+# model's output arcs came out up to 25 ps early on the routed database.
 set tolerance 50.0
 set routed_file $check_dir/routed_$corner.txt
 if {![file readable $routed_file]} { fail "no routed figures $routed_file" }
