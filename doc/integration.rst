@@ -28,7 +28,7 @@ Views
 -----
 
 ``make views`` builds every view from the routed database of one checkout, and
-reads the LEF, the Liberty views, the pin file and the GDS back before it ends.
+reads each one back before it ends.
 
 ======================================= ======================================
 View                                    Content and source
@@ -81,10 +81,21 @@ cannot be read or disagrees with another:
   above 50 ps fails.
 * KLayout reads the GDS. Its outline must be the LEF's, and every pin label
   must stand on its LEF pin, with a pin shape under every LEF pin shape.
+* The netlist, the slow SPEF and each mode's SDC are read alone in the layout
+  tool with the kit's cells. No constraint may name an object that the
+  netlist lacks, and the worst setup and hold slack at the slow corner must
+  come within 1 ps of the routed database's under the same SDC. In ``func``
+  both agree to 0.1 ps, at +37.5 ps of setup and +23.9 ps of hold.
+
+The SDC views set the port budgets from the clock arrival at named port
+registers inside the block, so they serve timing of the netlist. A top timed
+with the Liberty views sets its own budgets at the pins.
 
 ``make views-readback-test`` runs the read-back on a LEF with the pin
-``fab_own_ready`` removed, and passes only when both the layout tool's and
-KLayout's read-back fail on it.
+``fab_own_ready`` removed, and on the ``func`` SDC with one more line that
+names a register the netlist lacks. It passes only when the layout tool's and
+KLayout's read-back both fail on the LEF and the netlist read-back fails on
+the SDC.
 
 Placement of the copies
 -----------------------

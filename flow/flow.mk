@@ -103,16 +103,35 @@ view_readback = \
 		|| echo "views_readback: FAIL, gds, stopped without a result, see $(VIEW_WORK)/readback_gds$(3).log"; \
 	grep -q '^views_readback: pass, gds' $(VIEW_WORK)/readback_gds$(3).log || status=1
 
-views-readback:
-	@$(call view_readback,$(VIEW_DIR)/$(TOP).lef,$(VIEW_CORNERS),); exit $$status
+# The netlist, the slow SPEF and a mode's SDC alone, timed against the routed
+# database. Arguments: mode, SDC, log tag.
+view_netlist_readback = \
+	FLOW_ROOT=$(CURDIR) MODE=$(1) VIEWS=$(VIEW_DIR) SDC=$(2) CHECK_DIR=$(VIEW_WORK) THREADS=$(VIEW_THREADS) \
+		$(PNR) -exit scripts/views_netlist_readback.tcl > $(VIEW_WORK)/readback_$(1)$(3).log 2>&1 || status=1; \
+	grep '^views_readback: ' $(VIEW_WORK)/readback_$(1)$(3).log \
+		|| echo "views_readback: FAIL, $(1) netlist, stopped without a result, see $(VIEW_WORK)/readback_$(1)$(3).log"; \
+	grep -q '^views_readback: pass' $(VIEW_WORK)/readback_$(1)$(3).log || status=1; \
+	$(call check_unmatched,$(VIEW_WORK)/readback_$(1)$(3).log) \
+		|| { echo "views_readback: FAIL, $(1) netlist, the SDC names what the netlist lacks"; status=1; }
 
-# the read-back must fail on a LEF that lost a pin
+views-readback:
+	@$(call view_readback,$(VIEW_DIR)/$(TOP).lef,$(VIEW_CORNERS),); \
+	$(call view_netlist_readback,func,$(VIEW_DIR)/$(TOP)_func.sdc,); \
+	$(call view_netlist_readback,shift,$(VIEW_DIR)/$(TOP)_shift.sdc,); \
+	exit $$status
+
+# the read-back must fail on a LEF that lost a pin and on an SDC that names
+# a register the netlist lacks
 views-readback-test:
 	sed -f tests/cases/lef_pin_removed.sed $(VIEW_DIR)/$(TOP).lef > $(VIEW_WORK)/pin_removed.lef
 	! cmp -s $(VIEW_DIR)/$(TOP).lef $(VIEW_WORK)/pin_removed.lef
 	@$(call view_readback,$(VIEW_WORK)/pin_removed.lef,slow,_bad); \
 	if [ $$status -ne 0 ] && grep -q '^views_readback: FAIL' $(VIEW_WORK)/readback_slow_bad.log && grep -q '^views_readback: FAIL' $(VIEW_WORK)/readback_gds_bad.log; \
 	then echo "views read-back fails on a LEF without a pin, as it must"; else echo "views read-back passed a LEF without a pin"; exit 1; fi
+	cat $(VIEW_DIR)/$(TOP)_func.sdc tests/cases/sdc_unknown_register.sdc > $(VIEW_WORK)/unknown_register.sdc
+	@status=0; $(call view_netlist_readback,func,$(VIEW_WORK)/unknown_register.sdc,_bad); \
+	if [ $$status -ne 0 ]; then echo "views read-back fails on an SDC that names a missing register, as it must"; \
+	else echo "views read-back passed an SDC that names a missing register"; exit 1; fi
 
 # feed points of the drop analysis, from the M9 straps of the routed design
 bumps: $(PNR_DIR)/6_final.def

@@ -11,3 +11,8 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_ROOT)/constraints/$::env(VIEW_MODE).sdc
 set_propagated_clock [all_clocks]
 write_sdc $views/${design}_$::env(VIEW_MODE).sdc
+
+# the routed slack under these constraints, for the read-back of the netlist
+set figures [open $::env(VIEW_WORK)/routed_$::env(VIEW_MODE).txt w]
+puts $figures [list setup [worst_slack max] hold [worst_slack min]]
+close $figures
