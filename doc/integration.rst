@@ -65,9 +65,9 @@ View                                    Content and source
 
 M8 is obstructed as well as the signal layers because its straps, on a
 0.54 um pitch, fill the layer. M9 carries nothing but the supply pins and is
-left open. The kit's extraction rules hold one process corner, so the three
-SPEF files carry the same parasitics, and they differ only in name so that a
-top reads one for each of its corners.
+left open. The kit's extraction rules hold one process corner. The three
+SPEF files therefore carry the same parasitics, and they differ only in name
+so that a top reads one for each of its corners.
 
 The read-back (``make views-readback``) fails the views target when a view
 cannot be read or disagrees with another:
@@ -88,7 +88,7 @@ cannot be read or disagrees with another:
   both agree to 0.1 ps, at +37.5 ps of setup and +23.9 ps of hold.
 
 The SDC views set the port budgets from the clock arrival at named port
-registers inside the block, so they serve timing of the netlist. A top timed
+registers inside the block, and therefore serve timing of the netlist. A top timed
 with the Liberty views sets its own budgets at the pins.
 
 ``make views-readback-test`` runs the read-back on a LEF with the pin
@@ -110,7 +110,7 @@ degrees turns the rows and the M9 straps, and is not allowed.
 The M9 straps run north to south on a 6.48 um pitch, 1.6 um wide. Measured
 from the west edge of the placed block, the west edges of the VSS straps lie
 at 1.28 um plus multiples of the pitch and those of VDD at 3.88 um in R0 and
-MX. In MY and R180 the VDD straps lie at 0.46 um and VSS at 3.06 um, so VSS
+MX. In MY and R180 the VDD straps lie at 0.46 um and VSS at 3.06 um. VSS then
 falls east of VDD within each pitch, and no shift brings both nets onto the
 strap positions of an R0 copy.
 
@@ -207,7 +207,7 @@ Pin                    Figure            Routed block     Liberty model Differen
 
 The model's setup equals the routed figure. Its clock-to-output is early by
 up to 24.8 ps at the slow corner, 18.2 ps at the typical and 14.4 ps at the
-fast one, so a neighbour timed against the Liberty view must keep that much
+fast one. A neighbour timed against the Liberty view must keep that much
 margin on the block's outputs. The top must propagate its clocks, because the
 model's clock tree delay counts only then.
 
@@ -292,8 +292,8 @@ link_clk  all      703   206.6       261.9     55.4
 
 core_clk meets the insertion limit and misses the skew limit by 0.8 ps.
 link_clk meets both. The same table with an ideal edge at the pins reads
-exactly the arrivals of the table above, with 78.5 ps of core_clk skew, so the
-buffer's slow edge adds 8 to 10 ps of insertion and 2.3 ps of skew. The skew
+exactly the arrivals of the table above, with 78.5 ps of core_clk skew. The
+buffer's slower edge adds 8 to 10 ps of insertion and 2.3 ps of skew. The skew
 limit holds at the top only where core_clk arrives with a sharper edge than
 that buffer gives. The table's own file lists link_clk with 1,406 sinks,
 because its script counts each link_clk sink twice. The arrival figures are

@@ -24,7 +24,7 @@ write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 
 # clock arrival at the sinks of each clock pin, for balancing at the top
 set table [open $views/${design}_$corner.clock_pins.rst w]
-puts $table "Clock arrival at the sinks of each clock pin, rising edge, $corner corner with 5% OCV, extracted"
+puts $table "Clock arrival at the sinks of each clock pin, rising edge, $corner corner with 5% OCV, extracted, no driving cell at the pin"
 puts $table ""
 set rule "========= ===== ============ ========= ============"
 puts $table $rule
