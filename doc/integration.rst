@@ -76,9 +76,10 @@ cannot be read or disagrees with another:
   one-instance wrapper built from the interface's ports. Every port must be a
   LEF pin on its edge in the interface's order, with its direction in the
   Liberty, and the pin file must place it where the LEF has it.
-* The model's clock-to-output and setup at ten ports are compared with the
-  routed block's own timing at the same corner (table below). A difference
-  above 50 ps fails.
+* The model's longest and shortest clock-to-output, setup and hold at ten
+  ports are compared with the routed block's own timing at the same corner
+  (table below). A difference above 5 ps fails. On the routed database of
+  commit 7994880 the largest is 0.5 ps.
 * KLayout reads the GDS. Its outline must be the LEF's, and every pin label
   must stand on its LEF pin, with a pin shape under every LEF pin shape.
 * The netlist, the slow SPEF and each mode's SDC are read alone in the layout
@@ -92,10 +93,11 @@ registers inside the block, and therefore serve timing of the netlist. A top tim
 with the Liberty views sets its own budgets at the pins.
 
 ``make views-readback-test`` runs the read-back on a LEF with the pin
-``fab_own_ready`` removed, and on the ``func`` SDC with one more line that
-names a register the netlist lacks. It passes only when the layout tool's and
-KLayout's read-back both fail on the LEF and the netlist read-back fails on
-the SDC.
+``fab_own_ready`` removed, on the slow Liberty read as the fast one, and on
+the ``func`` SDC with one more line that names a register the netlist lacks.
+It passes only when the layout tool's and KLayout's read-back both fail on
+the LEF, the model comparison fails on the Liberty (by 218 ps), and the
+netlist read-back fails on the SDC.
 
 Placement of the copies
 -----------------------
@@ -186,30 +188,33 @@ neighbour times the pins as ordinary registered inputs. The ready pins decide
 the pin register's load at the transfer edge, which a full-rate valid/ready
 channel needs. The Liberty view carries the setup of each of them.
 
-These are the read-back's figures at the slow corner, counted from the edge at
-the block's clock pin. The setup includes the clock's setup uncertainty and
-may be negative, because the capture flop is clocked after the pin.
+The read-back gives these figures at the pins, counted from the clock edge
+at the block's clock pin, with the clock's uncertainty included. A setup may
+be negative and a hold positive, because the capture flop is clocked after
+the pin. The Liberty models give the same figures within 0.5 ps.
 
-====================== ================= ================ ============= ==========
-Pin                    Figure            Routed block     Liberty model Difference
-====================== ================= ================ ============= ==========
-``fab_own_valid``      clock-to-output   521.8 ps         497.0 ps      -24.8 ps
-``fab_wb_data[0]``     clock-to-output   470.0 ps         447.7 ps      -22.3 ps
-``fab_own_ready``      setup             173.1 ps         173.1 ps      0.0 ps
-``fab_fill_data[0]``   setup             -93.2 ps         -93.2 ps      0.0 ps
-``tl_cpl_valid``       clock-to-output   355.3 ps         338.9 ps      -16.5 ps
-``tl_req_credit``      clock-to-output   334.0 ps         318.5 ps      -15.5 ps
-``tl_req_valid``       setup             28.5 ps          28.5 ps       0.0 ps
-``tl_req_data[0]``     setup             -28.9 ps         -28.9 ps      0.0 ps
-``ring_out_valid``     clock-to-output   268.1 ps         255.5 ps      -12.6 ps
-``ring_in_valid``      setup             332.6 ps         332.6 ps      0.0 ps
-====================== ================= ================ ============= ==========
+====================== ========= ======================== ========================
+Pin                    Direction Slow: setup or longest   Fast: hold or shortest
+                                 clock-to-output          clock-to-output
+====================== ========= ======================== ========================
+``fab_own_valid``      out       521.8 ps                 262.6 ps
+``fab_wb_data[0]``     out       470.0 ps                 233.4 ps
+``fab_own_ready``      in        173.1 ps                 155.4 ps
+``fab_fill_data[0]``   in        -93.2 ps                 153.3 ps
+``tl_cpl_valid``       out       355.3 ps                 176.1 ps
+``tl_req_credit``      out       334.0 ps                 167.2 ps
+``tl_req_valid``       in        28.5 ps                  108.3 ps
+``tl_req_data[0]``     in        -28.9 ps                 102.8 ps
+``ring_out_valid``     out       268.1 ps                 123.6 ps
+``ring_in_valid``      in        332.6 ps                 23.9 ps
+====================== ========= ======================== ========================
 
-The model's setup equals the routed figure. Its clock-to-output is early by
-up to 24.8 ps at the slow corner, 18.2 ps at the typical and 14.4 ps at the
-fast one. A neighbour timed against the Liberty view must keep that much
-margin on the block's outputs. The top must propagate its clocks, because the
-model's clock tree delay counts only then.
+A top that uses the Liberty views must propagate its clocks, because the
+model's clock tree delay counts only then. It must also apply its 5% OCV
+derate to the block's cell, because the model's output arcs carry none.
+Without the derate the model's outputs come out 6 to 25 ps early on the
+longest path and as much late on the shortest, which hides that much of the
+neighbours' setup and hold.
 
 Supply
 ------
@@ -431,17 +436,15 @@ DRC                           2 markers of V0.M1.AUX.3, not  sign-off drc, the s
                               diagnosed                      run
 core_clk skew                 80.8 ps against 80 ps          region table of
                                                              ``make views``
-Liberty clock-to-output       up to 24.8 ps earlier than     views read-back
-                              the routed block
 ============================= ============================== ==========================
 
 These are not judged by the block:
 
 * Current density in the straps and bumps, and electromigration.
 * The share of the drop at the processor level, above the block's 3%.
-* Hold at the ports through the Liberty view. The read-back compares only
-  the late figures of ten ports, and the model leaves out the path
-  exceptions that name ``-through`` or ``-to``.
+* The Liberty model's agreement with the routed block at ports beyond the
+  ten of the read-back, and on paths under exceptions that name
+  ``-through`` or ``-to``, which the model leaves out.
 * The GDS beyond its outline, pins and labels. The macros are empty cells in
   it, and LVS of the block runs on the routed database, not on the abstract.
 * Timing outside the port budgets, and clock jitter beyond the stated

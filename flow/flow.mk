@@ -120,14 +120,20 @@ views-readback:
 	$(call view_netlist_readback,shift,$(VIEW_DIR)/$(TOP)_shift.sdc,); \
 	exit $$status
 
-# the read-back must fail on a LEF that lost a pin and on an SDC that names
-# a register the netlist lacks
+# the read-back must fail on a LEF that lost a pin, on the slow Liberty read
+# as the fast one, and on an SDC that names a register the netlist lacks
 views-readback-test:
 	sed -f tests/cases/lef_pin_removed.sed $(VIEW_DIR)/$(TOP).lef > $(VIEW_WORK)/pin_removed.lef
 	! cmp -s $(VIEW_DIR)/$(TOP).lef $(VIEW_WORK)/pin_removed.lef
 	@$(call view_readback,$(VIEW_WORK)/pin_removed.lef,slow,_bad); \
 	if [ $$status -ne 0 ] && grep -q '^views_readback: FAIL' $(VIEW_WORK)/readback_slow_bad.log && grep -q '^views_readback: FAIL' $(VIEW_WORK)/readback_gds_bad.log; \
 	then echo "views read-back fails on a LEF without a pin, as it must"; else echo "views read-back passed a LEF without a pin"; exit 1; fi
+	@CORNER=fast VIEWS=$(VIEW_DIR) LIBERTY=$(VIEW_DIR)/$(TOP)_slow.lib CHECK_DIR=$(VIEW_WORK) PIN_ORDER=flow/sundowner_amo/pin_order.tcl \
+		FUNC_SDC=constraints/func.sdc PORTS='$(VIEW_PORTS)' $(PNR) -exit scripts/views_readback.tcl > $(VIEW_WORK)/readback_fast_bad.log 2>&1; \
+	status=$$?; grep '^views_readback: FAIL' $(VIEW_WORK)/readback_fast_bad.log; \
+	if [ $$status -ne 0 ] && grep -q '^views_readback: FAIL' $(VIEW_WORK)/readback_fast_bad.log; \
+	then echo "views read-back fails on the slow Liberty read as the fast one, as it must"; \
+	else echo "views read-back passed the slow Liberty as the fast one"; exit 1; fi
 	cat $(VIEW_DIR)/$(TOP)_func.sdc tests/cases/sdc_unknown_register.sdc > $(VIEW_WORK)/unknown_register.sdc
 	@status=0; $(call view_netlist_readback,func,$(VIEW_WORK)/unknown_register.sdc,_bad); \
 	if [ $$status -ne 0 ]; then echo "views read-back fails on an SDC that names a missing register, as it must"; \

@@ -136,7 +136,7 @@ puts $channel "endmodule"
 close $channel
 
 # Liberty of this corner alone
-set liberty $views/${design}_$corner.lib
+set liberty [expr {[info exists ::env(LIBERTY)] && $::env(LIBERTY) ne "" ? $::env(LIBERTY) : "$views/${design}_$corner.lib"}]
 if {![file readable $liberty]} { fail "no Liberty $liberty" }
 if {[catch {read_liberty $liberty} message]} { fail "the Liberty does not read: $message" }
 set cell [get_lib_cells -quiet */$design]
@@ -164,20 +164,21 @@ foreach supply {VDD VSS} {
     if {[[[ord::get_db_block] findInst u_block] findITerm $supply] eq "NULL"} { fail "the placed block has no $supply pin" }
 }
 
-# Clocks, uncertainty, scan held and loads of the functional constraints.
-# The model holds the OCV and the macro derates already, and its clock tree
-# delay counts only where the clock is propagated.
+# Clocks, uncertainty, OCV, scan held and loads of the functional
+# constraints, as a top would set them. The model's arcs carry no OCV and
+# take the top's, while its clock tree delay counts only where the clock is
+# propagated. The macro derates are in the model already.
 set channel [open $::env(FUNC_SDC)]
 foreach line [split [read $channel] \n] {
-    if {[regexp {^(create_clock|set_clock_uncertainty|set_case_analysis|set_load) } $line]} { eval $line }
+    if {[regexp {^(create_clock|set_clock_uncertainty|set_case_analysis|set_load|set_timing_derate -(early|late)) } $line]} { eval $line }
 }
 close $channel
 set_propagated_clock [all_clocks]
 
-# Each port's figure from the model against the routed block's. A model
-# read without its clock tree delay missed by 95 to 340 ps, while the
-# model's output arcs came out up to 25 ps early on the routed database.
-set tolerance 50.0
+# Each port's figure from the model against the routed block's. Read
+# without its clock tree delay the model missed by 95 to 340 ps, and without
+# the top's OCV its outputs by 6 to 25 ps.
+set tolerance 5.0
 set routed_file $check_dir/routed_$corner.txt
 if {![file readable $routed_file]} { fail "no routed figures $routed_file" }
 set channel [open $routed_file]
@@ -187,29 +188,46 @@ if {![llength $routed]} { fail "no routed figures in $routed_file" }
 set worst 0.0
 foreach item $::env(PORTS) {
     lassign [split $item :] port clock
-    set line [lsearch -exact -inline -index 0 $routed $port]
-    if {$line eq ""} { fail "no routed figure for $port" }
-    lassign $line - kind block_figure
-    set period [get_property [get_clocks $clock] period]
-    if {$kind eq "setup"} {
+    set lines [lsearch -all -exact -inline -index 0 $routed $port]
+    if {[llength $lines] != 2} { fail "no routed figures for $port" }
+    if {[get_property [get_ports $port] direction] eq "input"} {
         set_input_delay 0 -clock $clock [get_ports $port]
-        set path [lindex [find_timing_paths -from [get_ports $port] -path_delay max] 0]
-        if {$path eq ""} { fail "the model has no setup check for $port" }
-        set model_figure [expr {$period - [get_property $path slack]}]
-        set label "setup before $clock"
     } else {
         set_output_delay 0 -clock $clock [get_ports $port]
-        set path [lindex [find_timing_paths -to [get_ports $port] -path_delay max] 0]
-        if {$path eq ""} { fail "the model has no arc to $port" }
-        set model_figure [get_property $path arrival]
-        set label "clock-to-output from $clock"
     }
-    report_checks -path_delay max [expr {$kind eq "setup" ? "-from" : "-to"}] [get_ports $port]
-    if {![string is double -strict $model_figure] || abs($model_figure) > 1e6} { fail "the model leaves $port untimed" }
-    set difference [expr {$model_figure - $block_figure}]
-    set worst [expr {max($worst, abs($difference))}]
-    puts [format "views_readback: %s %-18s %-27s model %7.1f ps, routed %7.1f ps, difference %+6.1f ps" \
-        $corner $port $label $model_figure $block_figure $difference]
+    foreach line $lines {
+        lassign $line - kind block_figure
+        switch $kind {
+            setup {
+                set path [lindex [find_timing_paths -from [get_ports $port] -path_delay max] 0]
+                set label "setup before $clock"
+            }
+            hold {
+                set path [lindex [find_timing_paths -from [get_ports $port] -path_delay min] 0]
+                set label "hold after $clock"
+            }
+            clock_to_output {
+                set path [lindex [find_timing_paths -to [get_ports $port] -path_delay max] 0]
+                set label "clock-to-output from $clock"
+            }
+            shortest_clock_to_output {
+                set path [lindex [find_timing_paths -to [get_ports $port] -path_delay min] 0]
+                set label "shortest output from $clock"
+            }
+            default { fail "unknown routed figure $kind for $port" }
+        }
+        if {$path eq ""} { fail "the model has no $kind path at $port" }
+        switch $kind {
+            setup { set model_figure [expr {[get_property [get_clocks $clock] period] - [get_property $path slack]}] }
+            hold { set model_figure [expr {-[get_property $path slack]}] }
+            default { set model_figure [get_property $path arrival] }
+        }
+        if {![string is double -strict $model_figure] || abs($model_figure) > 1e6} { fail "the model leaves $port untimed" }
+        set difference [expr {$model_figure - $block_figure}]
+        set worst [expr {max($worst, abs($difference))}]
+        puts [format "views_readback: %s %-18s %-28s model %7.1f ps, routed %7.1f ps, difference %+6.1f ps" \
+            $corner $port $label $model_figure $block_figure $difference]
+    }
 }
 if {$worst > $tolerance} { fail [format "the model differs from the routed block by up to %.1f ps, more than %.0f ps" $worst $tolerance] }
 puts [format "views_readback: pass, %s, LEF and Liberty read in a one-instance wrapper, model within %.1f ps of the routed block at %d ports" \

@@ -55,8 +55,9 @@ puts $table $rule
 close $table
 
 # Routed figures of the read-back ports. Each port's own zero delay replaces
-# its budget, so an output gives its clock-to-output and an input its setup
-# before the clock edge at the pin, uncertainty included.
+# its budget, so an output gives its longest and shortest clock-to-output and
+# an input its setup and hold at the clock edge at the pin, uncertainty
+# included.
 set figures [open $::env(VIEW_WORK)/routed_$corner.txt w]
 foreach item $::env(VIEW_PORTS) {
     lassign [split $item :] port clock
@@ -66,11 +67,15 @@ foreach item $::env(VIEW_PORTS) {
         set path [lindex [find_timing_paths -from [get_ports $port] -path_delay max] 0]
         puts $figures [list $port setup [expr {$period - [get_property $path slack]}]]
         report_checks -path_delay max -from [get_ports $port]
+        set path [lindex [find_timing_paths -from [get_ports $port] -path_delay min] 0]
+        puts $figures [list $port hold [expr {-[get_property $path slack]}]]
     } else {
         set_output_delay 0 -clock $clock [get_ports $port]
         set path [lindex [find_timing_paths -to [get_ports $port] -path_delay max] 0]
         puts $figures [list $port clock_to_output [get_property $path arrival]]
         report_checks -path_delay max -to [get_ports $port]
+        set path [lindex [find_timing_paths -to [get_ports $port] -path_delay min] 0]
+        puts $figures [list $port shortest_clock_to_output [get_property $path arrival]]
     }
 }
 close $figures
