@@ -43,7 +43,7 @@ View                                    Content and source
                                         to M8
 ``sundowner_amo_CORNER.lib``            one timing model at each of the slow,
                                         typical and fast corners, each
-                                        written in a session with only that
+                                        written by a tool run with only that
                                         corner loaded, with that corner's
                                         SPEF, from constraints that name no
                                         driving cell
