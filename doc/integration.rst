@@ -89,8 +89,8 @@ cannot be read or disagrees with another:
   both agree to 0.1 ps, at +37.5 ps of setup and +23.9 ps of hold.
 
 The SDC views set the port budgets from the clock arrival at named port
-registers inside the block, and therefore serve timing of the netlist. A top timed
-with the Liberty views sets its own budgets at the pins.
+registers inside the block, and therefore serve timing of the netlist. A top
+timed with the Liberty views sets its own budgets at the pins.
 
 ``make views-readback-test`` runs the read-back on a LEF with the pin
 ``fab_own_ready`` removed, on the slow Liberty read as the fast one, and on
