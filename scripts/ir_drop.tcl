@@ -1,4 +1,6 @@
 # openroad -exit -no_init scripts/ir_drop.tcl; env DEF, SPEF, ACTIVITY, BUMPS and OUT
+# optional GRID rebuilds the supply nets with another grid script first, and
+# ZERO takes the resistance out of some layers, to split a drop by layer
 set limit_pct 3.0
 set supply 0.7
 set scope sundowner_amo_tb/dut
@@ -8,6 +10,36 @@ set nldm $platform/lib/NLDM
 proc fail {text} {
     puts "ir_drop: FAIL, $text"
     exit 1
+}
+
+# feed points of a trial grid, placed as flow/lib/bump_sites.py places them
+proc bump_sites {net straps} {
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set die [[ord::get_db_block] getDieArea]
+    set pitch 50.0
+    set pad 16.0
+    set offset [expr {$net eq "VDD" ? $pitch / 4 : $pitch * 3 / 4}]
+    set sites {}
+    for {set y $offset} {$y < [$die yMax] / double($units)} {set y [expr {$y + $pitch}]} {
+        for {set x $offset} {$x < [$die xMax] / double($units)} {set x [expr {$x + $pitch}]} {
+            set under {}
+            set nearest ""
+            foreach box $straps {
+                set center [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+                set distance [expr {abs($center - $x)}]
+                if {$distance <= $pad / 2} { lappend under $box }
+                if {$nearest eq "" || $distance < $best} { set nearest $box; set best $distance }
+            }
+            if {$under eq ""} { set under [list $nearest] }
+            foreach box $under {
+                set center [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+                set low [expr {[$box yMin] / double($units)}]
+                set high [expr {[$box yMax] / double($units)}]
+                lappend sites - M9 $center [expr {min(max($y, $low), $high)}]
+            }
+        }
+    }
+    return $sites
 }
 
 foreach name {DEF SPEF ACTIVITY BUMPS OUT} {
@@ -62,6 +94,35 @@ source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# layers left without resistance, to find each one's share of the drop
+if {[info exists ::env(ZERO)]} {
+    foreach layer $::env(ZERO) {
+        if {[string match V* $layer]} {
+            set_layer_rc -via $layer -resistance 1e-9
+        } else {
+            set_layer_rc -layer $layer -resistance 1e-9
+        }
+    }
+    puts "ir_drop: no resistance on $::env(ZERO)"
+}
+
+# trial grid on the same placement; signal wires go, because the grid script
+# must see the rows as the floorplan leaves them
+if {[info exists ::env(GRID)]} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
+            foreach port [$net getBTerms] {
+                foreach pin [$port getBPins] { odb::dbBPin_destroy $pin }
+            }
+        } elseif {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    source $::env(GRID)
+    puts "ir_drop: grid from $::env(GRID)"
+}
+
 set macro_count 0
 set macro_total 0.0
 foreach inst [$block getInsts] {
@@ -93,9 +154,11 @@ foreach {net volts} [list VDD $supply VSS 0.0] {
             if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} { lappend straps $box }
         }
     }
+    set sites [regexp -all -inline {\["(\w+)", ([-0-9.]+), ([-0-9.]+)\]} $list]
+    if {[info exists ::env(GRID)]} { set sites [bump_sites $net $straps] }
     set sources [open $::env(OUT)/$net.vsrc w]
     set points 0
-    foreach {- layer x y} [regexp -all -inline {\["(\w+)", ([-0-9.]+), ([-0-9.]+)\]} $list] {
+    foreach {- layer x y} $sites {
         if {$layer ne "M9"} { fail "$net source on $layer, not M9" }
         set width 0
         foreach box $straps {
