@@ -79,7 +79,11 @@ report_stage 4_1_tree
 
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15
+# Scan links read 5 to 25 ps of routed hold at FF, and the placement estimate
+# is the more pessimistic, so the margin stays small. The kit's delay cells
+# take the place of buffer chains.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 check_macros

@@ -31,6 +31,7 @@ foreach inst [$block getInsts] {
 # repair on the global routes, then the routes of what changed
 repair_design
 repair_timing -setup -setup_margin 25
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
