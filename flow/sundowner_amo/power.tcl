@@ -15,14 +15,15 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # rail walls off vertical routes.
 add_pdn_stripe -grid core -layer M8 -width 0.14 -spacing 0.13 -pitch 0.54 -offset 0.13
 
-# M9 is thin and carries no signal, so its straps cover 88% of it. The
-# offset keeps the VSS straps clear of the edges of the 64x64 macros at the
-# west edge, where a strap across a macro pin's end loses its via stack.
-add_pdn_stripe -grid core -layer M9 -width 0.88 -spacing 0.12 -pitch 2.0 -offset 0.76
+# M9 is thin and carries no signal, so its straps cover 87% of it. Straps
+# under 0.5 um need only the narrow spacing of the technology's table. The
+# offset keeps the VSS straps clear of the ends of the west macros' supply
+# pins, where a strap across a pin's end loses its via stack.
+add_pdn_stripe -grid core -layer M9 -width 0.46 -spacing 0.07 -pitch 1.06 -offset 0.60
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M8} -max_columns 1 -max_rows 1
 
-# One cut column a rail stack, since the stacks stand every 1 um of a rail
+# One cut column a rail stack, since the stacks stand every 1.06 um of a rail
 # and each column walls off a vertical track on M3, M5 and M7. V6 cuts at
 # the default pitch stand 34 nm apart, and the rule deck wants 45.
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.078 0.078} -max_columns 1
@@ -31,9 +32,10 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.078 0.078} -max_columns
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Via stacks from M9 to the macros' M4 supply pins. The kit's M5 to M6 rule
-# holds a single cut, so the stacks take the generated array instead.
+# holds a single cut, so the stacks take the generated array instead. Three
+# columns a stack leave tracks over the macros to the clock and signals.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
     -cells {fakeregfile_64x64 fakeram7_64x256} -halo {0 0 0 0}
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.078 0.078} -dont_use_vias {M6_M5}
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.078 0.078} -max_columns 3 -dont_use_vias {M6_M5}
 
 pdngen
