@@ -656,4 +656,14 @@ package amo_ref_pkg;
 
   amo_ref_model model;
 
+  // header read to completion-queue write in core cycles, by request id, kept only where
+  // the event probe is bound
+  bit events_probed;
+  int event_latency[int unsigned];
+  bit event_owned[int unsigned];
+  int bounded_requests;
+  int bounded_worst;
+  int owned_worst;
+  longint gated_edges[4];
+
 endpackage

@@ -5,7 +5,7 @@ bench_json = $(shell python3 -c 'import json; d = json.load(open("design.json"))
 
 BENCH_TOP := $(call bench_json,print(d["bench"]["top"]))
 BENCH_RTL ?= $(call bench_json,print(" ".join(d["files"])))
-BENCH_FILES := $(call bench_json,print(" ".join(d["bench"]["files"])))
+BENCH_FILES := $(call bench_json,print(" ".join(d["bench"]["files"]))) tb/amo_event_probe.sv
 BENCH_INC := $(call bench_json,print(" ".join(d["bench"]["inc"])))
 BENCH_RUNS := $(call bench_json,print(" ".join(p.lstrip("+").replace(" +", ",") for p in d["bench"]["plusargs"])))
 BENCH_PERIOD := $(call bench_json,print(d["clocks"][0]["period_ns"]))
@@ -42,3 +42,17 @@ bench: $(BENCH_BINARY)
 	  [ "$$last" = "BENCH PASS" ] || status=1; \
 	done; \
 	exit $$status
+
+# runs outside the sign-off list: the stress of one half-line port, and the latency bound
+# lowered to 5 cycles, which must fail
+.PHONY: bench-stress bench-latency-bad
+
+bench-stress: $(BENCH_BINARY)
+	@$(BENCH_BINARY) +test=half_stress +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/half_stress.log 2>&1; \
+	grep '^FIGURE' $(BENCH_DIR)/half_stress.log; \
+	[ "$$(grep -v '^- ' $(BENCH_DIR)/half_stress.log | tail -n 1)" = "BENCH PASS" ]
+
+bench-latency-bad: $(BENCH_BINARY)
+	@$(BENCH_BINARY) +test=workload +latency_bound=5 +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/latency_bad.log 2>&1; \
+	grep -q 'over the bound of 5' $(BENCH_DIR)/latency_bad.log && \
+	[ "$$(grep -v '^- ' $(BENCH_DIR)/latency_bad.log | tail -n 1)" != "BENCH PASS" ] && echo "latency bound of 5 failed as it must"

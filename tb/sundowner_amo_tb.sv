@@ -368,6 +368,26 @@ module sundowner_amo_tb;
   `include "ring.svh"
   `include "reset.svh"
   `include "cex.svh"
+  `include "latency_stress.svh"
+
+  // tl_ready waits for the ring's copy of the registers, which the ring side of a crossing
+  // sends only after its own reset has released, no earlier than the sixth ring_clk edge
+  // after the last reset pin rises
+  int ring_edges_since_release;
+
+  initial ring_edges_since_release = 0;
+
+  always @(posedge ring_clk) ring_edges_since_release++;
+
+  always @(posedge core_rst_n or posedge link_rst_n or posedge ring_rst_n) ring_edges_since_release = 0;
+
+  always @(posedge tl_ready) begin
+    if ($test$plusargs("ready_trace")) $display("tl_ready rose %0d ring_clk edges after the last reset pin rose", ring_edges_since_release);
+    if (model != null && model.armed && ring_edges_since_release < 6) begin
+      model.fail($sformatf("tl_ready rose %0d ring_clk edges after the last reset pin rose, before the ring's copy of the registers can have arrived",
+                           ring_edges_since_release));
+    end
+  end
 
   // watchdog
 
@@ -434,6 +454,7 @@ module sundowner_amo_tb;
       "reset_ring": test_reset_ring();
       "reset_all": test_reset_all();
       "cex": test_cex();
+      "half_stress": test_half_stress();
       default: model.fail($sformatf("no test named %s", test_name));
     endcase
 
@@ -445,6 +466,10 @@ module sundowner_amo_tb;
     $display("run %s: %0d completions (%0d success, %0d retry, %0d unsupported), %0d ownership requests, %0d evictions, %0d snoop answers, %0d requests dropped by resets",
              test_name, model.completions, model.successes, model.retries, model.unsupported, u_fab.own_requests,
              u_fab.evictions, u_fab.snoop_answers, model.dropped_requests);
+    if (events_probed) begin
+      $display("event probe: %0d owned-line requests under the conditions of the 10-cycle bound, worst %0d cycles; worst owned-line request %0d cycles",
+               bounded_requests, bounded_worst, owned_worst);
+    end
     if (model.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", model.errors);
     $finish;

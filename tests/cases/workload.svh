@@ -59,6 +59,9 @@ task automatic test_workload();
   int cold_requests;
   int evictions_before;
   bit [31:0] status;
+  int load_latency;
+  int load_measured;
+  longint idle_edges[4];
 
   owned_lines = 16;
   u_tl.credit_limit = 64;
@@ -131,6 +134,18 @@ task automatic test_workload();
   load_start_ns = first_ns;
   load_end_ns = last_ns;
   owned_cycles = (last_ns - first_ns) / core_period_ns / (requests - 1);
+  load_latency = 0;
+  load_measured = 0;
+  for (int unsigned id = first_id; id <= last_id; id++) begin
+    if (event_latency.exists(id)) begin
+      load_measured++;
+      if (event_owned[id] && event_latency[id] > load_latency) load_latency = event_latency[id];
+    end
+  end
+  if (events_probed && load_measured != requests) begin
+    model.fail($sformatf("full-load phase: %0d of %0d requests have a header read and a completion-queue write",
+                         load_measured, requests));
+  end
   if (u_fab.own_requests != owned_lines || u_fab.evictions != evictions_before) begin
     model.fail($sformatf("owned-line phase had fabric traffic: %0d ownership requests, %0d evictions",
                          u_fab.own_requests, u_fab.evictions - evictions_before));
@@ -161,9 +176,15 @@ task automatic test_workload();
   wait_quiet();
   core_cycles(200);
   idle_start_ns = $realtime;
+  for (int region = 0; region < 4; region++) idle_edges[region] = gated_edges[region];
   core_cycles(1600);
   idle_end_ns = $realtime;
   if (u_fab.traffic_cycle > u_fab.cycle - 1600) model.fail("fabric traffic in the idle window");
+  for (int region = 0; region < 4; region++) begin
+    if (gated_edges[region] != idle_edges[region]) begin
+      model.fail($sformatf("regional clock %0d ran %0d edges in the idle window", region, gated_edges[region] - idle_edges[region]));
+    end
+  end
 
   // cold lines: the tracker starts full of dirty lines
   for (int i = owned_lines; i < model.depth + 4; i++) begin
@@ -209,13 +230,17 @@ task automatic test_workload();
 
   $display("FIGURE owned_cycles_per_request %0.3f", owned_cycles);
   $display("FIGURE same_line_cycles_per_atomic %0.3f", same_line_cycles);
-  // the ports cannot see the header read or the completion-queue write, so the figure rests on an
-  // unsupported request sent at the same phase and written to the completion queue by W0
-  $display("FIGURE owned_latency_cycles %0.1f", internal_max + 6.0);
-  $display("owned_latency_cycles is the largest port latency of %0d owned-line requests, with no older request on their line and no fabric traffic, less the shortest port latency of an unsupported request sent at the same phase, plus 6",
+  // the header read and the completion-queue write are seen only where the event probe is bound
+  if (events_probed) begin
+    $display("FIGURE owned_latency_cycles %0d", load_latency);
+    $display("owned_latency_cycles is the largest time in core cycles from header read to completion-queue write over the %0d owned-line requests of the full-load phase",
+             requests);
+  end else begin
+    $display("owned_latency_cycles needs the event probe, which this build does not bind");
+  end
+  $display("FIGURE owned_latency_estimate_cycles %0.1f", internal_max + 6.0);
+  $display("owned_latency_estimate_cycles is the largest port latency of %0d isolated owned-line requests, less the shortest port latency of an unsupported request sent at the same phase, plus 6",
            latency_samples);
-  $display("owned_latency_cycles bounds their time from header read to completion-queue write from above if an unsupported request writes the completion queue at most 6 cycles after its header read, within one link_clk period (%0.1f core cycles) by which the completion crossing rounds the difference",
-           link_period_ns / core_period_ns);
   $display("FIGURE owned_port_latency_cycles %0.1f", owned_max);
   $display("FIGURE owned_stream_port_latency_cycles %0.1f", stream_max);
   $display("FIGURE unsupported_port_latency_cycles %0.1f", unsupported_min);
