@@ -241,9 +241,11 @@ R3       Handled. A waiting transfer holds back covered operations too, and
          takes the first cycle with no W0 write on its half. ``+test=snoop``
          bounds the answer time during a same-address stream.
 R4       Handled differently. No write buffer was built. Pacing and the
-         W0-first port order keep an isolated owned request within 10
-         cycles (owned_latency_cycles 6.8 in ``+test=workload``), and the
-         plan lists three cases outside that bound.
+         W0-first port order keep an owned request under the plan's
+         conditions within 10 cycles, which the testbench asserts in every
+         run (worst 10). Under full load a head picked ahead gives 11
+         cycles (owned_latency_cycles in ``+test=workload``), a miss of
+         one cycle, and the plan lists the four cases outside the bound.
 R5       Handled. A link reset withdraws a PENDING entry's ownership request
          that has not yet left the tracker, a fill with no reserved head
          leaves the line OWNED and clean, and a new head on a kept PENDING
@@ -254,3 +256,29 @@ All twelve bench runs pass on the RTL of commit be1ad83. The first whole
 sign-off run saw ``+test=snoop``, ``+test=fabric_stress +seed=2 +lines=6`` and
 ``+test=reset_ring`` fail on the RTL and netlists of that hour. What the
 sign-off command still misses stands in its list of open items.
+
+Surviving mutants
+-----------------
+
+The last mutant check caught 27 of 30 and 17 of 20. The survivors and the
+tests that answer them:
+
+======================================================= ==================================================
+Survivor                                                Answer
+======================================================= ==================================================
+6, ``amo_clock_ctrl.sv:66``, ``queue_rst`` stuck at 0   the event probe fails when a regional gate is
+in ``reset_open``                                       closed at an edge of a core reset; not seen by the
+                                                        sign-off command, which does not bind the probe
+13, ``amo_completion.sv:113``, hold path of             changes only the completion macro's write data
+``fields_w0[8]`` inverted                               while its write enable is low, so no test sees it
+17, ``amo_clock_gate.sv:8``, test enable of the         the workload fails when a regional clock runs in
+ingress gate inverted                                   the idle window (probe builds only)
+101, ``amo_tracker.sv:668``, ``d2_enqueue`` stuck at 1  writes the next-slot entry of a list's tail early,
+                                                        which is rewritten before it is read; no test
+104, ``amo_ring.sv:267``, link copy launched without    moves only the time at which LINK_GATE_EN reaches
+waiting for the acknowledge                             the link shadow; no test
+108, ``amo_ring.sv:304``, link copy condition inverted  the testbench fails when ``tl_ready`` rises fewer
+                                                        than six ring_clk edges after the last reset pin
+======================================================= ==================================================
+
+None of these was yet confirmed by a hand-mutated copy of the RTL.

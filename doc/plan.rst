@@ -599,12 +599,20 @@ worst case                                                10
 ========================================================= ======
 
 The wait in D2 reaches four cycles only behind operations on the same half
-issued in each of the four cycles before. The limit is 10 cycles, and the
-workload measures at most 6.8 on isolated requests (section Sign-off figures).
-Three cases are outside this bound and are listed as weaknesses of the rule: a
-request read while the one ahead of it waits in D2 adds that wait, a head
-picked ahead of it adds a cycle, and a fabric transfer waiting for its half
-holds it back until the transfer has had its cycle.
+issued in each of the four cycles before. The limit is 10 cycles. Four cases
+are outside this bound and are listed as weaknesses of the rule: a request
+read while the one ahead of it waits in D2 adds that wait, a head or the
+second beat of a line write picked ahead of it adds a cycle, a full
+completion queue holds it until an entry is free, and a fabric transfer
+waiting for its half holds it back until the transfer has had its cycle.
+
+The testbench asserts the bound in every run on each request that meets the
+conditions above. Under the full load of the workload a head picked ahead
+gives 11 cycles, one over the limit. The half-line port is oversubscribed
+when owned requests reach one half at one every two core cycles while fills,
+victim reads or snoop answers wait for the same macro. Each waiting transfer
+then takes a cycle from issue on that half, and the stress run
+(``make bench-stress``) measures the worst owned request in that case.
 
 Eviction, retry and unsupported requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1051,12 +1059,10 @@ owned_cycles_per_request      core cycles per completed request over at    at mo
 same_line_cycles_per_atomic   core cycles between consecutive              at most 1.0 1.000
                               completion-queue writes in a burst of at
                               least 16 waiting atomics to one address
-owned_latency_cycles          an upper bound of the time from the header   at most 10  6.8
-                              read to the completion-queue write, over
-                              isolated owned-line requests: their largest
-                              port latency, less the shortest port latency
-                              of an unsupported request sent at the same
-                              phase, plus 6
+owned_latency_cycles          the largest time from the header read to the at most 10  11
+                              completion-queue write over the owned-line
+                              requests of the full-load phase, from the
+                              design's events (``make bench`` only)
 cold_rate_pct                 single-beat atomics to cold lines with dirty at least 85 85.1
                               victims completed a cycle, times the fabric
                               model's round trip of 120 core cycles, over
