@@ -278,7 +278,7 @@ ingress gate inverted                                   the idle window (probe b
 104, ``amo_ring.sv:267``, link copy launched without    moves only the time at which LINK_GATE_EN reaches
 waiting for the acknowledge                             the link shadow; no test
 108, ``amo_ring.sv:304``, link copy condition inverted  the testbench fails when ``tl_ready`` rises fewer
-                                                        than six ring_clk edges after the last reset pin
+                                                        than five ring_clk edges after the last reset pin
 ======================================================= ==================================================
 
 None of these was yet confirmed by a hand-mutated copy of the RTL.

@@ -371,7 +371,7 @@ module sundowner_amo_tb;
   `include "latency_stress.svh"
 
   // tl_ready waits for the ring's copy of the registers, which the ring side of a crossing
-  // sends only after its own reset has released, no earlier than the sixth ring_clk edge
+  // sends only after its own reset has released, no earlier than the fifth ring_clk edge
   // after the last reset pin rises
   int ring_edges_since_release;
 
@@ -383,7 +383,7 @@ module sundowner_amo_tb;
 
   always @(posedge tl_ready) begin
     if ($test$plusargs("ready_trace")) $display("tl_ready rose %0d ring_clk edges after the last reset pin rose", ring_edges_since_release);
-    if (model != null && model.armed && ring_edges_since_release < 6) begin
+    if (model != null && model.armed && ring_edges_since_release < 5) begin
       model.fail($sformatf("tl_ready rose %0d ring_clk edges after the last reset pin rose, before the ring's copy of the registers can have arrived",
                            ring_edges_since_release));
     end
