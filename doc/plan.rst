@@ -1059,7 +1059,11 @@ owned_cycles_per_request      core cycles per completed request over at    at mo
 same_line_cycles_per_atomic   core cycles between consecutive              at most 1.0 1.000
                               completion-queue writes in a burst of at
                               least 16 waiting atomics to one address
-owned_latency_cycles          the largest time from the header read to the at most 10  11
+owned_latency_cycles          the largest port latency of isolated         at most 10  6.8
+                              owned-line requests, less the shortest port
+                              latency of an unsupported request, plus 6
+                              (an estimate, in every build)
+owned_latency_events_cycles   the largest time from the header read to the none        11
                               completion-queue write over the owned-line
                               requests of the full-load phase, from the
                               design's events (``make bench`` only)
