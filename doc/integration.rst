@@ -9,17 +9,21 @@ south-east edge. Ports, formats and protocols are defined in the interface
 of sundowner_amo). These notes give what the chip team needs to place, connect,
 power and time the block.
 
-Figures that come from the layout are those of the routed database of commit
-7994880 (RTL of commit 6578b55, tracker depth 24), the database of the runs
-record Sign-off at RTL freeze. They will be set again from the release
-database. Figures that rest on the macros' typical-only views are estimates.
+Figures that come from the layout are those of the release database, the
+routed database of commit d7f0498 (RTL of commit 6578b55, tracker depth 24),
+and of the views that ``make views`` builds from it. Each table names the run
+that gave it. The power figures are still those of the routed netlist of
+commit 7994880 (runs record Sign-off at RTL freeze) and were not measured
+again on the release database. Figures that rest on the macros' typical-only
+views are estimates.
 
 Outline
 -------
 
 The block is a rectangle of 226.26 by 113.13 um (core 224.1 by 111.0 um) at
 tracker depth 24, with the south edge long. The outline has been fixed since RTL
-freeze. It holds 11 SRAM macros and about 49,800 standard cells. The two
+freeze. It holds 11 SRAM macros and 59,291 standard cells after routing
+(fillers and taps not counted), of which 4,620 are hold delay cells. The two
 64x256 line-buffer macros are stacked at the east edge, and the nine 64x64
 macros stand in the west half. ``TRACKER_DEPTH`` is 24, and the ID register
 reports it.
@@ -37,7 +41,7 @@ View                                    Content and source
                                         merged with the kit's cell layouts,
                                         the macros as empty cells
 ``sundowner_amo.lef``                   abstract with the outline, signal
-                                        pins on M3 and M5, the 35 VDD and 35
+                                        pins on M3 and M5, the 211 VDD and 211
                                         VSS straps on M9 as supply pins, and
                                         obstructions over the outline on M1
                                         to M8
@@ -78,15 +82,16 @@ cannot be read or disagrees with another:
   Liberty, and the pin file must place it where the LEF has it.
 * The model's longest and shortest clock-to-output, setup and hold at ten
   ports are compared with the routed block's own timing at the same corner
-  (table below). A difference above 5 ps fails. On the routed database of
-  commit 7994880 the largest is 0.5 ps.
+  (table below). A difference above 5 ps fails. On the release database the
+  largest is 0.3 ps.
 * KLayout reads the GDS. Its outline must be the LEF's, and every pin label
   must stand on its LEF pin, with a pin shape under every LEF pin shape.
 * The netlist, the slow SPEF and each mode's SDC are read alone in the layout
   tool with the kit's cells. No constraint may name an object that the
   netlist lacks, and the worst setup and hold slack at the slow corner must
-  come within 1 ps of the routed database's under the same SDC. In ``func``
-  both agree to 0.1 ps, at +37.5 ps of setup and +23.9 ps of hold.
+  come within 1 ps of the routed database's under the same SDC. On the
+  release database both agree to 0.1 ps in each mode, at +46.3 ps of setup
+  and +27.2 ps of hold in ``func``.
 
 The SDC views set the port budgets from the clock arrival at named port
 registers inside the block, and therefore serve timing of the netlist. A top
@@ -96,7 +101,7 @@ timed with the Liberty views sets its own budgets at the pins.
 ``fab_own_ready`` removed, on the slow Liberty read as the fast one, and on
 the ``func`` SDC with one more line that names a register the netlist lacks.
 It passes only when the layout tool's and KLayout's read-back both fail on
-the LEF, the model comparison fails on the Liberty (by 218 ps), and the
+the LEF, the model comparison fails on the Liberty (by 216.5 ps), and the
 netlist read-back fails on the SDC.
 
 Placement of the copies
@@ -109,12 +114,13 @@ R180 reverse the bit order along the edge and suit only a bridge whose
 transaction layer and mesh stop are mirrored with it. A rotation by 90
 degrees turns the rows and the M9 straps, and is not allowed.
 
-The M9 straps run north to south on a 6.48 um pitch, 1.6 um wide. Measured
-from the west edge of the placed block, the west edges of the VSS straps lie
-at 1.28 um plus multiples of the pitch and those of VDD at 3.88 um in R0 and
-MX. In MY and R180 the VDD straps lie at 0.46 um and VSS at 3.06 um. VSS then
-falls east of VDD within each pitch, and no shift brings both nets onto the
-strap positions of an R0 copy.
+The M9 straps run north to south, 0.46 um wide, with a VDD and a VSS strap
+in every 1.06 um of pitch. Measured from the west edge of the placed block,
+the west edges of the VSS straps lie at 1.45 um plus multiples of the pitch
+and those of VDD at 1.98 um in R0 and MX. In MY and R180 the VDD straps lie
+at 1.22 um and VSS at 1.75 um. The two nets alternate at exactly half the
+pitch, so a mirrored copy moved 0.30 um to the west, modulo the pitch,
+has both nets on the strap positions of an R0 copy.
 
 The drop analysis feeds each rail at bump sites on a 50 um square pattern,
 with the VSS sites offset by 25 um in both directions, and it connects each
@@ -129,14 +135,16 @@ Orientation Wide interfaces         x offset     y offset     M9 straps against
 =========== ======================= ============ ============ =================
 R0          south, as frozen        -12.5 um     -12.5 um     same
 MX          north, as frozen        -12.5 um     -0.63 um     same
-MY          south, reversed         -13.76 um    -12.5 um     nets swapped
-R180        north, reversed         -13.76 um    -0.63 um     nets swapped
+MY          south, reversed         -13.76 um    -12.5 um     0.10 um east
+R180        north, reversed         -13.76 um    -0.63 um     0.10 um east
 =========== ======================= ============ ============ =================
 
 Eight R0 copies placed on a pitch of a whole multiple of 50 um (250 um
-across, for instance) all keep the analysed feed. The strap positions above
-come from the LEF of the routed database of commit 7994880 and will change if
-the grid changes.
+across, for instance) all keep the analysed feed. The last column compares
+the straps of a copy at these offsets with those of an R0 copy, both taken
+against the bump pattern. The strap positions above come from the LEF that
+``make views`` writes from the release database, and they will change if the
+grid changes. The offsets depend only on the outline and the bump pattern.
 
 Pins
 ----
@@ -189,31 +197,34 @@ the pin register's load at the transfer edge, which a full-rate valid/ready
 channel needs. The Liberty view carries the setup of each of them.
 
 The read-back gives these figures at the pins, counted from the clock edge
-at the block's clock pin, with the clock's uncertainty included. A setup may
-be negative and a hold positive, because the capture flop is clocked after
-the pin. The Liberty models give the same figures within 0.5 ps.
+at the block's clock pin, with the clock's uncertainty included. They are
+the routed block's own figures in the read-back of the release database. A
+setup may be negative and a hold positive, because the capture flop is
+clocked after the pin. The Liberty models give the same figures within
+0.3 ps.
 
 ====================== ========= ======================== ========================
 Pin                    Direction Slow: setup or longest   Fast: hold or shortest
                                  clock-to-output          clock-to-output
 ====================== ========= ======================== ========================
-``fab_own_valid``      out       521.8 ps                 262.6 ps
-``fab_wb_data[0]``     out       470.0 ps                 233.4 ps
-``fab_own_ready``      in        173.1 ps                 155.4 ps
-``fab_fill_data[0]``   in        -93.2 ps                 153.3 ps
-``tl_cpl_valid``       out       355.3 ps                 176.1 ps
-``tl_req_credit``      out       334.0 ps                 167.2 ps
-``tl_req_valid``       in        28.5 ps                  108.3 ps
-``tl_req_data[0]``     in        -28.9 ps                 102.8 ps
-``ring_out_valid``     out       268.1 ps                 123.6 ps
-``ring_in_valid``      in        332.6 ps                 23.9 ps
+``fab_own_valid``      out       517.4 ps                 259.4 ps
+``fab_wb_data[0]``     out       467.0 ps                 231.7 ps
+``fab_own_ready``      in        171.0 ps                 145.5 ps
+``fab_fill_data[0]``   in        -77.8 ps                 147.2 ps
+``tl_cpl_valid``       out       334.1 ps                 168.1 ps
+``tl_req_credit``      out       347.9 ps                 174.4 ps
+``tl_req_valid``       in        26.3 ps                  105.5 ps
+``tl_req_data[0]``     in        -39.7 ps                 111.3 ps
+``ring_out_valid``     out       224.8 ps                 104.1 ps
+``ring_in_valid``      in        332.6 ps                 23.8 ps
 ====================== ========= ======================== ========================
 
 A top that uses the Liberty views must propagate its clocks, because the
 model's clock tree delay counts only then. It must also apply its 5% OCV
 derate to the block's cell, because the model's output arcs carry none.
 Without the derate the model's outputs come out 6 to 25 ps early on the
-longest path and as much late on the shortest, which hides that much of the
+longest path and 5 to 23 ps late on the shortest (the read-back of the
+release database run once without the derate), which hides that much of the
 neighbours' setup and hold.
 
 Supply
@@ -221,7 +232,7 @@ Supply
 
 VDD and VSS are the block's vertical M9 straps, which are its supply pins. M8
 carries the horizontal straps inside the block, and signals use M1 to M7 only.
-At least one VDD and VSS pair of straps crosses every 64x64 macro.
+The M9 straps cover 87% of the layer over the whole block, macros included.
 
 M9 is the kit's top metal, so within the block's footprint the processor's
 grid is the block's own M9, fed from bumps that land on the straps. The
@@ -235,17 +246,25 @@ macro and 1.2 mW for each 64x64 macro.
 ===================================== ================== =========================
 Analysis                              VDD                VSS
 ===================================== ================== =========================
-sign-off ir, macro power from their   4.57% (32.0 mV)    5.24% (36.6 mV)
+sign-off ir, macro power from their   1.49% (10.4 mV)    2.68% (18.8 mV)
 Liberty and the specification
-the project's drop check, macros at   5.23% (36.6 mV)    5.59% (39.1 mV)
+the project's drop check, macros at   1.89%              3.10%
 exactly 2.0 and 1.2 mW
 limit                                 3%                 3%
 ===================================== ================== =========================
 
-Both rails miss the limit, worst at the completion macros on the west edge,
-where the nearest VSS bump column stands about 30 um inside the die (runs
-record Sign-off at RTL freeze). The block takes the whole 3%, and none is left
-for the processor's grid within its footprint.
+The sign-off figures are those of an ``--only ir`` run on the release
+database, and the ir step of the whole sign-off run of commit d7f0498 reads
+the same. The worst VDD point is a 64x64 macro of the ingress queues, near
+(87, 43) um, and the worst VSS point a 64x64 macro of the completion queue at
+the west edge, near (5, 78) um. The project's drop check (runs record Power grid for
+static IR drop) misses on VSS because it takes the platform's wire resistance
+per unit length, where the sign-off analysis takes the kit's resistance per
+square. That gap stays open.
+
+The block's share of the drop is therefore 1.49% on VDD and 2.68% on VSS.
+Where the processor holds the whole on-die path to 3% a rail, 1.51% on VDD
+and 0.32% on VSS are left for its grid outside the footprint.
 
 Clocks
 ------
@@ -264,56 +283,61 @@ The three clocks are asynchronous to each other, and the block synchronizes
 every signal between them. In ``shift`` all three pins run at 100 MHz.
 
 To balance its own tree against the block, the top takes the arrival at the
-block's sinks after each clock pin. These figures come from the views step,
-rising edge with 5% OCV and extracted wires, with no driving cell at the pin:
+block's sinks after each clock pin. These figures come from the views step
+on the release database, rising edge with 5% OCV and extracted wires, with no
+driving cell at the pin:
 
 ========= ===== ============================ ============================ ============================
 Clock     Sinks Slow: earliest, mean, latest Typical                      Fast
 ========= ===== ============================ ============================ ============================
-core_clk  10043 253.0, 305.7, 331.6 ps       190.3, 232.1, 248.8 ps       156.0, 191.6, 204.7 ps
-link_clk  703   186.3, 232.0, 238.6 ps       138.9, 173.5, 179.9 ps       112.9, 141.6, 148.5 ps
-ring_clk  279   47.3, 119.7, 148.0 ps        36.6, 90.5, 112.2 ps         30.4, 74.1, 92.2 ps
+core_clk  10043 249.9, 303.7, 333.3 ps       190.0, 230.4, 250.0 ps       155.9, 189.9, 203.0 ps
+link_clk  703   190.2, 234.6, 242.9 ps       142.5, 176.4, 184.4 ps       112.7, 144.6, 152.9 ps
+ring_clk  279   47.4, 120.0, 148.4 ps        36.6, 90.7, 112.4 ps         30.4, 74.3, 92.3 ps
 ========= ===== ============================ ============================ ============================
 
 The sinks are the clock pins of flops and macros, a two-clock macro counting
 under both of its clocks. Each Liberty view also carries the clock tree delay
-of its clock pins (for core_clk at zero input slew, 266.3 to 315.8 ps at the
-slow corner and 164.2 to 194.9 ps at the fast one).
+of its clock pins (for core_clk at zero input slew, 263.0 to 317.4 ps at the
+slow corner and 164.1 to 193.4 ps at the fast one).
 
 The region table, which is the figure held against the limits, is measured
-with the driving buffer of the functional constraints (BUFx4) at the pin:
+with the driving buffer of the functional constraints (BUFx4) at the pin. It
+is the table that ``make views`` writes from the release database:
 
 ========= ======== ===== =========== ========= ========
 Clock     Region   Sinks Earliest ps Latest ps Skew ps
 ========= ======== ===== =========== ========= ========
-core_clk  INGRESS  313   277.8       341.9     64.0
-core_clk  TRACKER  5991  261.1       321.8     60.8
-core_clk  LINEBUF  3332  261.9       325.4     63.5
-core_clk  CPL      94    276.5       335.5     59.0
-core_clk  ungated  313   282.9       334.2     51.2
-core_clk  all      10043 261.1       341.9     80.8
-link_clk  all      703   206.6       261.9     55.4
+core_clk  INGRESS  313   278.9       343.6     64.7
+core_clk  TRACKER  5991  260.6       320.9     60.2
+core_clk  LINEBUF  3332  258.0       321.1     63.1
+core_clk  CPL      94    275.7       333.9     58.2
+core_clk  ungated  313   282.1       335.1     53.0
+core_clk  all      10043 258.0       343.6     85.6
+link_clk  all      703   211.3       267.1     55.8
 ========= ======== ===== =========== ========= ========
 
-core_clk meets the insertion limit and misses the skew limit by 0.8 ps.
-link_clk meets both. The same table with an ideal edge at the pins reads
-exactly the arrivals of the table above, with 78.5 ps of core_clk skew. The
-buffer's slower edge adds 8 to 10 ps of insertion and 2.3 ps of skew. The skew
-limit holds at the top only where core_clk arrives with a sharper edge than
-that buffer gives. The table's own file lists link_clk with 1,406 sinks,
-because its script counts each link_clk sink twice. The arrival figures are
-not affected.
+core_clk meets the insertion limit and misses the skew limit by 5.6 ps.
+link_clk meets both. The same table measured with no driving cell at the pins
+(the region script run once on the release database with the constraints'
+driving cell lines taken out) reads the arrivals of the table above within
+0.1 ps, with 83.3 ps of core_clk skew. The buffer's slower edge adds 8 to
+10 ps of insertion and 2.3 ps of skew. The skew limit therefore misses at the
+top even where core_clk arrives with a sharp edge. The table's own file
+lists link_clk with 1,406 sinks, because its script counts each link_clk sink
+twice. The arrival figures are not affected.
 
 core_clk feeds four regional clock gates below a planned trunk, and 96.9% of
-its flops sit behind a gate.
+its flops sit behind a gate (``check-gating`` on the routed netlist of the
+release database).
 
 Power
 -----
 
 Power is taken from the testbench's workload run (``+test=workload``) on the
-routed netlist, at the typical corner with extracted wires. The run completes
-1,458 requests, and the testbench marks its full-load window (2,920 to
-5,505 ns) and its idle window (6,182 to 8,182 ns).
+routed netlist of commit 7994880, at the typical corner with extracted wires.
+It has not been run on the release database, whose hold repair changed the
+netlist. The run completes 1,458 requests, and the testbench marks its
+full-load window (2,920 to 5,505 ns) and its idle window (6,182 to 8,182 ns).
 
 =============================== ============= ==========
 Window                          Standard      Macros
@@ -324,12 +348,11 @@ idle                            2.97 mW       25.63 mW
 idle against full load          12.3%
 =============================== ============= ==========
 
-These are the figures of ``check-power`` on the routed netlist, whose limit
-of 15% applies to the standard cells. The sign-off command's own power check
-on the same workload gives 64.2 mW for the whole block (runs record
-Sign-off at RTL freeze). The macro figures are
-the internal power of the macros' typical-only Liberty views and are
-estimates. The drop analysis replaces them with the specification's 14.8 mW.
+These are the figures of ``check-power`` on that netlist, whose limit of 15%
+applies to the standard cells. The sign-off command's own power check on the
+same workload gives 64.2 mW for the whole block (runs record Sign-off at RTL
+freeze). The macro figures are the internal power of the macros' typical-only
+Liberty views and are estimates. The drop analysis replaces them with the specification's 14.8 mW.
 
 Resets
 ------
@@ -406,7 +429,7 @@ Scan
 ``scan_en``, ``scan_in[23:0]`` and ``scan_out[23:0]`` are on the north edge.
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, each chain lies in one
 clock domain, and no chain holds more than 500 flops. The lengths are those of
-the scan report of the routed database:
+the scan report of the release database:
 
 ========= ======================= ==============
 Clock     Chains                  Flops a chain
@@ -424,19 +447,25 @@ then. The flops inside the reset synchronizers are on no chain.
 Not signed off
 --------------
 
-The block is not signed off. These items stand open on the routed database of
-commit 7994880, with the run that gave each figure:
+The block is not signed off. These items stand open on the release
+database, with the run that gave each figure:
 
 ============================= ============================== ==========================
 Item                          Figure                         Run
 ============================= ============================== ==========================
-static IR drop                VDD 4.57%, VSS 5.24% against   sign-off ir, runs record
-                              3%                             Sign-off at RTL freeze
-DRC                           2 markers of V0.M1.AUX.3, not  sign-off drc, the same
-                              diagnosed                      run
-core_clk skew                 80.8 ps against 80 ps          region table of
-                                                             ``make views``
+core_clk skew                 85.6 ps against 80 ps, at      region table of
+                              343.6 ps of insertion          ``make views``
+DRC                           1 marker of V0.M1.AUX.3 at     sign-off drc, the whole
+                              (101.28, 85.45) um, drawn by   run of commit d7f0498
+                              the router's pin access where
+                              a 77 nm M1 shape covers a
+                              cell pin's V0, not fixed
+the project's drop check      VSS 3.10% against 3% (VDD      runs record Power grid
+                              1.89%)                         for static IR drop
 ============================= ============================== ==========================
+
+The DRC deck runs on 56 of the die's 276 windows, so markers elsewhere are
+not seen. The sign-off ir check passes on both rails (section Supply).
 
 These are not judged by the block:
 
