@@ -248,7 +248,7 @@ Analysis                              VDD                VSS
 ===================================== ================== =========================
 sign-off ir, macro power from their   1.49% (10.4 mV)    2.68% (18.8 mV)
 Liberty and the specification
-the project's drop check, macros at   1.89%              3.10%
+the project's drop check, macros at   1.68% (11.8 mV)    2.96% (20.7 mV)
 exactly 2.0 and 1.2 mW
 limit                                 3%                 3%
 ===================================== ================== =========================
@@ -257,10 +257,11 @@ The sign-off figures are those of an ``--only ir`` run on the release
 database, and the ir step of the whole sign-off run of commit d7f0498 reads
 the same. The worst VDD point is a 64x64 macro of the ingress queues, near
 (87, 43) um, and the worst VSS point a 64x64 macro of the completion queue at
-the west edge, near (5, 78) um. The project's drop check (runs record Power grid for
-static IR drop) misses on VSS because it takes the platform's wire resistance
-per unit length, where the sign-off analysis takes the kit's resistance per
-square. That gap stays open.
+the west edge, near (5, 78) um. The project's drop check reads higher because it
+takes the platform's wire resistance per unit length, where the sign-off
+analysis takes the kit's resistance per square. In the project's checks
+after the whole sign-off run, on the activity of the release netlist, it
+passed with 2.96% on VSS.
 
 The block's share of the drop is therefore 1.49% on VDD and 2.68% on VSS.
 Where the processor holds the whole on-die path to 3% a rail, 1.51% on VDD
@@ -334,24 +335,23 @@ Power
 -----
 
 Power is taken from the testbench's workload run (``+test=workload``) on the
-routed netlist of commit 7994880, at the typical corner with extracted wires.
-It has not been run on the release database, whose hold repair changed the
-netlist. The run completes 1,458 requests, and the testbench marks its
+routed netlist of commit d7f0498, at the typical corner with extracted wires,
+in the project's checks after the whole sign-off run. The run completes 1,458 requests, and the testbench marks its
 full-load window (2,920 to 5,505 ns) and its idle window (6,182 to 8,182 ns).
 
 =============================== ============= ==========
 Window                          Standard      Macros
                                 cells
 =============================== ============= ==========
-full load                       24.19 mW      49.41 mW
-idle                            2.97 mW       25.63 mW
-idle against full load          12.3%
+full load                       23.02 mW      ..
+idle                            2.16 mW       ..
+idle against full load          9.4%
 =============================== ============= ==========
 
 These are the figures of ``check-power`` on that netlist, whose limit of 15%
-applies to the standard cells. The sign-off command's own power check on the
-same workload gives 64.2 mW for the whole block (runs record Sign-off at RTL
-freeze). The macro figures are the internal power of the macros' typical-only
+applies to the standard cells. The macro columns were not taken on this netlist. The sign-off
+command's own power check on the same workload gives 63.3 mW for the whole
+block, 51.9 mW of it in the macros (runs record Release 1.0). The macro figures are the internal power of the macros' typical-only
 Liberty views and are estimates. The drop analysis replaces them with the specification's 14.8 mW.
 
 Resets
@@ -460,8 +460,6 @@ DRC                           1 marker of V0.M1.AUX.3 at     sign-off drc, the w
                               the router's pin access where
                               a 77 nm M1 shape covers a
                               cell pin's V0, not fixed
-the project's drop check      VSS 3.10% against 3% (VDD      runs record Power grid
-                              1.89%)                         for static IR drop
 ============================= ============================== ==========================
 
 The DRC deck runs on 56 of the die's 276 windows, so markers elsewhere are

@@ -19,6 +19,8 @@ signoff_first             24    sign-off  +65      ..       ..       0     +5.3 
 signoff_final             24    sign-off  +55      ..       ..       0     +14.1    0        3       15,141
 clean_rebuild             24    route     +37      +327     +4506    0     +7.1     0        0       14,295
 signoff_rtl_freeze        24    sign-off  +53      ..       ..       0     +4.5     0        2       14,209
+ir_grid                   24    route     +46      +327     +4506    0     +7.7     0        0       ..
+release_1_0               24    sign-off  +60      ..       ..       0     +6.6     0        1       13,893
 ========================= ===== ========= ======== ======== ======== ===== ======== ======== ======= ========
 
 Rows from the clock tree on are timed with propagated clocks, hold at the
@@ -27,10 +29,9 @@ and the router's violations. The sign-off rows give the sign-off run's
 slack, the worst over all clocks at SS for setup and at FF for hold, and
 its rule deck's markers. The area is that of cells and macros.
 
-The routed layout of the last run, drawn by ``make build/pnr/6_final.png``
-and made small by ``make runs/6_final.png``:
+The routed layout of the release run, drawn by ``make runs/layout.png``:
 
-.. image:: 6_final.png
+.. image:: layout.png
 
 Cell counts after synthesis, at each accepted tracker depth, on the RTL of
 commit 3908e41 and on the first full RTL. The RTL still changes, and the count

@@ -12,16 +12,16 @@ sundowner_amo,bench_owned_stream_port_latency_cycles,16
 sundowner_amo,bench_same_line_cycles_per_atomic,1
 sundowner_amo,bench_tracker_depth,24
 sundowner_amo,bench_unsupported_port_latency_cycles,15.2
-sundowner_amo,cell_area_um2,8989.68
+sundowner_amo,cell_area_um2,8674.47
 sundowner_amo,core_area_um2,24868.4
 sundowner_amo,die_area_um2,25596.8
 sundowner_amo,excepted_endpoints,756
 sundowner_amo,exceptions,37
-sundowner_amo,hold_slack_ns,0.004497
+sundowner_amo,hold_slack_ns,0.006605
 sundowner_amo,max_delays_ns,18.5
 sundowner_amo,period_ns,1.25
-sundowner_amo,power_mw,64.1792
-sundowner_amo,setup_slack_ns,0.053183
+sundowner_amo,power_mw,63.2941
+sundowner_amo,setup_slack_ns,0.060186
 sundowner_amo,synth_cells,49943
 sundowner_amo,timed_endpoints,47724
-sundowner_amo,wire_length_um,529888
+sundowner_amo,wire_length_um,524893
