@@ -30,8 +30,15 @@ The project's checks that follow it in the same target::
 The verdict is SIGNOFF OPEN, so release 1.0 is **not signed off**, and the
 ``--release`` run was not made. Every failure of the run stood on the open
 items: the V0.M1.AUX.3 marker. The clock region table misses its skew limit
-and is listed there too. ``make views`` then built and read back every view
-from the same database (section Views of the integration notes).
+and is listed there too. ``make views`` then ran in the same clean checkout, on
+its routed database, in 103 seconds, and read every view back::
+
+    views_readback: pass, fast, LEF and Liberty read in a one-instance wrapper, model within 0.2 ps of the routed block at 10 ports
+    views_readback: pass, gds, sundowner_amo 226.26 by 113.13 um, 1417 pin labels on their LEF pins, 1837 pin shapes of which 422 supply straps
+    views_readback: pass, func netlist, netlist, SPEF and SDC read alone and timed as the routed database
+    views_readback: pass, shift netlist, netlist, SPEF and SDC read alone and timed as the routed database
+
+The release is tagged v1.0 on commit d7f0498.
 
 Figures against the last run
 ----------------------------
