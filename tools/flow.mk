@@ -12,7 +12,7 @@ LAYOUT_ENV := FLOW_ROOT=$(CURDIR) FLOW_OUT=$(CURDIR)/$(PNR_DIR) FLOW_NETLIST=$(C
 UNMATCHED := STA-0363|STA-0364|STA-0366|STA-0471|SDC-002
 check_unmatched = ! grep -E '$(UNMATCHED)' $(1)
 
-.PHONY: synth floorplan place cts grt route eco final cell-counts FORCE
+.PHONY: synth floorplan place cts grt route trim eco final cell-counts FORCE
 
 # A stage is redone when the content of its inputs changes: each stage depends
 # on a digest of its inputs, which is rewritten only when it differs.
@@ -44,6 +44,8 @@ $(PNR_DIR)/grt_inputs.sha: FORCE
 	$(call digest,$(LATE_INPUTS) flow/sundowner_amo/grt.tcl flow/sundowner_amo/clock_groups.tcl)
 $(PNR_DIR)/route_inputs.sha: FORCE
 	$(call digest,$(LATE_INPUTS) flow/sundowner_amo/route.tcl)
+$(PNR_DIR)/trim_inputs.sha: FORCE
+	$(call digest,$(LATE_INPUTS) flow/sundowner_amo/trim.tcl)
 $(PNR_DIR)/eco_inputs.sha: FORCE
 	$(call digest,$(LATE_INPUTS) flow/sundowner_amo/eco.tcl)
 $(PNR_DIR)/final_inputs.sha: FORCE
@@ -55,6 +57,7 @@ place: $(PNR_DIR)/3_place.odb
 cts: $(PNR_DIR)/4_cts.odb
 grt: $(PNR_DIR)/5_1_grt.odb
 route: $(PNR_DIR)/5_2_route.odb
+trim: $(PNR_DIR)/6_0_trim.odb
 eco: $(PNR_DIR)/6_1_eco.odb
 final: $(PNR_DIR)/6_final.odb
 
@@ -94,5 +97,6 @@ endef
 $(eval $(call late_stage,4_cts,3_place,cts,^(clock: region|stage )))
 $(eval $(call late_stage,5_1_grt,4_cts,grt,^stage |[Oo]verflow))
 $(eval $(call late_stage,5_2_route,5_1_grt,route,violations|DRT-0199|^stage ))
-$(eval $(call late_stage,6_1_eco,5_2_route,eco,violations|^(stage|eco:) ))
+$(eval $(call late_stage,6_0_trim,5_2_route,trim,violations|^(stage|trim:) ))
+$(eval $(call late_stage,6_1_eco,6_0_trim,eco,violations|^(stage|eco:) ))
 $(eval $(call late_stage,6_final,6_1_eco,final,^stage ))
