@@ -2,7 +2,7 @@ source $::env(FLOW_ROOT)/flow/lib/flow.tcl
 set corners {slow fast}
 source $::env(FLOW_ROOT)/flow/sundowner_amo/setup.tcl
 
-read_db $::env(FLOW_OUT)/5_2_route.odb
+read_db $::env(FLOW_OUT)/6_0_trim.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_ROOT)/constraints/func.sdc
 source $platform/setRC.tcl
@@ -35,7 +35,7 @@ puts [format "eco: routed setup %.1f ps, hold %.1f ps, %d limit violations, %d i
 # over a short that the router left. A design that meets everything keeps
 # its clean route.
 if {$refused || $setup < 0 || $hold < 6 || $limits > 0 || $ports > 0} {
-    set_routing_layers -signal $signal_layers -clock M6-M7
+    set_routing_layers -signal $route_layers -clock M6-M7
     flow_hook route_layers
     global_route -start_incremental
     buffer_logic_inputs BUFx4_ASAP7_75t_L $port_skip
@@ -44,6 +44,8 @@ if {$refused || $setup < 0 || $hold < 6 || $limits > 0 || $ports > 0} {
     if {$hold < 6} {
         unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
         repair_timing -hold -hold_margin 8
+        # a hold buffer that drives a long wire can break the slew limit
+        repair_design
     }
     detailed_placement
     global_route -end_incremental

@@ -10,7 +10,7 @@ set_dont_use $dont_use
 set_propagated_clock [all_clocks]
 
 # the trunk keeps to M6 and M7, signals to M1 to M7
-set_routing_layers -signal $signal_layers -clock M6-M7
+set_routing_layers -signal $route_layers -clock M6-M7
 flow_hook route_layers
 global_route -congestion_report_file $::env(FLOW_OUT)/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing

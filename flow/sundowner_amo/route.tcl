@@ -9,7 +9,7 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 set_propagated_clock [all_clocks]
 
-set_routing_layers -signal $signal_layers -clock M6-M7
+set_routing_layers -signal $route_layers -clock M6-M7
 flow_hook route_layers
 detailed_route -output_drc $::env(FLOW_OUT)/5_2_route.drc.rpt -verbose 1
 check_antennas -report_file $::env(FLOW_OUT)/5_2_route.antenna.rpt

@@ -45,3 +45,8 @@ set core_margin 1.08
 set south_keepout 8.0
 set macro_halo 2.0
 set signal_layers M1-M7
+# The router draws signals from M2 up and reaches M1 pins only by vias: an
+# M1 jog through a cell pin widens the metal over the pin's V0, which the
+# rules forbid (V0 as wide as its M1). Placement and the tree stage keep
+# counting M1 in their estimates, as they did when the tree was balanced.
+set route_layers M2-M7
