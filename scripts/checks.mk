@@ -15,10 +15,10 @@ MACRO_MODELS := $(sort $(wildcard macros/*.sv))
 
 -include tools/checks.mk
 
-.PHONY: checks check-selftest check-gating check-slvt check-clock check-power check-ir
+.PHONY: checks check-selftest check-gating check-slvt check-clock check-power check-ir check-v0-m1
 
 # outline and utilization are held by check-floorplan
-checks: check-scan check-reset-x check-gating check-slvt check-clock check-power check-ir check-floorplan
+checks: check-scan check-reset-x check-gating check-slvt check-clock check-power check-ir check-v0-m1 check-floorplan
 
 # run a script in OpenROAD and print its result line
 openroad_check = \
@@ -60,6 +60,20 @@ check-ir:
 	@$(call openroad_check,ir_drop,DEF=$(IR_DEF) SPEF=$(IR_SPEF) ACTIVITY=$(IR_ACTIVITY) BUMPS=$(IR_BUMPS) \
 		OUT=$(CHECKS_DIR)/ir_drop/$(CHECK_TAG),ir_drop.tcl)
 
+# One rule of the kit's deck, V0.M1.AUX.3 (V0 as wide as its M1), over every
+# tile of the routed GDS, where the sign-off deck reads a sample of windows.
+# A diagnostic of the project: sign-off's own deck gives the verdict.
+V0_GDS ?= $(PNR_DIR)/6_final.gds
+V0_WIDEN ?= 0
+V0_OUT = $(abspath $(CHECKS_DIR))/v0_m1/$(CHECK_TAG)
+
+check-v0-m1:
+	@mkdir -p $(CHECKS_DIR)/v0_m1; rm -f $(V0_OUT).lyrdb $(V0_OUT).log
+	@klayout -b -r scripts/v0_m1.drc -rd gds=$(V0_GDS) -rd report=$(V0_OUT).lyrdb -rd threads=$(JOBS) \
+		-rd widen=$(V0_WIDEN) > $(V0_OUT).log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ]; then echo "v0_m1: FAIL, the rule run stopped (exit $$status), see $(V0_OUT).log"; exit 1; fi; \
+	python3 scripts/v0_m1_result.py $(V0_OUT).log $(V0_OUT).lyrdb
+
 # Kit cell models renamed for the L and SL libraries. The project's own ICG
 # model replaces the kit's. Flop outputs get 10 ps, because a flop behind a
 # clock gate sees its edge a few zero-time steps after an ungated one and
@@ -95,3 +109,4 @@ check-selftest: $(CHECK_NETLIST)
 	$(call expect_failure,check-clock,CHECK_EDIT=tests/cases/clock_cpl_load.tcl,clock_regions)
 	$(call expect_failure,check-power,POWER_LOG=tests/cases/power_busy_idle.log,power)
 	$(call expect_failure,check-ir,IR_BUMPS=tests/cases/ir_single_bump.toml,ir_drop)
+	$(call expect_failure,check-v0-m1,V0_WIDEN=1,v0_m1)
