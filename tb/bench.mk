@@ -5,7 +5,11 @@ bench_json = $(shell python3 -c 'import json; d = json.load(open("design.json"))
 
 BENCH_TOP := $(call bench_json,print(d["bench"]["top"]))
 BENCH_RTL ?= $(call bench_json,print(" ".join(d["files"])))
-BENCH_FILES := $(call bench_json,print(" ".join(d["bench"]["files"]))) tb/amo_event_probe.sv
+# The event probe reads the RTL's internal names, so the project's own RTL
+# benches bind it and netlist simulations take the bench without it.
+BENCH_PROBE := tb/amo_event_probe.sv
+BENCH_NETLIST_FILES := $(call bench_json,print(" ".join(d["bench"]["files"])))
+BENCH_FILES := $(BENCH_NETLIST_FILES) $(BENCH_PROBE)
 BENCH_INC := $(call bench_json,print(" ".join(d["bench"]["inc"])))
 BENCH_RUNS := $(call bench_json,print(" ".join(p.lstrip("+").replace(" +", ",") for p in d["bench"]["plusargs"])))
 BENCH_PERIOD := $(call bench_json,print(d["clocks"][0]["period_ns"]))
