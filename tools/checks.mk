@@ -27,11 +27,11 @@ check-reset-x: $(CELL_MODELS) $(CHECK_NETLIST)
 		[ $$status -eq 0 ] && echo "$$result" | grep -q '^reset_x: pass'
 
 # the bench's workload on the netlist, with every net dumped for power
-$(CHECKS_DIR)/power/workload.vcd: $(CELL_MODELS) $(CHECK_NETLIST) $(BENCH_FILES) $(BENCH_CASES)
+$(CHECKS_DIR)/power/workload.vcd: $(CELL_MODELS) $(CHECK_NETLIST) $(BENCH_NETLIST_FILES) $(BENCH_CASES)
 	mkdir -p $(CHECKS_DIR)/power
 	rm -f $@ $(CHECKS_DIR)/power/workload.log
 	$(CHECK_SIM) --top $(BENCH_TOP) --cache $(CHECKS_DIR)/power/cache $(addprefix -I,$(BENCH_INC)) \
-		$(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST) $(BENCH_FILES) -vcd $@.part \
+		$(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST) $(BENCH_NETLIST_FILES) -vcd $@.part \
 		+test=workload +period_ns=$(BENCH_PERIOD) > $(CHECKS_DIR)/power/workload.log 2>&1 \
 		|| (tail -n 5 $(CHECKS_DIR)/power/workload.log; echo "power: FAIL, the workload did not run on $(CHECK_NETLIST)"; exit 1)
 	grep -v '^- ' $(CHECKS_DIR)/power/workload.log | tail -n 1 | grep -qx 'BENCH PASS' \
