@@ -260,25 +260,40 @@ sign-off command still misses stands in its list of open items.
 Surviving mutants
 -----------------
 
-The last mutant check caught 27 of 30 and 17 of 20. The survivors and the
-tests that answer them:
+The mutant check of the sign-off run of commit 28ea962 caught 27 of 30 and
+18 of 20 in control logic. Each survivor was then written by hand into a
+copy of the RTL of that commit and run through the project's own bench
+(``make bench``, twelve runs, with the event probe bound):
 
 ======================================================= ==================================================
 Survivor                                                Answer
 ======================================================= ==================================================
-6, ``amo_clock_ctrl.sv:66``, ``queue_rst`` stuck at 0   the event probe fails when a regional gate is
-in ``reset_open``                                       closed at an edge of a core reset; not seen by the
-                                                        sign-off command, which does not bind the probe
-13, ``amo_completion.sv:113``, hold path of             changes only the completion macro's write data
-``fields_w0[8]`` inverted                               while its write enable is low, so no test sees it
-17, ``amo_clock_gate.sv:8``, test enable of the         the workload fails when a regional clock runs in
-ingress gate inverted                                   the idle window (probe builds only)
-101, ``amo_tracker.sv:668``, ``d2_enqueue`` stuck at 1  writes the next-slot entry of a list's tail early,
-                                                        which is rewritten before it is read; no test
-104, ``amo_ring.sv:267``, link copy launched without    moves only the time at which LINK_GATE_EN reaches
-waiting for the acknowledge                             the link shadow; no test
-108, ``amo_ring.sv:304``, link copy condition inverted  the testbench fails when ``tl_ready`` rises fewer
-                                                        than five ring_clk edges after the last reset pin
+6, ``amo_clock_ctrl.sv:66``, ``queue_rst`` stuck at 0   caught: ``test=reset_link`` fails on the probe's
+in ``reset_open``                                       check that every regional gate is open at each
+                                                        edge of a core reset (16 errors)
+13, ``amo_completion.sv:113``, hold path of             not caught by any run. The requester fields in
+``fields_w0[8]`` inverted                               ``fields_w0`` are read only in the cycle after
+                                                        they are taken from x2, so a bit that flips while
+                                                        they are held reaches no output. The probe now
+                                                        asserts that condition at every completion-queue
+                                                        write in every run; it holds on the design and on
+                                                        the mutant, and fails on a copy whose x2 stage
+                                                        never takes the fields
+17, ``amo_clock_gate.sv:8``, test enable of the         caught: ``test=workload`` fails on the probe's
+ingress gate inverted                                   count of regional clock edges in the idle window
+                                                        (1,600 edges of the ingress clock)
+101, ``amo_tracker.sv:668``, ``d2_enqueue`` stuck at 1  not caught by any run: the next-slot entry of a
+                                                        list's tail is written early and rewritten by
+                                                        the next enqueue before any pop reads it; no test
+                                                        and no assertion yet
+104, ``amo_ring.sv:267``, link copy launched without    not caught by any run: with ring_clk ten times
+waiting for the acknowledge                             slower than link_clk, every request toggle is
+                                                        seen on the link side before the next one; no
+                                                        test and no assertion yet
 ======================================================= ==================================================
 
-None of these was yet confirmed by a hand-mutated copy of the RTL.
+The sign-off command does not count the probe's catches: its mutant runs
+use flattened netlists that keep none of the names that the probe reads.
+So 6 and 17 stay survivors there. 13 has an assertion of the condition that
+hides it, not a test that catches it; 101 and 104 are answered by the
+reasoning above only.

@@ -15,6 +15,7 @@ module amo_event_probe (
   input logic [5:0]   header_slot,
   input logic         completion_write,
   input logic [191:0] completion_word,
+  input logic         fields_valid,
   input logic         d2_valid,
   input logic [5:0]   d2_slot,
   input logic         d2_alloc,
@@ -166,6 +167,17 @@ module amo_event_probe (
     end
   end
 
+  // The completion word's requester fields (attr, requester and tag) are read in the
+  // cycle after the completion unit takes them from its x2 stage through an open gate,
+  // so a completion-queue write never carries fields held over from an earlier cycle.
+  bit fields_taken;
+  always @(negedge core_clk) begin
+    if (model != null && model.armed && completion_write === 1'b1 && !fields_taken) begin
+      model.fail("completion-queue write whose requester fields were not taken from x2 in the cycle before");
+    end
+    fields_taken = (fields_valid === 1'b1) && (completion_open === 1'b1);
+  end
+
   // edges of the regional clocks (ingress, tracker, line buffer, completion)
   always @(posedge region_clock[0]) gated_edges[0]++;
   always @(posedge region_clock[1]) gated_edges[1]++;
@@ -188,6 +200,7 @@ bind sundowner_amo_tb amo_event_probe u_event_probe (
   .header_slot        (dut.iq_hdr_raddr),
   .completion_write   (dut.cq_wr_en),
   .completion_word    (dut.cq_wr_data),
+  .fields_valid       (dut.u_completion.valid_x2),
   .d2_valid           (dut.d2_valid),
   .d2_slot            (dut.d2_slot),
   .d2_alloc           (dut.u_tracker.d2_alloc),
