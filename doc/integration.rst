@@ -9,21 +9,20 @@ south-east edge. Ports, formats and protocols are defined in the interface
 of sundowner_amo). These notes give what the chip team needs to place, connect,
 power and time the block.
 
-Figures that come from the layout are those of the release database, the
-routed database of commit d7f0498 (RTL of commit 6578b55, tracker depth 24),
-and of the views that ``make views`` builds from it. Each table names the run
-that gave it. The power figures are still those of the routed netlist of
-commit 7994880 (runs record Sign-off at RTL freeze) and were not measured
-again on the release database. Figures that rest on the macros' typical-only
-views are estimates.
+Figures that come from the layout are those of the signed-off database,
+the routed database of commit 04c564f (RTL of commit 6578b55, tracker depth
+24), whose whole sign-off run ended SIGNOFF PASS (runs, record Closure: DRC,
+clock skew and the own checks), and of the views that ``make views`` built
+from it in the same clean checkout. Each table names the run that gave it.
+Figures that rest on the macros' typical-only views are estimates.
 
 Outline
 -------
 
 The block is a rectangle of 226.26 by 113.13 um (core 224.1 by 111.0 um) at
 tracker depth 24, with the south edge long. The outline has been fixed since RTL
-freeze. It holds 11 SRAM macros and 59,291 standard cells after routing
-(fillers and taps not counted), of which 4,620 are hold delay cells. The two
+freeze. It holds 11 SRAM macros and 59,221 standard cells after routing
+(fillers and taps not counted), of which 4,629 are hold delay cells. The two
 64x256 line-buffer macros are stacked at the east edge, and the nine 64x64
 macros stand in the west half. ``TRACKER_DEPTH`` is 24, and the ID register
 reports it.
@@ -82,16 +81,16 @@ cannot be read or disagrees with another:
   Liberty, and the pin file must place it where the LEF has it.
 * The model's longest and shortest clock-to-output, setup and hold at ten
   ports are compared with the routed block's own timing at the same corner
-  (table below). A difference above 5 ps fails. On the release database the
-  largest is 0.3 ps.
+  (table below). A difference above 5 ps fails. On the signed-off database
+  the largest is 0.3 ps.
 * KLayout reads the GDS. Its outline must be the LEF's, and every pin label
   must stand on its LEF pin, with a pin shape under every LEF pin shape.
 * The netlist, the slow SPEF and each mode's SDC are read alone in the layout
   tool with the kit's cells. No constraint may name an object that the
   netlist lacks, and the worst setup and hold slack at the slow corner must
   come within 1 ps of the routed database's under the same SDC. On the
-  release database both agree to 0.1 ps in each mode, at +46.3 ps of setup
-  and +27.2 ps of hold in ``func``.
+  signed-off database both agree to 0.1 ps in each mode, at +55.4 ps of
+  setup and +23.2 ps of hold in ``func``.
 
 The SDC views set the port budgets from the clock arrival at named port
 registers inside the block, and therefore serve timing of the netlist. A top
@@ -143,8 +142,8 @@ Eight R0 copies placed on a pitch of a whole multiple of 50 um (250 um
 across, for instance) all keep the analysed feed. The last column compares
 the straps of a copy at these offsets with those of an R0 copy, both taken
 against the bump pattern. The strap positions above come from the LEF that
-``make views`` writes from the release database, and they will change if the
-grid changes. The offsets depend only on the outline and the bump pattern.
+``make views`` writes from the signed-off database, and they will change if
+the grid changes. The offsets depend only on the outline and the bump pattern.
 
 Pins
 ----
@@ -198,7 +197,7 @@ channel needs. The Liberty view carries the setup of each of them.
 
 The read-back gives these figures at the pins, counted from the clock edge
 at the block's clock pin, with the clock's uncertainty included. They are
-the routed block's own figures in the read-back of the release database. A
+the routed block's own figures in the read-back of the signed-off database. A
 setup may be negative and a hold positive, because the capture flop is
 clocked after the pin. The Liberty models give the same figures within
 0.3 ps.
@@ -207,16 +206,16 @@ clocked after the pin. The Liberty models give the same figures within
 Pin                    Direction Slow: setup or longest   Fast: hold or shortest
                                  clock-to-output          clock-to-output
 ====================== ========= ======================== ========================
-``fab_own_valid``      out       517.4 ps                 259.4 ps
-``fab_wb_data[0]``     out       467.0 ps                 231.7 ps
-``fab_own_ready``      in        171.0 ps                 145.5 ps
-``fab_fill_data[0]``   in        -77.8 ps                 147.2 ps
-``tl_cpl_valid``       out       334.1 ps                 168.1 ps
-``tl_req_credit``      out       347.9 ps                 174.4 ps
-``tl_req_valid``       in        26.3 ps                  105.5 ps
-``tl_req_data[0]``     in        -39.7 ps                 111.3 ps
-``ring_out_valid``     out       224.8 ps                 104.1 ps
-``ring_in_valid``      in        332.6 ps                 23.8 ps
+``fab_own_valid``      out       539.9 ps                 267.4 ps
+``fab_wb_data[0]``     out       478.4 ps                 231.7 ps
+``fab_own_ready``      in        190.0 ps                 148.7 ps
+``fab_fill_data[0]``   in        -89.6 ps                 148.9 ps
+``tl_cpl_valid``       out       334.1 ps                 166.9 ps
+``tl_req_credit``      out       345.6 ps                 172.1 ps
+``tl_req_valid``       in        27.5 ps                  103.3 ps
+``tl_req_data[0]``     in        -37.7 ps                 108.8 ps
+``ring_out_valid``     out       223.5 ps                 103.7 ps
+``ring_in_valid``      in        332.0 ps                 24.1 ps
 ====================== ========= ======================== ========================
 
 A top that uses the Liberty views must propagate its clocks, because the
@@ -224,14 +223,16 @@ model's clock tree delay counts only then. It must also apply its 5% OCV
 derate to the block's cell, because the model's output arcs carry none.
 Without the derate the model's outputs come out 6 to 25 ps early on the
 longest path and 5 to 23 ps late on the shortest (the read-back of the
-release database run once without the derate), which hides that much of the
+release 1.0 database run once without the derate; not run again on the
+signed-off database), which hides that much of the
 neighbours' setup and hold.
 
 Supply
 ------
 
 VDD and VSS are the block's vertical M9 straps, which are its supply pins. M8
-carries the horizontal straps inside the block, and signals use M1 to M7 only.
+carries the horizontal straps inside the block, and signals use M2 to M7
+(M1 only inside the cells and in the vias down to their pins).
 The M9 straps cover 87% of the layer over the whole block, macros included.
 
 M9 is the kit's top metal, so within the block's footprint the processor's
@@ -253,15 +254,14 @@ exactly 2.0 and 1.2 mW
 limit                                 3%                 3%
 ===================================== ================== =========================
 
-The sign-off figures are those of an ``--only ir`` run on the release
-database, and the ir step of the whole sign-off run of commit d7f0498 reads
-the same. The worst VDD point is a 64x64 macro of the ingress queues, near
-(87, 43) um, and the worst VSS point a 64x64 macro of the completion queue at
-the west edge, near (5, 78) um. The project's drop check reads higher because it
+The sign-off figures are those of the ir step of the whole sign-off run of
+commit 04c564f. The worst VDD point is a 64x64 macro of the ingress queues,
+near (87, 43) um, and the worst VSS point a 64x64 macro of the completion
+queue at the west edge, near (5, 46) um. The project's drop check reads higher because it
 takes the platform's wire resistance per unit length, where the sign-off
 analysis takes the kit's resistance per square. In the project's checks
-after the whole sign-off run, on the activity of the release netlist, it
-passed with 2.96% on VSS.
+after that run, on the activity of its routed netlist, it passed with
+2.96% on VSS.
 
 The block's share of the drop is therefore 1.49% on VDD and 2.68% on VSS.
 Where the processor holds the whole on-die path to 3% a rail, 1.51% on VDD
@@ -285,57 +285,54 @@ every signal between them. In ``shift`` all three pins run at 100 MHz.
 
 To balance its own tree against the block, the top takes the arrival at the
 block's sinks after each clock pin. These figures come from the views step
-on the release database, rising edge with 5% OCV and extracted wires, with no
+on the signed-off database, rising edge with 5% OCV and extracted wires, with no
 driving cell at the pin:
 
 ========= ===== ============================ ============================ ============================
 Clock     Sinks Slow: earliest, mean, latest Typical                      Fast
 ========= ===== ============================ ============================ ============================
-core_clk  10043 249.9, 303.7, 333.3 ps       190.0, 230.4, 250.0 ps       155.9, 189.9, 203.0 ps
-link_clk  703   190.2, 234.6, 242.9 ps       142.5, 176.4, 184.4 ps       112.7, 144.6, 152.9 ps
-ring_clk  279   47.4, 120.0, 148.4 ps        36.6, 90.7, 112.4 ps         30.4, 74.3, 92.3 ps
+core_clk  10043 256.6, 313.1, 326.6 ps       192.2, 234.7, 247.4 ps       156.4, 191.1, 205.2 ps
+link_clk  703   189.5, 233.5, 240.2 ps       141.4, 174.7, 181.1 ps       113.3, 142.6, 149.3 ps
+ring_clk  279   47.7, 120.1, 148.6 ps        36.8, 90.6, 112.4 ps         30.5, 74.1, 92.3 ps
 ========= ===== ============================ ============================ ============================
 
 The sinks are the clock pins of flops and macros, a two-clock macro counting
 under both of its clocks. Each Liberty view also carries the clock tree delay
-of its clock pins (for core_clk at zero input slew, 263.0 to 317.4 ps at the
-slow corner and 164.1 to 193.4 ps at the fast one).
+of its clock pins (for core_clk, rising, at the first input slew of the table,
+270.1 to 311.0 ps at the slow corner and 164.7 to 195.4 ps at the fast one).
 
 The region table, which is the figure held against the limits, is measured
 with the driving buffer of the functional constraints (BUFx4) at the pin. It
-is the table that ``make views`` writes from the release database:
+is the table that ``make views`` writes from the signed-off database:
 
 ========= ======== ===== =========== ========= ========
 Clock     Region   Sinks Earliest ps Latest ps Skew ps
 ========= ======== ===== =========== ========= ========
-core_clk  INGRESS  313   278.9       343.6     64.7
-core_clk  TRACKER  5991  260.6       320.9     60.2
-core_clk  LINEBUF  3332  258.0       321.1     63.1
-core_clk  CPL      94    275.7       333.9     58.2
-core_clk  ungated  313   282.1       335.1     53.0
-core_clk  all      10043 258.0       343.6     85.6
-link_clk  all      703   211.3       267.1     55.8
+core_clk  INGRESS  313   268.3       331.5     63.2
+core_clk  TRACKER  5991  263.0       326.6     63.6
+core_clk  LINEBUF  3332  268.1       334.2     66.1
+core_clk  CPL      94    273.0       331.1     58.0
+core_clk  ungated  313   281.2       332.0     50.8
+core_clk  all      10043 263.0       334.2     71.2
+link_clk  all      703   210.5       264.2     53.7
 ========= ======== ===== =========== ========= ========
 
-core_clk meets the insertion limit and misses the skew limit by 5.6 ps.
-link_clk meets both. The same table measured with no driving cell at the pins
-(the region script run once on the release database with the constraints'
-driving cell lines taken out) reads the arrivals of the table above within
-0.1 ps, with 83.3 ps of core_clk skew. The buffer's slower edge adds 8 to
-10 ps of insertion and 2.3 ps of skew. The skew limit therefore misses at the
-top even where core_clk arrives with a sharp edge. The table's own file
+core_clk and link_clk meet both limits, each with more than 5 ps to spare.
+The branches were trimmed on the routed database (runs, record Clock trim
+on the routed database). With no driving cell at the pin, the core_clk
+sinks of the slow column above spread over 70.0 ps. The table's own file
 lists link_clk with 1,406 sinks, because its script counts each link_clk sink
 twice. The arrival figures are not affected.
 
 core_clk feeds four regional clock gates below a planned trunk, and 96.9% of
 its flops sit behind a gate (``check-gating`` on the routed netlist of the
-release database).
+signed-off database).
 
 Power
 -----
 
 Power is taken from the testbench's workload run (``+test=workload``) on the
-routed netlist of commit d7f0498, at the typical corner with extracted wires,
+routed netlist of commit 04c564f, at the typical corner with extracted wires,
 in the project's checks after the whole sign-off run. The run completes 1,458 requests, and the testbench marks its
 full-load window (2,920 to 5,505 ns) and its idle window (6,182 to 8,182 ns).
 
@@ -343,15 +340,16 @@ full-load window (2,920 to 5,505 ns) and its idle window (6,182 to 8,182 ns).
 Window                          Standard      Macros
                                 cells
 =============================== ============= ==========
-full load                       23.02 mW      ..
-idle                            2.16 mW       ..
-idle against full load          9.4%
+full load                       23.04 mW      ..
+idle                            2.14 mW       ..
+idle against full load          9.3%
 =============================== ============= ==========
 
 These are the figures of ``check-power`` on that netlist, whose limit of 15%
 applies to the standard cells. The macro columns were not taken on this netlist. The sign-off
 command's own power check on the same workload gives 63.3 mW for the whole
-block, 51.9 mW of it in the macros (runs record Release 1.0). The macro figures are the internal power of the macros' typical-only
+block (runs, record Closure: DRC, clock skew and the own checks), and
+51.9 mW of it in the macros in the run of release 1.0. The macro figures are the internal power of the macros' typical-only
 Liberty views and are estimates. The drop analysis replaces them with the specification's 14.8 mW.
 
 Resets
@@ -429,7 +427,7 @@ Scan
 ``scan_en``, ``scan_in[23:0]`` and ``scan_out[23:0]`` are on the north edge.
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, each chain lies in one
 clock domain, and no chain holds more than 500 flops. The lengths are those of
-the scan report of the release database:
+the scan report of the signed-off database:
 
 ========= ======================= ==============
 Clock     Chains                  Flops a chain
@@ -444,26 +442,16 @@ run at 100 MHz. The port registers are on the chains, so the block's outputs
 carry chain data while ``scan_en`` is 1, and the neighbours must ignore them
 then. The flops inside the reset synchronizers are on no chain.
 
-Not signed off
---------------
+Sign-off
+--------
 
-The block is not signed off. These items stand open on the release
-database, with the run that gave each figure:
-
-============================= ============================== ==========================
-Item                          Figure                         Run
-============================= ============================== ==========================
-core_clk skew                 85.6 ps against 80 ps, at      region table of
-                              343.6 ps of insertion          ``make views``
-DRC                           1 marker of V0.M1.AUX.3 at     sign-off drc, the whole
-                              (101.28, 85.45) um, drawn by   run of commit d7f0498
-                              the router's pin access where
-                              a 77 nm M1 shape covers a
-                              cell pin's V0, not fixed
-============================= ============================== ==========================
-
-The DRC deck runs on 56 of the die's 276 windows, so markers elsewhere are
-not seen. The sign-off ir check passes on both rails (section Supply).
+The block is signed off at commit 04c564f: its whole sign-off run ended
+SIGNOFF PASS and the project's own checks passed after it. No ``--release``
+run was made. The DRC deck runs on 56 of the die's 276 windows; two other
+draws of 56 passed alone, and rule V0.M1.AUX.3 passes over the whole die in
+the project's own check. The owned-line latency goal is missed when measured
+from the design's events (11 cycles against 10; the interface and the plan
+give the conditions under which the bound holds).
 
 These are not judged by the block:
 

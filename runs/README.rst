@@ -21,6 +21,9 @@ clean_rebuild             24    route     +37      +327     +4506    0     +7.1 
 signoff_rtl_freeze        24    sign-off  +53      ..       ..       0     +4.5     0        2       14,209
 ir_grid                   24    route     +46      +327     +4506    0     +7.7     0        0       ..
 release_1_0               24    sign-off  +60      ..       ..       0     +6.6     0        1       13,893
+clock_trim                24    route     +55      +327     +4502    0     +7.5     0        0       13,978
+closure_28ea962           24    sign-off  +68      ..       ..       0     +5.3     0        0       13,892
+closure_04c564f           24    sign-off  +68      ..       ..       0     +5.3     0        0       13,892
 ========================= ===== ========= ======== ======== ======== ===== ======== ======== ======= ========
 
 Rows from the clock tree on are timed with propagated clocks, hold at the
@@ -29,7 +32,8 @@ and the router's violations. The sign-off rows give the sign-off run's
 slack, the worst over all clocks at SS for setup and at FF for hold, and
 its rule deck's markers. The area is that of cells and macros.
 
-The routed layout of the release run, drawn by ``make runs/layout.png``:
+The routed layout of the signed-off run (commit 04c564f), drawn by
+``make runs/layout.png``:
 
 .. image:: layout.png
 
