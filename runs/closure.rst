@@ -95,6 +95,28 @@ The DRC deck was also run alone on the same database with two other draws
 of windows (``signoff run ... --only drc --seed 2`` and ``--seed 3``, each
 in a folder of its own): both passed, each on 56 windows.
 
+Self-test of the own checks
+---------------------------
+
+``make check-selftest`` then ran in the same clean checkout on the routed
+database, and each check failed on its bad input::
+
+    scan_shift: FAIL, 1 of 24 chains wrong
+    reset_x: FAIL, 15200 unknown control samples of 30400
+    gating: FAIL, 33.3% of 3 core_clk flops behind a regional gate, limit 85%
+    slvt: FAIL, 50.7% of 59221 cells are SLVT (30044), limit 28%
+    clock_regions: FAIL, core_clk insertion 428 ps skew 165 ps, ...
+    power: FAIL, idle cell power 100.7% of full load (23.116 of 22.966 mW), limit 15%, extracted
+    ir_drop: FAIL, VDD source at (4.680, 12.500) um lies on no M9 strap of VDD
+    v0_m1: FAIL, 6660 markers among 2639099 V0 shapes, first: ...
+
+The drop check failed there for the wrong cause: its bad input named straps
+of an earlier grid. Commit f40a952 puts its single source point a rail on
+present straps, and the check then failed on its limit, run alone on the
+same database::
+
+    ir_drop: FAIL, VDD 43.77% (306.4 mV), VSS 33.07% (231.5 mV), limit 3%
+
 Figures against release 1.0
 ---------------------------
 
