@@ -151,5 +151,7 @@ The lock check is not applicable in a clone outside the project's folder
 windows of 276 in the run, and two further draws of 56 each were run alone;
 windows that no draw took are not checked, apart from rule V0.M1.AUX.3,
 which the project's check reads over the whole die. The ``--release`` run
-was not made. ``make bench-sim`` (the four-state simulator on the RTL bench)
+was run afterwards on the same database in a checkout of commit 04c564f
+beside the locked limits, and ended ``SIGNOFF PASS sundowner_amo: 29
+passed`` (the lock compared, 74 minutes). ``make bench-sim`` (the four-state simulator on the RTL bench)
 was not run on this bench.
