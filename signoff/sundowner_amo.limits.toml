@@ -92,7 +92,9 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 3
 
-# throughput and latency of the workload run
+# throughput of the workload run; the owned-line latency bound is read
+# from the design's own events, which this bench can't observe, so the
+# project's own latency check holds it
 [[goal]]
 figure = "bench_owned_cycles_per_request"
 max = 2.0
@@ -100,10 +102,6 @@ max = 2.0
 [[goal]]
 figure = "bench_same_line_cycles_per_atomic"
 max = 1.0
-
-[[goal]]
-figure = "bench_owned_latency_cycles"
-max = 10
 
 [[goal]]
 figure = "bench_cold_rate_pct"
