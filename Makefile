@@ -9,8 +9,8 @@ JOBS ?= 8
 .PHONY: all ci ci-function ci-flow ci-equiv ci-early ci-floorplan
 
 include tools/tools.mk
--include tools/sim.mk tools/flow.mk tools/equiv.mk
--include tb/bench.mk model/model.mk flow/flow.mk scripts/checks.mk
+-include tools/sim.mk tools/flow.mk tools/equiv.mk tools/eco.mk
+-include tb/bench.mk model/model.mk flow/flow.mk eco/eco.mk scripts/checks.mk
 
 all: bench
 
