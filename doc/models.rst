@@ -239,6 +239,50 @@ These rules were forced by the models. The numbers are used by the testbench.
    after a new grant. This is a requirement on the fabric, and the testbench's
    fabric model must meet it.
 
+Issue model
+-----------
+
+``model/issue_latency.py`` checks the owned-line latency bound of the issue
+rules (plan, sections Serialization and waiters and Dispatch pacing and
+latency). It is a breadth-first search over every reachable state of one
+cycle-level abstraction, written in Python because the property is a count of
+cycles along a path, which a Murphi invariant would need a counter for in
+every request. It models:
+
+* header reads, the two headers of D1 and the request in D2, with the pacing
+  rule and a line write's second beat,
+* the last four issues on each half, which give the W0 writes and the X2
+  stage that a line write's second beat meets,
+* urgent heads, the wait in D2 for a kept half and for an urgent head, and
+  the order of issue,
+* other heads as a free choice in every cycle (any half, a line write, covered
+  or not), and a request in D2 that joins a list, allocates, or completes
+  there and takes the cycle's issue,
+* one tracked owned-line request at a time, never covered.
+
+It leaves out the causes outside the bound (fabric transfers, a full
+completion queue, snoops, misses waiting for an entry) and resets, and takes
+every request's line state as given by its route. ``make model-issue`` runs it
+with the urgent rules, which must give at most 10 cycles, and with the rules
+of release 1.1 and with a bound of 9, which must both fail:
+
+=========== ====== ======= ==================================================
+Rules       States Worst   Result
+=========== ====== ======= ==================================================
+urgent      42,121 10      pass
+heads_first ..     20      fails: a waiting head goes ahead of the request
+                           in D2 in every cycle (the search stops counting
+                           at 16 cycles in a wait)
+urgent, 9   42,121 10      fails, as it must
+=========== ====== ======= ==================================================
+
+The first version of the urgent rules let a request that completes in D2 as
+UNSUPPORTED or RETRY take the issue cycle of an urgent head, and the search
+found 13 cycles. Such a request now waits in D2 while an urgent head waits.
+A line write that completed with its lower beat reached 11 cycles when its
+upper beat had to go first, so a line write now completes with its first
+beat.
+
 Counterexamples
 ---------------
 
