@@ -15,10 +15,10 @@ MACRO_MODELS := $(sort $(wildcard macros/*.sv))
 
 -include tools/checks.mk
 
-.PHONY: checks check-selftest check-gating check-slvt check-clock check-power check-ir check-v0-m1
+.PHONY: checks check-selftest check-gating check-slvt check-clock check-power check-ir check-v0-m1 check-latency
 
 # outline and utilization are held by check-floorplan
-checks: check-scan check-reset-x check-gating check-slvt check-clock check-power check-ir check-v0-m1 check-floorplan
+checks: check-scan check-reset-x check-gating check-slvt check-clock check-power check-ir check-v0-m1 check-floorplan check-latency
 
 # run a script in OpenROAD and print its result line
 openroad_check = \
@@ -74,6 +74,22 @@ check-v0-m1:
 	if [ $$status -ne 0 ]; then echo "v0_m1: FAIL, the rule run stopped (exit $$status), see $(V0_OUT).log"; exit 1; fi; \
 	python3 scripts/v0_m1_result.py $(V0_OUT).log $(V0_OUT).lyrdb
 
+# Owned-line latency from the design's events: the workload run with the event
+# probe, on the patched sources of the database under check. The bound may be
+# lowered to see the check fail, never raised.
+LATENCY_COPY ?= $(ECO_SRC)
+LATENCY_BENCH_DIR ?= $(ECO_DIR)/bench
+LATENCY_BOUND ?= 10
+
+check-latency: $(LATENCY_COPY)/design.json
+	@mkdir -p $(CHECKS_DIR)/latency
+	@eval $(MAKE) --no-print-directory bench-build $(call eco_bench_vars,$(LATENCY_COPY),$(LATENCY_BENCH_DIR)) \
+		> $(CHECKS_DIR)/latency/$(CHECK_TAG)_build.log 2>&1 \
+		|| { echo "latency: FAIL, the bench did not build, see $(CHECKS_DIR)/latency/$(CHECK_TAG)_build.log"; exit 1; }
+	@$(LATENCY_BENCH_DIR)/obj/V$(BENCH_TOP) +test=workload +latency_bound=$(LATENCY_BOUND) +period_ns=$(BENCH_PERIOD) \
+		> $(CHECKS_DIR)/latency/$(CHECK_TAG).log 2>&1; \
+	python3 scripts/latency_result.py $(CHECKS_DIR)/latency/$(CHECK_TAG).log $(LATENCY_BOUND)
+
 # Kit cell models renamed for the L and SL libraries. The project's own ICG
 # model replaces the kit's. Flop outputs get 10 ps, because a flop behind a
 # clock gate sees its edge a few zero-time steps after an ungated one and
@@ -110,3 +126,4 @@ check-selftest: $(CHECK_NETLIST)
 	$(call expect_failure,check-power,POWER_LOG=tests/cases/power_busy_idle.log,power)
 	$(call expect_failure,check-ir,IR_BUMPS=tests/cases/ir_single_bump.toml,ir_drop)
 	$(call expect_failure,check-v0-m1,V0_WIDEN=1,v0_m1)
+	$(call expect_failure,check-latency,LATENCY_BOUND=9,latency)
