@@ -222,6 +222,107 @@ the sign-off command runs under ``make signoff``.
        snoop, a new atomic before the fill with the completion queue full, and
        six cold misses held at the ownership pins across the reset)
 
+Review of the issue order
+-------------------------
+
+The issue order of release 1.2 (plan, sections Serialization and waiters and
+Dispatch pacing and latency) was given, with the requirements, the plan and
+the interface alone, to one reviewer who had no part in it. It worked the
+full-load mix, same-line chains, snoops held on a locked line, fabric
+transfers waiting on a half, each reset in mid-traffic, two urgent heads and
+line writes cycle by cycle, partly on a small cycle model of its own. Its
+findings E1 to E9 and their state are below. Cases that it worked and found
+to hold: a same-address chain at one per cycle, a chain behind an urgent head
+or a fill, mixed owned load at 1.53 to 1.84 cycles a request, a fill or
+writeback read waiting on a kept half, a miss waiting for a FREE entry while
+urgent heads exist, a snoop held on another line, core and ring resets with an
+urgent head, and the completion of a line write with its upper beat first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 33 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - A head issues in the cycle in which the request in D2 fails, so its
+       write blocks the request once more after it becomes urgent (11 cycles).
+     - None needed in the design, which stops every other head while D2 holds
+       a request that can issue from D2, the failing cycle included. The plan
+       now says so.
+     - issue model (free heads in every cycle), ``make check-latency``
+   * - E2
+     - high
+     - A request read behind a line write that waits in D2 meets the line
+       write's forced second beat after its wait (11 cycles), on a reading in
+       which an atomic fails in D2 while an urgent line write keeps its half.
+     - None needed: a request that can issue from D2 waits there while any
+       half it needs is kept, so it cannot fail then. The issue model covers
+       line writes in D2, urgent line writes and forced beats and finds 10.
+     - issue model, ``make check-latency``, every bench run with the event
+       probe (``make eco-bench``)
+   * - E3
+     - high
+     - Read literally, only a later request that could issue waits on a kept
+       half, so four urgent heads can form on one half and a fifth request
+       takes 14 cycles.
+     - The design holds every request whose line lets it issue from D2,
+       whether its half is free or not. The plan now says so.
+     - issue model
+   * - E4
+     - medium
+     - A stream of owned-line atomics that all need one half runs at about
+       2.3 cycles a request, against the port's 2.0, because a request that
+       fails in D2 stops the header reads until it issues.
+     - Kept, as the price of the bound: letting the reads go on puts a second
+       urgent head on the half, which breaks the bound. The plan states the
+       rate. Mixed streams, which the goal measures, are not slowed.
+     - stress run (``make bench-stress``, figure
+       ``owned_one_half_cycles_per_request``)
+   * - E5
+     - high
+     - A snoop held on an urgent head's line keeps its half for the whole
+       answer, or for an ownership round trip after an invalidation, and holds
+       back requests to other lines that no exclusion covers. The bench showed
+       it too: an owned-line request to another line took 18 cycles in
+       ``+test=fabric_stress +seed=2 +lines=6``.
+     - An urgent head whose line gets a snoop held or an answer being read
+       loses its mark and its halves.
+     - ``+test=fabric_stress +seed=2 +lines=6`` and ``+test=snoop`` with the
+       event probe, ``make check-latency``
+   * - E6
+     - medium
+     - Whether a line has waiters is read after an issue in the same cycle,
+       so a line write behind a waiter that just issued becomes urgent (11
+       cycles).
+     - None needed: waiters are registered state and are read at the start of
+       the cycle. The plan now says so.
+     - issue model
+   * - E7
+     - medium
+     - A link reset between the beats of a line write could leave one half
+       written.
+     - Unchanged from release 1.1: the forced second beat is cleared only by
+       a core reset. The plan now says so.
+     - ``+test=reset_link``
+   * - E8
+     - medium
+     - The proof of the bound rests on a chapter and on release 1.1's rules
+       that the plan does not define, and the plan's figures still show 11.
+     - The plan names the model's section, states the old rules, and gives
+       the measured figures of release 1.2.
+     - issue model, runs record of release 1.2
+   * - E9
+     - low
+     - The state that a link reset clears, and the fields that an upper-beat
+       completion takes from X2, are not listed.
+     - Both are listed in the plan.
+     - ``+test=reset_link``, ``+test=ops`` (line writes)
+
 Later cases as they stand
 -------------------------
 

@@ -371,6 +371,25 @@ snoop and an operation on one line              table in section Snoops
 credit return and a reset of either side        section Resets
 =============================================== =====================================
 
+Latency
+-------
+
+An owned-line request is one that finds no older request to its line in the
+block when its header is read from the queue, and whose line the block holds.
+It completes, with its completion-queue write, at most 10 core cycles after
+that header read, 6 when nothing delays it. A line write counts from the read
+of its first beat, or from the cycle before the read of its second beat when
+that beat reaches the queue later, and completes with whichever beat the
+block performs first.
+The bound holds for every such request, whatever the other requests around it,
+except while one of these causes outside the block holds it back: a fill, a
+writeback or a snoop answer waiting for the line buffer, a completion queue
+that is full because completion credits are withheld, a snoop held on its line,
+or an older miss that waits for a tracker entry or for its line's eviction to
+leave. The header read itself waits while the block has requests that are
+ready but not yet performed, so the time in the queue before it is not bounded
+by the block.
+
 Register ring
 -------------
 

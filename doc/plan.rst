@@ -479,13 +479,40 @@ issue when:
   and
 * its read is covered, or no W0 write reaches its half in this cycle.
 
-Issue takes one operation a cycle. The heads of entries whose fill has just
-completed go first, then the other heads by entry number, then the request in
-D2 when its line has no waiters. Every waiting head is older than the request
-in D2, because dispatch pacing stops header reads while one waits. A chain of
-waiters on one line therefore issues one per cycle. The beats of a line write
-issue in consecutive cycles, in whichever order finds both halves free, and
-count as one issue, so a snoop taken between them waits for both.
+Issue takes one operation a cycle. A request in D2 whose line is OWNED, or
+BUSY with no snoop held or answer being read, and has no waiters at the start
+of the cycle can issue from D2. When it does not issue in its cycle there,
+it becomes its entry's head as any waiter does, and is marked urgent. An
+urgent head keeps its half, both halves for a line write, until it issues:
+
+* a later request that can issue from D2 and needs a kept half waits in D2,
+  whether or not its half is free, so each half has at most one urgent head,
+  and a kept line write is the only one,
+* a request in D2 that completes there as UNSUPPORTED or RETRY, and so takes
+  the cycle's issue, waits while any urgent head waits,
+* no other head issues while an urgent head waits or while D2 holds a request
+  that can issue from D2, including the cycle in which that request fails,
+* an urgent head goes ahead of everything else, the older of two first, and
+* an urgent head whose line gets a snoop held, or an answer being read, loses
+  its mark and its halves and waits as an ordinary head, so that the fabric
+  holds back only the requests to that line.
+
+After the urgent heads come the request in D2, the heads of entries whose
+fill has just completed, and then the other heads by entry number. Every
+waiting head is older than the request in D2, because dispatch pacing stops
+header reads while one waits. A chain of waiters on one line therefore issues
+one per cycle. The beats of a line write issue in consecutive cycles, in
+whichever order finds both halves free, and count as one issue, so a snoop
+taken between them waits for both. The second beat is forced in the cycle
+after the first and goes through a link reset, which does not clear it.
+A core reset clears the urgent marks with the rest of the tracker, and a
+link reset clears them with the waiters.
+
+A line write completes with the beat that issues first. When that is the
+upper beat, the completion takes the fields of beat 0 that the operand word
+holds (attr, requester and ``tag[7:4]``), which are read with the lower
+beat's operand a cycle later, from the X2 stage of the completion unit instead
+of W0.
 
 Every operation issues with a completion entry reserved. For a miss the head's
 entry is reserved when the entry is allocated, and the completed fill grants
@@ -582,37 +609,69 @@ edge after the writeback sequencer has taken the earlier answer.
 Dispatch pacing and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-D0 reads no header in a cycle after a head or the request in D2 was eligible
-to issue and was left waiting, unless the header is the second beat of a line
+D0 reads no header in a cycle after a head or the request in D2 was ready to
+issue and was left waiting, unless the header is the second beat of a line
 write. A request held back only for a fabric transfer does not stop the
-reads. Header reads therefore go only as fast as issue accepts requests, a
-request waits at most one cycle in D1 behind a request that waits in D2, and
+reads. Header reads therefore go only as fast as issue accepts requests, and
 no third request is read while the first two wait.
 
-========================================================= ======
-Term, for an owned-line request with no older request on  Cycles
-its line, reaching D1 with D2 empty
-========================================================= ======
-pipeline D0 to W0                                         6
-wait in D2 for a cycle with no W0 write to its half       up to 4
-worst case                                                10
-========================================================= ======
+An owned-line request has no older request on its line at its header read,
+and finds its line OWNED or BUSY in D2. A line write counts from the read of
+its first beat, or from the cycle before the read of its second beat when the
+transaction layer sends that beat later. The time from header read to
+completion-queue write is bounded by these terms:
 
-The wait in D2 reaches four cycles only behind operations on the same half
-issued in each of the four cycles before. The limit is 10 cycles. Four cases
-are outside this bound and are listed as weaknesses of the rule: a request
-read while the one ahead of it waits in D2 adds that wait, a head or the
-second beat of a line write picked ahead of it adds a cycle, a full
-completion queue holds it until an entry is free, and a fabric transfer
-waiting for its half holds it back until the transfer has had its cycle.
+============================================================ ======= ==========
+Term                                                         Single  Line write
+                                                                     beat
+============================================================ ======= ==========
+pipeline D0 to W0 with issue in D2 (a line write's first     6       7
+beat waits a cycle in D1 for its second)
+wait for the writes already issued to its half               up to 4 up to 3
+worst case                                                   10      10
+============================================================ ======= ==========
 
-The testbench asserts the bound in every run on each request that meets the
-conditions above. Under the full load of the workload a head picked ahead
-gives 11 cycles, one over the limit. The half-line port is oversubscribed
-when owned requests reach one half at one every two core cycles while fills,
-victim reads or snoop answers wait for the same macro. Each waiting transfer
-then takes a cycle from issue on that half, and the stress run
-(``make bench-stress``) measures the worst owned request in that case.
+A single-beat request waits at most four cycles, because every write issued
+to its half before it could issue lands within four cycles, and no new one
+is issued there until it issues: later requests on that half wait in D2,
+other heads wait, and it goes ahead of every candidate but an older urgent
+head on the other half, which has issued by then. A line write waits at most
+three, because a write lands in one half a cycle, so within four cycles one
+half is free in a cycle and the other in the next, and its completion goes
+with whichever beat issues first. A request that waits in D1 behind an older
+one loses no more, because the older request's wait comes from the same
+writes, and the rules above let no new write reach either half in between.
+The composition of these waits over every order of arrivals, halves, line
+writes, pacing and free heads is checked exhaustively by the issue model
+(Protocol models, section Issue model), which finds 10 cycles as the worst
+case. Under the rules of release 1.1, where a waiting head went ahead of the
+request in D2 and a line write completed with its lower beat, it finds no
+bound.
+
+A request that fails in D2 stops the header reads until it issues, and at
+most one urgent head waits on a half, so a stream that needs one half has
+little slack: 400 atomics to owned lines, all in half 0, run at 1.993 core
+cycles a request in the stress run, against the port's 2.0.
+
+The bound leaves out only causes outside the block, and the testbench
+asserts it on every request that meets none of them:
+
+* a fabric transfer waiting for a half, which holds back every operation on
+  that half until the transfer has had its cycle,
+* a completion queue without a free entry, because the transaction layer
+  withholds completion credits,
+* a snoop held on the request's line, and
+* a miss ahead of it in D2 that waits for a FREE entry or for its line to
+  leave the writeback table, which the fabric's round trip sets.
+
+The project's latency check runs the workload with the event probe and fails
+on any owned-line request over 10 cycles in the full-load phase or on any
+firing of the assertion. The half-line port is oversubscribed when owned
+requests reach one half at one every two core cycles while fills, victim
+reads or snoop answers wait for the same macro. Each waiting transfer then
+takes a cycle from issue on that half, and the stress run (``make
+bench-stress``) measures the worst owned-line request in that case, with
+requests that joined a cold miss left out.
 
 Eviction, retry and unsupported requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -676,7 +735,7 @@ stream to owned lines in one half therefore runs at no more than one request
 every two core cycles, and a mixed stream over both halves at no less. Header,
 operand and completion-queue ports take one access a request, and the link
 brings 1.25 beats a core cycle, so none of them limits this rate. The rate
-holds while no fabric transfer waits. The workload measures 1.724 cycles a
+holds while no fabric transfer waits. The workload measures 1.597 cycles a
 request on a mixed stream.
 
 Same line. A chain of waiters on one line issues one per cycle, its reads are
@@ -1047,35 +1106,43 @@ Sign-off figures
 
 The limits stand in the specification's limits file and are not changed by the
 design. The testbench's workload run (``+test=workload``) prints these lines.
-The measured column is the run on the RTL of commit be1ad83 at depth 24.
+The measured column is the run on the RTL of release 1.2 (the patched copy)
+at depth 24, with the event probe bound.
 
-============================= ============================================ =========== ========
-FIGURE line                   Meaning                                      Goal        Measured
-============================= ============================================ =========== ========
-owned_cycles_per_request      core cycles per completed request over at    at most 2.0 1.724
-                              least 1,000 requests to owned lines of mixed
-                              addresses, operations and halves, with no
-                              fabric traffic
-same_line_cycles_per_atomic   core cycles between consecutive              at most 1.0 1.000
-                              completion-queue writes in a burst of at
-                              least 16 waiting atomics to one address
-owned_latency_cycles          the largest port latency of isolated         at most 10  6.8
-                              owned-line requests, less the shortest port
-                              latency of an unsupported request, plus 6
-                              (an estimate, in every build)
-owned_latency_events_cycles   the largest time from the header read to the none        11
-                              completion-queue write over the owned-line
-                              requests of the full-load phase, from the
-                              design's events (``make bench`` only)
-cold_rate_pct                 single-beat atomics to cold lines with dirty at least 85 85.1
-                              victims completed a cycle, times the fabric
-                              model's round trip of 120 core cycles, over
-                              ``TRACKER_DEPTH``, in percent, over the last
-                              four times ``TRACKER_DEPTH`` of five times
-                              ``TRACKER_DEPTH`` requests
-cold_stream_rate_pct          the same over the whole cold stream, from    none        78.5
-                              the first ownership request
-============================= ============================================ =========== ========
+===================================== ======================================== =========== ========
+FIGURE line                           Meaning                                  Goal        Measured
+===================================== ======================================== =========== ========
+owned_cycles_per_request              core cycles per completed request over   at most 2.0 1.597
+                                      at least 1,000 requests to owned lines
+                                      of mixed addresses, operations and
+                                      halves, with no fabric traffic
+same_line_cycles_per_atomic           core cycles between consecutive          at most 1.0 1.000
+                                      completion-queue writes in a burst of at
+                                      least 16 waiting atomics to one address
+owned_latency_events_cycles           the largest time from the header read to at most 10  10
+                                      the completion-queue write over the      (own
+                                      owned-line requests with no older        check)
+                                      request on their line in the full-load
+                                      phase, from the design's events (``make
+                                      check-latency``)
+isolated_owned_port_estimate_cycles   the largest port latency of isolated     none        6.8
+                                      owned-line requests, less the shortest
+                                      port latency of an unsupported request,
+                                      plus 6 (an estimate from the ports, in
+                                      every build, not the bound)
+cold_rate_pct                         single-beat atomics to cold lines with   at least 85 85.1
+                                      dirty victims completed a cycle, times
+                                      the fabric model's round trip of 120
+                                      core cycles, over ``TRACKER_DEPTH``, in
+                                      percent, over the last four times
+                                      ``TRACKER_DEPTH`` of five times
+                                      ``TRACKER_DEPTH`` requests
+cold_stream_rate_pct                  the same over the whole cold stream,     none        78.5
+                                      from the first ownership request
+===================================== ======================================== =========== ========
+
+Release 1.1 measured 1.724 cycles a request and 11 cycles of owned-line
+latency in the full-load phase.
 
 The fabric model's round trip runs from the transfer of an ownership request to
 the transfer of its first fill beat. The second beat follows in the next cycle.
@@ -1100,6 +1167,9 @@ Target                  Check
 ``check-scan``          scan shift simulation through every chain
 ``check-reset-x``       four-state simulation in which no control output is
                         unknown after reset
+``check-latency``       owned-line latency from the design's events in the
+                        full-load phase of the workload (at most 10 cycles),
+                        and the bound's assertion in that run
 ======================= ======================================================
 
 ``make checks`` runs them all. The power and clock figures rest on the macros'

@@ -22,7 +22,7 @@ diff -ruN a/tb/amo_event_probe.sv b/tb/amo_event_probe.sv
    } request_t;
  
    bit [23:0] slot_id [64];
-@@ -92,9 +96,14 @@
+@@ -92,10 +96,16 @@
        lines_open.delete();
      end
  
@@ -32,13 +32,16 @@ diff -ruN a/tb/amo_event_probe.sv b/tb/amo_event_probe.sv
 +    // transaction layer may leave a gap between the beats
      if (header_read === 1'b1 && ingress_open === 1'b1) begin
        id = slot_id[header_slot];
-+      if (open_request.exists(id) && open_request[id].halves == 2'b11 && open_request[id].d2 < 0 && cycle > open_request[id].read + 1) begin
-+        open_request[id].read = cycle - 1;
-+      end
-       if (!open_request.exists(id)) begin
+-      if (!open_request.exists(id)) begin
++      if (open_request.exists(id)) begin
++        if (open_request[id].halves == 2'b11 && open_request[id].d2 < 0 && cycle > open_request[id].read + 1) begin
++          open_request[id].read = cycle - 1;
++        end
++      end else begin
          request.read = cycle;
          request.d2 = -1;
-@@ -104,8 +113,9 @@
+         request.issue = -1;
+@@ -104,8 +114,9 @@
          request.older = lines_open.exists(request.line) && lines_open[request.line] > 0;
          request.allocated = 0;
          request.transfer = 0;
@@ -49,7 +52,7 @@ diff -ruN a/tb/amo_event_probe.sv b/tb/amo_event_probe.sv
          open_request[id] = request;
          if (lines_open.exists(request.line)) lines_open[request.line]++;
          else lines_open[request.line] = 1;
-@@ -126,12 +136,16 @@
+@@ -126,12 +137,16 @@
        if (open_request.exists(id) && open_request[id].issue < 0) open_request[id].issue = cycle;
      end
  
@@ -69,7 +72,7 @@ diff -ruN a/tb/amo_event_probe.sv b/tb/amo_event_probe.sv
        end
      end
  
-@@ -143,15 +157,16 @@
+@@ -143,15 +158,16 @@
          latency = int'(cycle - request.read);
          event_latency[id] = latency;
          event_owned[id] = (completion_word[165:164] == 2'd0) && !request.allocated;
@@ -91,7 +94,7 @@ diff -ruN a/tb/amo_event_probe.sv b/tb/amo_event_probe.sv
          end
          if (bounded) begin
            bounded_requests++;
-@@ -209,6 +224,9 @@
+@@ -209,6 +225,9 @@
    .issue_slot         (dut.u_issue.chosen_slot),
    .transfer_wait      (dut.xfer_wait),
    .completion_free    (dut.cpl_avail_one),
