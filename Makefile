@@ -3,10 +3,11 @@
 BUILD := build
 TOP := sundowner_amo
 CONFIG := signoff/$(TOP).toml
+ECO_CONFIG := signoff/$(TOP)_eco1.toml
 JOBS ?= 8
 
 .DEFAULT_GOAL := all
-.PHONY: all ci ci-function ci-flow ci-equiv ci-early ci-floorplan
+.PHONY: all ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-eco
 
 include tools/tools.mk
 -include tools/sim.mk tools/flow.mk tools/equiv.mk tools/eco.mk
@@ -28,3 +29,7 @@ ci-equiv: equiv
 ci-early: early
 
 ci-floorplan: check-floorplan check-floorplan-test
+
+# release 1.2, the ECO: its patched sources against the lock, design and bench checks
+ci-eco: eco-src
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench -j 4 --out $(BUILD)/ci/eco
