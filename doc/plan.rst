@@ -662,7 +662,13 @@ asserts it on every request that meets none of them:
   withholds completion credits,
 * a snoop held on the request's line, and
 * a miss ahead of it in D2 that waits for a FREE entry or for its line to
-  leave the writeback table, which the fabric's round trip sets.
+  leave the writeback table, which the fabric's round trip sets, or for the
+  new ownership request of a line that a snoop took from its waiters, and
+* any of these holding back a request that was read before it and had not
+  issued at its header read.
+
+A snoop answered on the request's line counts as held until its answer has
+been read.
 
 The project's latency check runs the workload with the event probe and fails
 on any owned-line request over 10 cycles in the full-load phase or on any

@@ -1,17 +1,19 @@
 diff -ruN a/tb/amo_event_probe.sv b/tb/amo_event_probe.sv
 --- a/tb/amo_event_probe.sv
 +++ b/tb/amo_event_probe.sv
-@@ -24,6 +24,9 @@
+@@ -24,6 +24,11 @@
    input logic [5:0]   issue_slot,
    input logic [1:0]   transfer_wait,
    input logic         completion_free,
 +  input logic         snoop_held,
 +  input logic [45:0]  snoop_line,
++  input logic         answer_held,
++  input logic [45:0]  answer_line,
 +  input logic         d2_stalled,
    input logic         region_reset,
    input logic [3:0]   region_enable,
    input logic [3:0]   region_clock
-@@ -39,8 +42,9 @@
+@@ -39,8 +44,9 @@
      bit older;
      bit allocated;
      bit transfer;
@@ -22,7 +24,7 @@ diff -ruN a/tb/amo_event_probe.sv b/tb/amo_event_probe.sv
    } request_t;
  
    bit [23:0] slot_id [64];
-@@ -92,10 +96,16 @@
+@@ -92,10 +98,16 @@
        lines_open.delete();
      end
  
@@ -41,7 +43,7 @@ diff -ruN a/tb/amo_event_probe.sv b/tb/amo_event_probe.sv
          request.read = cycle;
          request.d2 = -1;
          request.issue = -1;
-@@ -104,8 +114,9 @@
+@@ -104,8 +116,17 @@
          request.older = lines_open.exists(request.line) && lines_open[request.line] > 0;
          request.allocated = 0;
          request.transfer = 0;
@@ -49,18 +51,26 @@ diff -ruN a/tb/amo_event_probe.sv b/tb/amo_event_probe.sv
          request.full = 0;
 +        request.snooped = 0;
 +        request.stalled = 0;
++        // a request read behind one that a cause outside the bound held back inherits it
++        foreach (open_request[key]) begin
++          if (open_request[key].issue < 0) begin
++            if (open_request[key].transfer) request.transfer = 1;
++            if (open_request[key].full) request.full = 1;
++            if (open_request[key].stalled) request.stalled = 1;
++          end
++        end
          open_request[id] = request;
          if (lines_open.exists(request.line)) lines_open[request.line]++;
          else lines_open[request.line] = 1;
-@@ -126,12 +137,16 @@
+@@ -126,12 +147,17 @@
        if (open_request.exists(id) && open_request[id].issue < 0) open_request[id].issue = cycle;
      end
  
 -    // what holds back a request that has not issued
 +    // causes outside the bound that held back a request before its issue: a fabric
-+    // transfer waiting for either half, a full completion queue, a snoop held on its
-+    // line, and d2 waiting for a tracker entry, for a line on its way out or for the
-+    // new ownership request of a line that a snoop took from its waiters
++    // transfer waiting for either half, a full completion queue, a snoop held or
++    // answered on its line, and d2 waiting for a tracker entry, for a line on its way
++    // out or for the new ownership request of a line that a snoop took from its waiters
      foreach (open_request[key]) begin
        if (open_request[key].issue == cycle || open_request[key].issue < 0) begin
 -        if ((transfer_wait & open_request[key].halves) != 2'b00) open_request[key].transfer = 1;
@@ -68,11 +78,12 @@ diff -ruN a/tb/amo_event_probe.sv b/tb/amo_event_probe.sv
          if (completion_free !== 1'b1) open_request[key].full = 1;
 -        if (open_request[key].d2 >= 0 && open_request[key].issue < 0 && issue_valid === 1'b1) open_request[key].behind = 1;
 +        if (snoop_held === 1'b1 && snoop_line == open_request[key].line) open_request[key].snooped = 1;
++        if (answer_held === 1'b1 && answer_line == open_request[key].line) open_request[key].snooped = 1;
 +        if (d2_stalled === 1'b1) open_request[key].stalled = 1;
        end
      end
  
-@@ -143,15 +158,16 @@
+@@ -143,15 +169,16 @@
          latency = int'(cycle - request.read);
          event_latency[id] = latency;
          event_owned[id] = (completion_word[165:164] == 2'd0) && !request.allocated;
@@ -94,12 +105,14 @@ diff -ruN a/tb/amo_event_probe.sv b/tb/amo_event_probe.sv
          end
          if (bounded) begin
            bounded_requests++;
-@@ -209,6 +225,9 @@
+@@ -209,6 +236,11 @@
    .issue_slot         (dut.u_issue.chosen_slot),
    .transfer_wait      (dut.xfer_wait),
    .completion_free    (dut.cpl_avail_one),
 +  .snoop_held         (dut.u_tracker.snoop_valid),
 +  .snoop_line         (dut.u_tracker.snoop_line),
++  .answer_held        (dut.u_tracker.answer_active),
++  .answer_line        (dut.u_tracker.line[dut.u_tracker.answer_entry]),
 +  .d2_stalled         (dut.u_tracker.d2_wait_free || (dut.d2_valid && (dut.u_tracker.d2_hit_evicting || dut.u_tracker.d2_in_table || dut.u_tracker.rerequest_reserve))),
    .region_reset       (dut.core_port_rst || dut.core_queue_rst),
    .region_enable      ({dut.u_clock_ctrl.u_gate_cpl.enable, dut.u_clock_ctrl.u_gate_linebuf.enable,
