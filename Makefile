@@ -11,7 +11,7 @@ JOBS ?= 8
 
 include tools/tools.mk
 -include tools/sim.mk tools/flow.mk tools/equiv.mk tools/eco.mk
--include tb/bench.mk model/model.mk flow/flow.mk eco/eco.mk scripts/checks.mk
+-include tb/bench.mk model/model.mk flow/flow.mk eco/eco.mk scripts/checks.mk tests/proofs/proofs.mk
 
 all: bench
 

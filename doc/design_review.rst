@@ -278,9 +278,9 @@ urgent head, and the completion of a line write with its upper beat first.
      - A stream of owned-line atomics that all need one half runs at about
        2.3 cycles a request, against the port's 2.0, because a request that
        fails in D2 stops the header reads until it issues.
-     - Kept, as the price of the bound: letting the reads go on puts a second
-       urgent head on the half, which breaks the bound. The plan states the
-       rate. Mixed streams, which the goal measures, are not slowed.
+     - Not seen in the design: 400 atomics to 8 owned lines, all in half 0,
+       run at 1.993 cycles a request. The plan gives that figure and the
+       reason the stream has little slack.
      - stress run (``make bench-stress``, figure
        ``owned_one_half_cycles_per_request``)
    * - E5
@@ -372,29 +372,46 @@ Survivor                                                Answer
 6, ``amo_clock_ctrl.sv:66``, ``queue_rst`` stuck at 0   caught: ``test=reset_link`` fails on the probe's
 in ``reset_open``                                       check that every regional gate is open at each
                                                         edge of a core reset (16 errors)
-13, ``amo_completion.sv:113``, hold path of             not caught by any run. The requester fields in
-``fields_w0[8]`` inverted                               ``fields_w0`` are read only in the cycle after
-                                                        they are taken from x2, so a bit that flips while
-                                                        they are held reaches no output. The probe now
-                                                        asserts that condition at every completion-queue
-                                                        write in every run; it holds on the design and on
-                                                        the mutant, and fails on a copy whose x2 stage
-                                                        never takes the fields
+13, ``amo_completion.sv:113``, hold path of             proved equivalent for release 1.2 where the unit
+``fields_w0[8]`` inverted                               is driven by the issue unit: a miter of
+                                                        ``amo_issue`` feeding the completion unit and its
+                                                        mutant on one clock, every output compared, holds
+                                                        by PDR (``make mutant-proofs``, task pipeline,
+                                                        5 s). At the completion unit's own ports it is
+                                                        not equivalent (task ports fails at step 1),
+                                                        because a free ``w0_cpl_valid`` can write a held
+                                                        word. The proof assumes that the tracker and
+                                                        completion regional gates open on the same edges
+                                                        while an operation is in flight, which only the
+                                                        probe checks, in simulation. Each task fails on a
+                                                        copy whose load path is inverted (tasks load and
+                                                        pipeline_load)
 17, ``amo_clock_gate.sv:8``, test enable of the         caught: ``test=workload`` fails on the probe's
 ingress gate inverted                                   count of regional clock edges in the idle window
                                                         (1,600 edges of the ingress clock)
-101, ``amo_tracker.sv:668``, ``d2_enqueue`` stuck at 1  not caught by any run: the next-slot entry of a
-                                                        list's tail is written early and rewritten by
-                                                        the next enqueue before any pop reads it; no test
-                                                        and no assertion yet
-104, ``amo_ring.sv:267``, link copy launched without    not caught by any run: with ring_clk ten times
-waiting for the acknowledge                             slower than link_clk, every request toggle is
-                                                        seen on the link side before the next one; no
-                                                        test and no assertion yet
+101, ``amo_tracker.sv:668``, ``d2_enqueue`` stuck at 1  open. A miter of the tracker and its mutant with
+(line 700 in release 1.2)                               free inputs fails by bounded model checking at
+                                                        step 4 (``make mutant-proofs``, task enqueue,
+                                                        expected to fail): a next-slot entry written for a
+                                                        request that waits on a list without joining it is
+                                                        read by a later refill of another list. That needs
+                                                        one ingress slot in two lists at once, which the
+                                                        design never makes, so the mutant differs at the
+                                                        tracker's ports and no proof at that level can
+                                                        hold. No constrained proof and no test were made
+104, ``amo_ring.sv:267``, link copy launched without    caught in release 1.2 by ``test=ring``: a phase at
+waiting for the acknowledge                             ring_clk periods of 1.0, 0.5 and 0.25 ns against
+                                                        link_clk at 1.0 ns, and with link_clk slowed to
+                                                        2.0 ns, writes CONTROL in every ring cycle while
+                                                        the link side is reset, and requires tl_ready
+                                                        within 1,000 ns. The mutant fails at the three
+                                                        even ratios (3 errors); at equal periods every
+                                                        toggle is still seen
 ======================================================= ==================================================
 
 The sign-off command does not count the probe's catches: its mutant runs
 use flattened netlists that keep none of the names that the probe reads.
-So 6 and 17 stay survivors there. 13 has an assertion of the condition that
-hides it, not a test that catches it; 101 and 104 are answered by the
-reasoning above only.
+So 6 and 17 stay survivors there. The mutant check of release 1.2 draws its
+mutants from the patched RTL, so its numbers need not name the same
+statements. The ring phase runs ring_clk outside its specified 100 MHz, to
+test the crossing's handshake at other ratios.

@@ -1,0 +1,38 @@
+# miters of a unit of the patched copy against a mutant of it, each with its expected result
+
+PROOF_DIR := $(BUILD)/proofs
+
+# unit:task:expected. The load rows are bad inputs; the other FAIL rows show where a
+# mutant differs at a unit's own ports
+PROOF_CASES := \
+  completion:ports:FAIL \
+  completion:written:FAIL \
+  completion:hold:PASS \
+  completion:load:FAIL \
+  completion:pipeline:PASS \
+  completion:pipeline_load:FAIL \
+  tracker:enqueue:FAIL
+
+.PHONY: mutant-proofs
+mutant-proofs: eco-src
+	@rm -rf $(PROOF_DIR) && mkdir -p $(PROOF_DIR)
+	@for unit in completion tracker; do \
+	  mkdir -p $(PROOF_DIR)/$$unit; \
+	  cp $(ECO_SRC)/rtl/amo_pkg.sv $(ECO_SRC)/rtl/amo_issue.sv $(ECO_SRC)/rtl/amo_$$unit.sv tests/proofs/$$unit.sby $(PROOF_DIR)/$$unit/ || exit 1; \
+	  cp $(wildcard tests/proofs/*_miter.sv) $(PROOF_DIR)/$$unit/; \
+	  for patch in tests/proofs/$${unit}_*.patch; do \
+	    cp $(ECO_SRC)/rtl/amo_$$unit.sv $(PROOF_DIR)/$$unit/$$(basename $$patch .patch).sv; \
+	    patch -s --no-backup-if-mismatch $(PROOF_DIR)/$$unit/$$(basename $$patch .patch).sv < $$patch || exit 1; \
+	  done; \
+	done
+	@status=0; \
+	for case in $(PROOF_CASES); do \
+	  unit=$${case%%:*}; rest=$${case#*:}; task=$${rest%%:*}; expected=$${rest#*:}; \
+	  begin=$$(date +%s); \
+	  (cd $(PROOF_DIR)/$$unit && sby -f $$unit.sby $$task > $$task.log 2>&1); \
+	  result=$$(cut -d' ' -f1 $(PROOF_DIR)/$$unit/$${unit}_$$task/status 2>/dev/null); \
+	  [ -n "$$result" ] || result=ERROR; \
+	  printf '%-12s %-16s %-8s expected %-5s %4d s\n' $$unit $$task $$result $$expected $$(( $$(date +%s) - begin )); \
+	  [ "$$result" = "$$expected" ] || status=1; \
+	done; \
+	exit $$status
