@@ -48,8 +48,10 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb $(PNR_DIR)/gds_inputs.sha
 		-rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd 'empty=fake(ram|regfile).*' -rd out=$@ > $(PNR_DIR)/6_final_gds.log 2>&1 || (tail $(PNR_DIR)/6_final_gds.log; exit 1)
 	grep '^merge:' $(PNR_DIR)/6_final_gds.log
 
-# hand-off views of the routed block; the region table is handed off with
-# whatever it shows, and a missing table stops the rule
+# hand-off views of the routed block, release 1.2's unless VIEW_PNR names
+# release 1.1's layout folder; the region table is handed off with whatever it
+# shows, and a missing table stops the rule
+VIEW_PNR ?= $(ECO1_PNR)
 VIEW_DIR := $(BUILD)/views
 VIEW_WORK := $(BUILD)/views_work
 VIEW_CORNERS := slow typical fast
@@ -59,12 +61,12 @@ VIEW_THREADS ?= 4
 VIEW_PORTS := fab_own_valid:core_clk fab_wb_data[0]:core_clk fab_own_ready:core_clk fab_fill_data[0]:core_clk \
 	tl_cpl_valid:link_clk tl_req_credit:link_clk tl_req_valid:link_clk tl_req_data[0]:link_clk \
 	ring_out_valid:ring_clk ring_in_valid:ring_clk
-VIEW_ENV = FLOW_ROOT=$(CURDIR) FLOW_OUT=$(abspath $(PNR_DIR)) VIEW_OUT=$(abspath $(VIEW_DIR)) VIEW_WORK=$(abspath $(VIEW_WORK)) \
+VIEW_ENV = FLOW_ROOT=$(CURDIR) FLOW_OUT=$(abspath $(VIEW_PNR)) VIEW_OUT=$(abspath $(VIEW_DIR)) VIEW_WORK=$(abspath $(VIEW_WORK)) \
 	VIEW_THREADS=$(VIEW_THREADS) VIEW_PORTS='$(VIEW_PORTS)'
 
 .PHONY: views views-readback views-readback-test
 
-views: $(PNR_DIR)/6_final.gds
+views: $(VIEW_PNR)/6_final.gds
 	rm -rf $(VIEW_DIR) $(VIEW_WORK) && mkdir -p $(VIEW_DIR) $(VIEW_WORK)
 	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEW_WORK)/func_undriven.sdc
 	for corner in $(VIEW_CORNERS); do \
@@ -73,11 +75,11 @@ views: $(PNR_DIR)/6_final.gds
 	for mode in func shift; do \
 		$(VIEW_ENV) VIEW_MODE=$$mode $(PNR) -exit flow/sundowner_amo/views_sdc.tcl > $(VIEW_WORK)/$$mode.log 2>&1 || { tail $(VIEW_WORK)/$$mode.log; exit 1; }; \
 	done
-	cp $(PNR_DIR)/6_final.gds $(VIEW_DIR)/$(TOP).gds
-	cp $(PNR_DIR)/6_final.v $(VIEW_DIR)/$(TOP).v
+	cp $(VIEW_PNR)/6_final.gds $(VIEW_DIR)/$(TOP).gds
+	cp $(VIEW_PNR)/6_final.v $(VIEW_DIR)/$(TOP).v
 	cp flow/sundowner_amo/pin_order.tcl $(VIEW_DIR)/$(TOP).pin_order.tcl
 	rm -f $(BUILD)/checks/clock_regions/routed.rst
-	-$(MAKE) --no-print-directory check-clock CLOCK_DEF=$(PNR_DIR)/6_final.def CHECK_SPEF=$(VIEW_DIR)/$(TOP)_slow.spef \
+	-$(MAKE) --no-print-directory check-clock CLOCK_DEF=$(VIEW_PNR)/6_final.def CHECK_SPEF=$(VIEW_DIR)/$(TOP)_slow.spef \
 		CLOCK_NOTE="routed design" CHECK_TAG=routed
 	cp $(BUILD)/checks/clock_regions/routed.rst $(VIEW_DIR)/$(TOP).clock_regions.rst
 	$(MAKE) --no-print-directory views-readback
@@ -143,13 +145,19 @@ views-readback-test:
 bumps: $(PNR_DIR)/6_final.def
 	python3 flow/lib/bump_sites.py $< 50 16 > signoff/$(TOP).bumps.toml
 
-# the whole level from its sources to GDS, the sign-off run, and the
-# project's own checks on the routed design
+# The whole level from its sources: release 1.1 to its routed database, the
+# ECO on it, release 1.2's sign-off run and the project's own checks on the
+# ECO's database. SIGNOFF_PNR=build/pnr SIGNOFF_CONFIG=signoff/sundowner_amo.toml
+# LATENCY_COPY=build/eco1/frozen_rtl LATENCY_BENCH_DIR=build/eco1/frozen_bench
+# signs off release 1.1 the same way.
+SIGNOFF_PNR ?= $(ECO1_PNR)
+SIGNOFF_CONFIG ?= $(ECO_CONFIG)
 .PHONY: signoff bumps
-signoff: $(PNR_DIR)/6_final.gds bumps
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1; status=$$?; tail -n 40 $(BUILD)/signoff.log; \
-	$(MAKE) --no-print-directory -k checks CHECK_NETLIST=$(PNR_DIR)/6_final.v CHECK_DEF=$(PNR_DIR)/6_final.def \
-		CLOCK_DEF=$(PNR_DIR)/6_final.def CHECK_SPEF=$(PNR_DIR)/6_final.spef CLOCK_NOTE="routed design" CHECK_TAG=routed \
+signoff: $(SIGNOFF_PNR)/6_final.gds bumps
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1; status=$$?; tail -n 40 $(BUILD)/signoff.log; \
+	$(MAKE) --no-print-directory -k checks CHECK_NETLIST=$(SIGNOFF_PNR)/6_final.v CHECK_DEF=$(SIGNOFF_PNR)/6_final.def \
+		CLOCK_DEF=$(SIGNOFF_PNR)/6_final.def CHECK_SPEF=$(SIGNOFF_PNR)/6_final.spef CLOCK_NOTE="routed design" CHECK_TAG=routed \
+		IR_DEF=$(SIGNOFF_PNR)/6_final.def IR_SPEF=$(SIGNOFF_PNR)/6_final.spef V0_GDS=$(SIGNOFF_PNR)/6_final.gds \
 		|| status=1; exit $$status
 
 # the routed layout, small enough to commit
