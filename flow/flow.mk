@@ -169,19 +169,20 @@ $(PNR_DIR)/6_final.png: $(PNR_DIR)/6_final.gds scripts/picture.tcl
 # and the trunk, and KLayout draws them, because highlights are lost when
 # OpenROAD saves an image without its window.
 LAYOUT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef,$(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef,$(PLATFORM)/lef/fakeregfile_64x64.lef,$(PLATFORM)/lef/fakeram7_64x256.lef
+LAYOUT_PNR ?= $(ECO1_PNR)
 .PHONY: layout-picture
-layout-picture: $(PNR_DIR)/layout.png
-$(PNR_DIR)/layout.png: $(PNR_DIR)/6_final.odb scripts/layout_picture.tcl scripts/layout_picture.py
-	DEF=$(PNR_DIR)/6_final.def MARKS=$(PNR_DIR)/layout_marks.txt $(OPENROAD) -exit -no_init scripts/layout_picture.tcl \
-		> $(PNR_DIR)/layout_picture.log 2>&1 || (tail $(PNR_DIR)/layout_picture.log; exit 1)
-	klayout -zz -r scripts/layout_picture.py -rd def_file=$(PNR_DIR)/6_final.def -rd lefs=$(LAYOUT_LEFS) \
-		-rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd marks=$(PNR_DIR)/layout_marks.txt -rd out=$@ -rd width=1000 \
-		>> $(PNR_DIR)/layout_picture.log 2>&1 || (tail $(PNR_DIR)/layout_picture.log; exit 1)
-	grep '^picture:' $(PNR_DIR)/layout_picture.log
+layout-picture: $(LAYOUT_PNR)/layout.png
+$(LAYOUT_PNR)/layout.png: $(LAYOUT_PNR)/6_final.odb scripts/layout_picture.tcl scripts/layout_picture.py
+	DEF=$(LAYOUT_PNR)/6_final.def MARKS=$(LAYOUT_PNR)/layout_marks.txt $(OPENROAD) -exit -no_init scripts/layout_picture.tcl \
+		> $(LAYOUT_PNR)/layout_picture.log 2>&1 || (tail $(LAYOUT_PNR)/layout_picture.log; exit 1)
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(LAYOUT_PNR)/6_final.def -rd lefs=$(LAYOUT_LEFS) \
+		-rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd marks=$(LAYOUT_PNR)/layout_marks.txt -rd out=$@ -rd width=1000 \
+		>> $(LAYOUT_PNR)/layout_picture.log 2>&1 || (tail $(LAYOUT_PNR)/layout_picture.log; exit 1)
+	grep '^picture:' $(LAYOUT_PNR)/layout_picture.log
 	test $$(stat -c %s $@) -lt 400000
 
 # the committed copy of the README's picture
-runs/layout.png: $(PNR_DIR)/layout.png
+runs/layout.png: $(LAYOUT_PNR)/layout.png
 	cp $< $@
 
 # the committed picture, made small
