@@ -55,7 +55,12 @@ for {set round 1} {$round <= 2 && ($setup < $setup_margin || $hold < $hold_goal 
     set locked [lock_placed $free]
     set before [cell_names]
     repair_design
-    if {$setup < $setup_margin} { repair_timing -setup -setup_margin $setup_margin }
+    # the patch's paths miss by far, so area is spent more freely than the
+    # repair's default: at 30 the routed miss went from -960 to -688 ps
+    if {$setup < $setup_margin} {
+        set_opt_config -area_per_period 30
+        repair_timing -setup -setup_margin $setup_margin
+    }
     if {$hold < $hold_goal} {
         unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
         repair_timing -hold -hold_margin $hold_margin
