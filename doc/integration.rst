@@ -16,6 +16,61 @@ clock skew and the own checks), and of the views that ``make views`` built
 from it in the same clean checkout. Each table names the run that gave it.
 Figures that rest on the macros' typical-only views are estimates.
 
+Release 1.2
+-----------
+
+Release 1.2 is a functional ECO of the routed database of release 1.1: the
+issue order that bounds the owned-line latency (plan, section Dispatch pacing
+and latency), copied into the routed block with every release cell in place.
+It is **not signed off**: its func mode misses setup at the slow corner (runs,
+record Release 1.2 sign-off). The views of both releases were built by ``make
+views`` in this checkout (``VIEW_PNR=build/pnr`` for release 1.1), each from
+its own routed database and read back. For the top:
+
+* Pins are unchanged. The LEF pins and their shapes are identical, the
+  outline and the pin order too, as the sign-off's frozen check also found.
+* The timing models move by a few picoseconds at most ports. The ports that
+  the read-back compares, with the model's figure of release 1.1, then of
+  release 1.2 (ps):
+
+  ================ ================================ ====== ====== ====== ======
+  Port             Arc                              Slow   Slow   Fast   Fast
+                                                    1.1    1.2    1.1    1.2
+  ================ ================================ ====== ====== ====== ======
+  fab_own_valid    clock-to-output from core_clk    540.1  543.9  309.5  311.7
+  fab_wb_data[0]   clock-to-output from core_clk    478.7  480.2  270.3  271.4
+  fab_own_ready    setup before core_clk            190.1  215.4  107.8  120.9
+  fab_own_ready    hold after core_clk              227.9  223.1  148.7  149.4
+  fab_fill_data[0] hold after core_clk              222.5  224.0  148.9  150.0
+  tl_cpl_valid     clock-to-output from link_clk    334.3  358.2  190.5  202.6
+  tl_cpl_valid     shortest output from link_clk    284.7  304.1  166.8  177.1
+  tl_req_valid     hold after link_clk              155.9  134.1  103.3   92.1
+  tl_req_credit    clock-to-output from link_clk    345.9  346.0  196.0  196.0
+  ring_out_valid   clock-to-output from ring_clk    223.8  222.5  120.2  119.6
+  ring_in_valid    hold after ring_clk               22.3   22.3   24.1   24.1
+  ================ ================================ ====== ====== ====== ======
+
+  The largest moves are at ``fab_own_ready`` (+25.3 ps setup at slow),
+  ``tl_cpl_valid`` (+23.9 ps clock-to-output at slow) and ``tl_req_valid``
+  (21.8 ps less hold at slow). The top's budgets must be checked again
+  against the views of release 1.2.
+
+* Clock arrival at the sinks of each clock pin, slow corner (ps):
+
+  ========= ============= ============= ===================== =====================
+  Clock     Sinks 1.1     Sinks 1.2     Earliest, mean,       Earliest, mean,
+                                        latest 1.1            latest 1.2
+  ========= ============= ============= ===================== =====================
+  core_clk  10,043        10,072        256.6, 313.1, 326.6   259.3, 315.8, 328.7
+  link_clk  703           703           189.5, 233.5, 240.2   189.6, 233.6, 240.4
+  ring_clk  279           279           47.7, 120.1, 148.6    47.7, 120.1, 148.7
+  ========= ============= ============= ===================== =====================
+
+  The 29 new core_clk sinks are the ECO's registers on existing leaves of the
+  tracker's and issue unit's gated clocks, and are not in a scan chain (their
+  scan enables are tied low). At the fast corner core_clk's latest arrival
+  moves from 205.2 to 206.5 ps.
+
 Outline
 -------
 

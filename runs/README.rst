@@ -24,6 +24,7 @@ release_1_0               24    sign-off  +60      ..       ..       0     +6.6 
 clock_trim                24    route     +55      +327     +4502    0     +7.5     0        0       13,978
 closure_28ea962           24    sign-off  +68      ..       ..       0     +5.3     0        0       13,892
 closure_04c564f           24    sign-off  +68      ..       ..       0     +5.3     0        0       13,892
+release_1_2               24    sign-off  -704     ..       ..       -400k +7.8     0        0       14,184
 ========================= ===== ========= ======== ======== ======== ===== ======== ======== ======= ========
 
 Rows from the clock tree on are timed with propagated clocks, hold at the
@@ -32,8 +33,8 @@ and the router's violations. The sign-off rows give the sign-off run's
 slack, the worst over all clocks at SS for setup and at FF for hold, and
 its rule deck's markers. The area is that of cells and macros.
 
-The routed layout of the signed-off run (commit 04c564f), drawn by
-``make runs/layout.png``:
+The routed layout of release 1.2 (the ECO's database of commit 34002da),
+drawn by ``make runs/layout.png``:
 
 .. image:: layout.png
 
