@@ -21,10 +21,11 @@ eco1: $(ECO1_PNR)/6_final.gds
 	grep -h '^eco1:' $(ECO1_PNR)/patch.log $(ECO1_PNR)/7_1_patch.log $(ECO1_PNR)/7_2_route.log $(ECO1_PNR)/7_3_repair.log $(ECO1_PNR)/6_final.log
 
 # synthesis of the patched sources, with the script and options of the release
-$(ECO1_SYNTH)/inputs.sha: FORCE
+# the copy's content decides, so a change to the bench alone synthesizes nothing
+$(ECO1_SYNTH)/inputs.sha: FORCE | $(ECO1_SRC)/design.json
 	$(call digest,$(ECO1_RTL) constraints/func.sdc tools/synth.tcl,$(TRACKER_DEPTH))
 
-$(ECO1_SYNTH)/$(TOP).v: $(ECO1_SRC)/design.json $(ECO1_SYNTH)/inputs.sha
+$(ECO1_SYNTH)/$(TOP).v: $(ECO1_SYNTH)/inputs.sha | $(ECO1_SRC)/design.json
 	mkdir -p $(ECO1_SYNTH)
 	$(SYNTH) --run-record $(ECO1_SYNTH)/record.json tools/synth.tcl $(TOP) $(TRACKER_DEPTH) $(ECO1_SYNTH) constraints/func.sdc $(ECO1_RTL) \
 		> $(ECO1_SYNTH)/synth.log 2>&1 || (tail -20 $(ECO1_SYNTH)/synth.log; exit 1)
@@ -47,7 +48,7 @@ $(ECO1_PNR)/patch.txt: $(ECO1_SYNTH)/$(TOP).v $(ECO1_PNR)/match_inputs.sha
 	grep '^eco1:' $(ECO1_PNR)/patch.log
 
 # layout steps, each from the last one's database
-ECO1_LAYOUT = $(FLOW_LIBRARY) $(FLOW_HOOKS) constraints/func.sdc constraints/shift.sdc constraints/scan_chains.tcl flow/sundowner_amo/eco1_lib.tcl
+ECO1_LAYOUT = $(FLOW_LIBRARY) $(FLOW_HOOKS) tools/hooks/eco_effort.tcl constraints/func.sdc constraints/shift.sdc constraints/scan_chains.tcl flow/sundowner_amo/eco1_lib.tcl
 $(ECO1_PNR)/%_inputs.sha: FORCE
 	$(call digest,$(ECO1_LAYOUT) flow/sundowner_amo/eco1_$*.tcl)
 

@@ -5,7 +5,8 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SYNTH_DIR := $(BUILD)/synth
 PNR_DIR := $(BUILD)/pnr
 FLOW_LIBRARY := $(wildcard flow/lib/*.tcl) flow/sundowner_amo/setup.tcl
-FLOW_HOOKS := $(wildcard tools/hooks/*.tcl)
+# the release flow's hook; the ECO adds its own in eco.mk
+FLOW_HOOKS := tools/hooks/route_layers.tcl
 LAYOUT_ENV := FLOW_ROOT=$(CURDIR) FLOW_OUT=$(CURDIR)/$(PNR_DIR) FLOW_NETLIST=$(CURDIR)/$(SYNTH_DIR)/$(TOP).v FLOW_HOOKS=$(CURDIR)/tools/hooks
 
 # a constraint that names nothing, or does nothing, stops the flow
