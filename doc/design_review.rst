@@ -407,11 +407,35 @@ waiting for the acknowledge                             ring_clk periods of 1.0,
                                                         within 1,000 ns. The mutant fails at the three
                                                         even ratios (3 errors); at equal periods every
                                                         toggle is still seen
+97 of release 1.2, ``amo_tracker.sv:728``, the          caught by ``test=reset_link``: a phase puts a cold
+allocation's condition inverted in the netlist's        miss into every tracker entry while the fabric
+multiplexer that enables the link reset's FREE          takes no ownership request, resets the link and
+branch of entry 5                                       compares STATUS with the entries that the fabric
+                                                        holds, first from an empty tracker and then with
+                                                        other entries taken first. The mutant keeps entry
+                                                        5 PENDING with no request, so STATUS reads one
+                                                        entry more (6 errors, the first in round 0) and a
+                                                        later request to its line never completes. The
+                                                        check reads only the ports, so it also fails
+                                                        without the probe
+101 of release 1.2, ``amo_tracker.sv:333``, the         caught by ``test=same_line`` with the probe: a
+line-write case of ``d2_urgent_wait`` stuck at 0        phase queues up to four requests on one half, then
+                                                        one that meets their writes and waits as an
+                                                        urgent head, and behind it a line write, a request
+                                                        for the other half or one for its own half. With
+                                                        the urgent head on the upper half the mutant
+                                                        issues the line write first, and the head takes 11
+                                                        cycles from its header read (1 error).
+                                                        ``test=reset_link`` and ``test=reset_all`` also
+                                                        fail on it in the simulator, by chance of their
+                                                        traffic. The change shows at the ports only as
+                                                        timing, so no equivalence proof can hold, and the
+                                                        sign-off command still counts it as a survivor
 ======================================================= ==================================================
 
 The sign-off command does not count the probe's catches: its mutant runs
 use flattened netlists that keep none of the names that the probe reads.
-So 6 and 17 stay survivors there. The mutant check of release 1.2 draws its
-mutants from the patched RTL, so its numbers need not name the same
-statements. The ring phase runs ring_clk outside its specified 100 MHz, to
+So 6 and 17 stay survivors there, and so does 101 of release 1.2. The
+mutant check of release 1.2 draws its mutants from the patched RTL, so its
+numbers need not name the same statements. The ring phase runs ring_clk outside its specified 100 MHz, to
 test the crossing's handshake at other ratios.
