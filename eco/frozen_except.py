@@ -37,8 +37,9 @@ if text.count(begin) != 1 or text.count(end) != 1:
     sys.exit("frozen_except: the configuration lacks its marker comments")
 
 
+# names keep the layout's escapes, so they go in literal strings
 def quoted(items):
-    return "".join(f'  "{name}",\n' for name in items)
+    return "".join(f"  '{name}',\n" for name in items)
 
 
 block = (begin + f"# {len(removed)} release cells that the patch swept, {len(added)} registers that it added\n"

@@ -30,19 +30,19 @@ report_stage 6_final
 # exceptions of the frozen comparison, with their reasons
 set channel [open $::env(FLOW_OUT)/frozen_except.txt w]
 foreach {file reason} [list removed_cells.txt "release gate swept, its loads moved to the patch's logic" \
-        added_cells.txt "register added by the patch, on the nearest leaf of its clock"] {
+        added_cells.txt "register added by the patch, on the nearest leaf of its clock" \
+        repair_cells.txt "register added by the patch, on the nearest leaf of its clock"] {
     set input [open $::env(FLOW_OUT)/$file]
     foreach line [split [string trim [read $input]] "\n"] {
         lassign [split $line " "] name master
-        if {$file eq "added_cells.txt" && ![regexp {^(SDF|DFF)} $master]} continue
+        if {$file ne "removed_cells.txt" && ![regexp {^(SDF|DFF)} $master]} continue
         puts $channel "$name\t$master\t$reason"
     }
     close $input
 }
 close $channel
 set block [ord::get_db_block]
-set added [llength [split [string trim [read [set input [open $::env(FLOW_OUT)/added_cells.txt]]]] "\n"]]
-close $input
+set added [dict size [read_added [list $::env(FLOW_OUT)/added_cells.txt $::env(FLOW_OUT)/repair_cells.txt]]]
 set removed [llength [split [string trim [read [set input [open $::env(FLOW_OUT)/removed_cells.txt]]]] "\n"]]
 close $input
 puts "eco1: final, $added cells added, $removed removed, [file size $::env(FLOW_OUT)/frozen_except.txt] bytes of frozen exceptions"

@@ -87,6 +87,11 @@ proc logical_source {net} {
     return [list $inverted none]
 }
 
+proc db_name {name} {
+    if {[string first "\\" $name] >= 0} { return $name }
+    return [string map {"\[" "\\\[" "\]" "\\\]"} $name]
+}
+
 proc touch {net} {
     if {$net ne "NULL"} { dict set ::touched [$net getName] 1 }
 }
@@ -168,8 +173,12 @@ foreach line $patch {
         cell {
             set master [$db findMaster [lindex $words 2]]
             if {$master eq "NULL"} { error "eco1: no cell [lindex $words 2]" }
-            lappend added [odb::dbInst_create $block $master [lindex $words 1]]
-            lappend added_names [lindex $words 1]
+            # brackets in a name stand escaped in the database, as the
+            # release's own register names do, so that written views and
+            # parasitics name the cell as one name and not as a bus bit
+            set name [db_name [lindex $words 1]]
+            lappend added [odb::dbInst_create $block $master $name]
+            lappend added_names $name
         }
         connect {
             set inst [$block findInst [lindex $words 1]]
@@ -282,8 +291,41 @@ set locked [lock_placed $added]
 estimate_parasitics -placement
 set before [cell_names]
 repair_design
+# Setup is repaired here, on the placement's wires, where the new cells can
+# still be sized, buffered and rebuilt freely: repaired only once routed, the
+# patch's paths missed by over half the period and the repair recovered
+# 166 ps. The repair packs its cells around the tracker, whose routes then
+# overflowed (58,500 router violations), so the new cells are spread again
+# by congestion, with the release still locked, and repaired a second time
+# in place.
+flow_hook eco_effort
+repair_timing -setup -setup_margin 20
+puts [format "eco1: placement, setup %.1f ps at slow after repair" [worst_slack max]]
+set fresh {}
+foreach name [concat $added_names [lmap inst [new_cells $before] {$inst getName}]] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { lappend fresh $inst }
+}
+unlock $locked
+clear_dont_touch_release
+set_dont_touch_release $fresh
+set locked [lock_placed $fresh]
+global_placement -incremental -routability_driven -density 0.6
+detailed_placement
+estimate_parasitics -placement
+puts [format "eco1: spread by congestion, setup %.1f ps at slow" [worst_slack max]]
+repair_timing -setup -setup_margin 20 -skip_cell_moves
+puts [format "eco1: placement, setup %.1f ps at slow after the second repair" [worst_slack max]]
 set repaired [new_cells $before]
-foreach inst $repaired { foreach iterm [$inst getITerms] { touch [$iterm getNet] } }
+# repair may rebuild copied gates: the added list keeps the cells that remain
+set kept {}
+foreach name $added_names {
+    if {[$block findInst $name] ne "NULL"} { lappend kept $name }
+}
+set added_names $kept
+set added {}
+foreach name $added_names { lappend added [$block findInst $name] }
+foreach inst [concat $added $repaired] { foreach iterm [$inst getITerms] { touch [$iterm getNet] } }
 detailed_placement
 unlock $locked
 clear_dont_touch_release

@@ -97,7 +97,9 @@ for {set round 1} {$round <= 2 && ($setup < $setup_margin || $hold < $hold_goal 
     puts [format "eco1: round %d, setup %.1f ps at slow, hold %.1f ps at fast, %d limit violations" $round $setup $hold $limits]
 }
 
-set channel [open $::env(FLOW_OUT)/added_cells.txt a]
+# the repair's cells in a list of its own, so that a second run of this
+# stage starts from the patch's list unchanged
+set channel [open $::env(FLOW_OUT)/repair_cells.txt w]
 foreach name $repaired_names {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} { puts $channel "$name [[$inst getMaster] getName]" }
