@@ -37,23 +37,24 @@ its own routed database and read back. For the top:
   Port             Arc                              Slow   Slow   Fast   Fast
                                                     1.1    1.2    1.1    1.2
   ================ ================================ ====== ====== ====== ======
-  fab_own_valid    clock-to-output from core_clk    540.1  543.9  309.5  311.7
-  fab_wb_data[0]   clock-to-output from core_clk    478.7  480.2  270.3  271.4
-  fab_own_ready    setup before core_clk            190.1  215.4  107.8  120.9
-  fab_own_ready    hold after core_clk              227.9  223.1  148.7  149.4
-  fab_fill_data[0] hold after core_clk              222.5  224.0  148.9  150.0
-  tl_cpl_valid     clock-to-output from link_clk    334.3  358.2  190.5  202.6
-  tl_cpl_valid     shortest output from link_clk    284.7  304.1  166.8  177.1
+  fab_own_valid    clock-to-output from core_clk    540.1  550.1  309.5  315.0
+  fab_wb_data[0]   clock-to-output from core_clk    478.7  481.4  270.3  272.2
+  fab_own_ready    setup before core_clk            190.1  226.4  107.8  126.8
+  fab_own_ready    hold after core_clk              227.9  199.4  148.7  134.8
+  fab_fill_data[0] hold after core_clk              222.5  225.3  148.9  150.8
+  tl_cpl_valid     clock-to-output from link_clk    334.3  357.2  190.5  202.2
+  tl_cpl_valid     shortest output from link_clk    284.7  303.4  166.8  176.8
   tl_req_valid     hold after link_clk              155.9  134.1  103.3   92.1
   tl_req_credit    clock-to-output from link_clk    345.9  346.0  196.0  196.0
-  ring_out_valid   clock-to-output from ring_clk    223.8  222.5  120.2  119.6
-  ring_in_valid    hold after ring_clk               22.3   22.3   24.1   24.1
+  ring_out_valid   clock-to-output from ring_clk    223.8  223.7  120.2  120.2
+  ring_in_valid    hold after ring_clk               22.3   22.4   24.1   24.2
   ================ ================================ ====== ====== ====== ======
 
-  The largest moves are at ``fab_own_ready`` (+25.3 ps setup at slow),
-  ``tl_cpl_valid`` (+23.9 ps clock-to-output at slow) and ``tl_req_valid``
-  (21.8 ps less hold at slow). The top's budgets must be checked again
-  against the views of release 1.2.
+  The largest moves are at ``fab_own_ready`` (+36.3 ps setup and 28.5 ps
+  less hold at slow), ``tl_cpl_valid`` (+22.9 ps clock-to-output at slow)
+  and ``tl_req_valid`` (21.8 ps less hold at slow). The release 1.2 figures
+  are those of the ECO's database of commit 007b384. The top's budgets must
+  be checked again against the views of release 1.2.
 
 * Clock arrival at the sinks of each clock pin, slow corner (ps):
 
@@ -61,9 +62,9 @@ its own routed database and read back. For the top:
   Clock     Sinks 1.1     Sinks 1.2     Earliest, mean,       Earliest, mean,
                                         latest 1.1            latest 1.2
   ========= ============= ============= ===================== =====================
-  core_clk  10,043        10,072        256.6, 313.1, 326.6   259.3, 315.8, 328.7
+  core_clk  10,043        10,072        256.6, 313.1, 326.6   259.8, 316.8, 331.6
   link_clk  703           703           189.5, 233.5, 240.2   189.6, 233.6, 240.4
-  ring_clk  279           279           47.7, 120.1, 148.6    47.7, 120.1, 148.7
+  ring_clk  279           279           47.7, 120.1, 148.6    47.8, 120.2, 148.7
   ========= ============= ============= ===================== =====================
 
   The 29 new core_clk sinks are the ECO's registers on existing leaves of the

@@ -25,6 +25,7 @@ clock_trim                24    route     +55      +327     +4502    0     +7.5 
 closure_28ea962           24    sign-off  +68      ..       ..       0     +5.3     0        0       13,892
 closure_04c564f           24    sign-off  +68      ..       ..       0     +5.3     0        0       13,892
 release_1_2               24    sign-off  -704     ..       ..       -400k +7.8     0        0       14,184
+eco_setup_repair          24    route     -147     ..       ..       ..    +11.6    0        0       ..
 ========================= ===== ========= ======== ======== ======== ===== ======== ======== ======= ========
 
 Rows from the clock tree on are timed with propagated clocks, hold at the
@@ -33,7 +34,7 @@ and the router's violations. The sign-off rows give the sign-off run's
 slack, the worst over all clocks at SS for setup and at FF for hold, and
 its rule deck's markers. The area is that of cells and macros.
 
-The routed layout of release 1.2 (the ECO's database of commit 34002da),
+The routed layout of release 1.2 (the ECO's database of commit 007b384),
 drawn by ``make runs/layout.png``:
 
 .. image:: layout.png

@@ -70,3 +70,38 @@ Not run: the project's own checks on the ECO's database (``make checks``),
 ``make check-selftest`` as a whole, a clean-checkout ``make signoff``, and a
 release run. The latency check was run on both sources (10 and 11 cycles) and
 on a bound lowered to 9, where it fails.
+
+Partial run on the repaired ECO
+-------------------------------
+
+After the setup repair before routing (runs record Release 1.2: setup repair
+before routing), the ECO's database of commit 007b384 was checked by a
+partial sign-off run in the working checkout (``signoff run
+signoff/sundowner_amo_eco1.toml --only
+frozen,parasitics,corners,slack,electrical,power,ir -j 8``)::
+
+    PASS  frozen       7 of 7 items passed, 440 s
+    FAIL  parasitics   3 of 4 items passed, 582 s
+            fail pending/*: nothing fails under the pending row sundowner_amo_eco1:parasitics: remove the row
+    PASS  electrical   13 of 13 items passed, 582 s
+            fail setup/func/SS: -0.10587 ns (at least 0), u_tracker.head_kind[3][1]$_DFFE_PP_/QN to u_line_buffer.u_half0.u_macro/addr_in[5]; 66 of 23251 endpoints miss, by 1.92 ns in all
+    PASS  corners      11 of 11 items passed, 586 s
+
+The new cells' escaped names cured the parasitics, and their pending row was
+removed. Setup at SS misses by 105.9 ps at 66 endpoints, against 704.0 ps at
+791 before, and stays in ``signoff/pending``. The frozen check passes with
+the added registers' names in the layout's escaped form.
+
+Mutants 97 and 101 now have catching phases in the ``reset_link`` and
+``same_line`` runs (design review, section Surviving mutants). Both runs pass
+on the patched copy in the simulator and in the sign-off bench's Verilator
+build. The mutant check itself was not run again.
+
+The views were rebuilt from this database and read back (``make views
+views-readback``, within 0.3 ps at 10 ports at each corner), and the
+integration notes give their figures.
+
+Not run on this database: the sign-off command's other checks (bench,
+mutants, coverage, equivalence, DRC, LVS and the rest), a whole sign-off run,
+a clean-checkout ``make signoff``, the project's own checks on the ECO's
+database, and a release run.
