@@ -88,12 +88,16 @@ frozen,parasitics,corners,slack,electrical,power,ir -j 8``)::
     PASS  corners      11 of 11 items passed, 586 s
     FAIL  power        5 of 6 items passed, 1341 s
             fail pending/*: nothing fails under the pending row sundowner_amo_eco1:power: remove the row
+    FAIL  ir           2 of 3 items passed, 1980 s
+            fail pending/*: nothing fails under the pending row sundowner_amo_eco1:ir: remove the row
+    figures: power_mw=63.208 period_ns=1.25 setup_slack_ns=-0.10587 hold_slack_ns=0.006755
 
-The power check passed all its own items as well (``FAIL power 5 of 6 items
-passed``, whose one failure is again the pending row to remove). The new
-cells' escaped names cured the parasitics and the power run, and their
-pending rows were removed. Setup at SS misses by 105.9 ps at 66 endpoints, against 704.0 ps at
-791 before, and stays in ``signoff/pending``. The frozen check passes with
+The power and drop checks passed all their own items as well (each
+``FAIL`` above is only the pending row to remove), and hold at FF reads
++6.8 ps, above the ECO's 5 ps. The new
+cells' escaped names cured the parasitics, power and drop runs, and their
+pending rows were removed. Setup at SS misses by 105.9 ps at 66 endpoints,
+against 704.0 ps at 791 before, and stays in ``signoff/pending``. The frozen check passes with
 the added registers' names in the layout's escaped form.
 
 Mutants 97 and 101 now have catching phases in the ``reset_link`` and
