@@ -48,7 +48,7 @@ $(ECO1_PNR)/patch.txt: $(ECO1_SYNTH)/$(TOP).v $(ECO1_PNR)/match_inputs.sha
 	grep '^eco1:' $(ECO1_PNR)/patch.log
 
 # layout steps, each from the last one's database
-ECO1_LAYOUT = $(FLOW_LIBRARY) $(FLOW_HOOKS) tools/hooks/eco_effort.tcl constraints/func.sdc constraints/shift.sdc constraints/scan_chains.tcl flow/sundowner_amo/eco1_lib.tcl
+ECO1_LAYOUT = $(FLOW_LIBRARY) $(FLOW_HOOKS) tools/hooks/eco_effort.tcl tools/hooks/estimate_rules.tcl tools/hooks/eco_routed_repair.tcl constraints/func.sdc constraints/shift.sdc constraints/scan_chains.tcl flow/sundowner_amo/eco1_lib.tcl
 $(ECO1_PNR)/%_inputs.sha: FORCE
 	$(call digest,$(ECO1_LAYOUT) flow/sundowner_amo/eco1_$*.tcl)
 
