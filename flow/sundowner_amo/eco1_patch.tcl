@@ -11,6 +11,10 @@ read_db $::env(ECO_BASE)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_ROOT)/constraints/func.sdc
 source $platform/setRC.tcl
+# Estimates of the placement follow the kit's extraction rules where the
+# layout tool can: on the platform's values alone the patch read +21 ps on
+# the placement's wires and -178 ps once routed and extracted.
+flow_hook estimate_rules
 set_dont_use $dont_use
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -262,12 +266,28 @@ foreach name $added_names {
 
 # New cells start beside what they connect to and are spread by the global
 # placer with the rest locked. Legalized from where they start, they heaped
-# around the tracker and global routing overflowed by 15,849 tracks.
+# around the tracker and global routing overflowed by 15,849 tracks. The
+# placer weights the nets by timing: placed for wire length alone, the
+# patch's worst path ran 45 um out and back twice between its gates.
 set moved [moved_cells $start_places [dict keys $removed]]
 if {$moved} { error "eco1: $moved release cells moved in the edits" }
 place_beside $added
+set_dont_touch_release $added
 set locked [lock_placed $added]
-global_placement -incremental -density 0.6
+estimate_parasitics -placement
+set before_placement [cell_names]
+global_placement -incremental -timing_driven -density 0.6
+clear_dont_touch_release
+# timed placement sizes, buffers and rebuilds the new logic: the list keeps
+# what remains of it and what the placer added
+set kept {}
+foreach name $added_names {
+    if {[$block findInst $name] ne "NULL"} { lappend kept $name }
+}
+foreach inst [new_cells $before_placement] { lappend kept [$inst getName] }
+set added_names $kept
+set added [lmap name $added_names {$block findInst $name}]
+puts "eco1: timed placement, [llength $added_names] new cells"
 detailed_placement
 unlock $locked
 set moved [moved_cells $start_places [dict keys $removed]]
@@ -310,7 +330,7 @@ unlock $locked
 clear_dont_touch_release
 set_dont_touch_release $fresh
 set locked [lock_placed $fresh]
-global_placement -incremental -routability_driven -density 0.6
+global_placement -incremental -timing_driven -routability_driven -density 0.6
 detailed_placement
 estimate_parasitics -placement
 puts [format "eco1: spread by congestion, setup %.1f ps at slow" [worst_slack max]]
@@ -337,6 +357,8 @@ if {$moved} { error "eco1: $moved release cells moved" }
 # touched nets are routed again
 set rerouted [destroy_wires [dict keys $touched]]
 global_route -end_incremental
+estimate_parasitics -global_routing
+puts [format "eco1: global routes, setup %.1f ps at slow" [worst_slack max]]
 
 puts "eco1: patch, [llength $added] cells added, [llength $repaired] buffers added by repair, [dict size $removed] cells removed, $sinks_changed register and macro pins, $pins_rewired gate pins and $ports_changed ports reconnected, [dict size $touched] nets touched, $rerouted with wires destroyed"
 write_removed $::env(FLOW_OUT)/removed_cells.txt $removed
