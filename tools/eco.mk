@@ -37,10 +37,10 @@ $(ECO1_SYNTH)/$(TOP).v: $(ECO1_SYNTH)/inputs.sha | $(ECO1_SRC)/design.json
 ECO1_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*) \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
-$(ECO1_PNR)/match_inputs.sha: FORCE
+$(ECO1_PNR)/match_inputs.sha: FORCE | $(ECO1_BASE)
 	$(call digest,scripts/eco_patch.py $(PNR_DIR)/6_final.v $(ECO1_SYNTH)/$(TOP).v)
 
-$(ECO1_PNR)/patch.txt: $(ECO1_SYNTH)/$(TOP).v $(ECO1_PNR)/match_inputs.sha
+$(ECO1_PNR)/patch.txt: $(ECO1_BASE) $(ECO1_SYNTH)/$(TOP).v $(ECO1_PNR)/match_inputs.sha
 	mkdir -p $(ECO1_PNR)
 	python3 scripts/eco_patch.py --keep 'scan_out*' $(PNR_DIR)/6_final.v $(ECO1_SYNTH)/$(TOP).v $@.new $(ECO1_LIBS) > $(ECO1_PNR)/patch.log 2>&1 \
 		|| (tail $(ECO1_PNR)/patch.log; exit 1)
