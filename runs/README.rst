@@ -26,6 +26,7 @@ closure_28ea962           24    sign-off  +68      ..       ..       0     +5.3 
 closure_04c564f           24    sign-off  +68      ..       ..       0     +5.3     0        0       13,892
 release_1_2               24    sign-off  -704     ..       ..       -400k +7.8     0        0       14,184
 eco_setup_repair          24    route     -147     ..       ..       ..    +11.6    0        0       ..
+eco_setup_repair_ab17947  24    route     +10      ..       ..       0     +12.1    0        0       ..
 ========================= ===== ========= ======== ======== ======== ===== ======== ======== ======= ========
 
 Rows from the clock tree on are timed with propagated clocks, hold at the
