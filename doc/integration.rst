@@ -22,10 +22,11 @@ Release 1.2
 Release 1.2 is a functional ECO of the routed database of release 1.1: the
 issue order that bounds the owned-line latency (plan, section Dispatch pacing
 and latency), copied into the routed block with every release cell in place.
-It is **not signed off**: its func mode misses setup at the slow corner (runs,
-record Release 1.2 sign-off). The views of both releases were built by ``make
-views`` in this checkout (``VIEW_PNR=build/pnr`` for release 1.1), each from
-its own routed database and read back. For the top:
+Its sign-off state is given in the README and the runs record Release 1.2
+sign-off. The views of both releases were built by ``make views``
+(``VIEW_PNR=build/pnr`` for release 1.1), each from its own routed database
+and read back; those of release 1.2 come from the ECO's database of commit
+ab17947. For the top:
 
 * Pins are unchanged. The LEF pins and their shapes are identical, the
   outline and the pin order too, as the sign-off's frozen check also found.
@@ -37,23 +38,23 @@ its own routed database and read back. For the top:
   Port             Arc                              Slow   Slow   Fast   Fast
                                                     1.1    1.2    1.1    1.2
   ================ ================================ ====== ====== ====== ======
-  fab_own_valid    clock-to-output from core_clk    540.1  550.1  309.5  315.0
-  fab_wb_data[0]   clock-to-output from core_clk    478.7  481.4  270.3  272.2
-  fab_own_ready    setup before core_clk            190.1  226.4  107.8  126.8
-  fab_own_ready    hold after core_clk              227.9  199.4  148.7  134.8
-  fab_fill_data[0] hold after core_clk              222.5  225.3  148.9  150.8
+  fab_own_valid    clock-to-output from core_clk    540.1  549.3  309.5  314.8
+  fab_wb_data[0]   clock-to-output from core_clk    478.7  482.1  270.3  272.7
+  fab_own_ready    setup before core_clk            190.1  225.6  107.8  126.3
+  fab_own_ready    hold after core_clk              227.9  203.2  148.7  135.9
+  fab_fill_data[0] hold after core_clk              222.5  225.9  148.9  151.2
   tl_cpl_valid     clock-to-output from link_clk    334.3  357.2  190.5  202.2
   tl_cpl_valid     shortest output from link_clk    284.7  303.4  166.8  176.8
   tl_req_valid     hold after link_clk              155.9  134.1  103.3   92.1
   tl_req_credit    clock-to-output from link_clk    345.9  346.0  196.0  196.0
-  ring_out_valid   clock-to-output from ring_clk    223.8  223.7  120.2  120.2
-  ring_in_valid    hold after ring_clk               22.3   22.4   24.1   24.2
+  ring_out_valid   clock-to-output from ring_clk    223.8  224.4  120.2  120.6
+  ring_in_valid    hold after ring_clk               22.3   22.8   24.1   24.4
   ================ ================================ ====== ====== ====== ======
 
-  The largest moves are at ``fab_own_ready`` (+36.3 ps setup and 28.5 ps
+  The largest moves are at ``fab_own_ready`` (+35.5 ps setup and 24.7 ps
   less hold at slow), ``tl_cpl_valid`` (+22.9 ps clock-to-output at slow)
   and ``tl_req_valid`` (21.8 ps less hold at slow). The release 1.2 figures
-  are those of the ECO's database of commit 007b384. The top's budgets must
+  are those of the ECO's database of commit ab17947. The top's budgets must
   be checked again against the views of release 1.2.
 
 * Clock arrival at the sinks of each clock pin, slow corner (ps):
@@ -62,15 +63,15 @@ its own routed database and read back. For the top:
   Clock     Sinks 1.1     Sinks 1.2     Earliest, mean,       Earliest, mean,
                                         latest 1.1            latest 1.2
   ========= ============= ============= ===================== =====================
-  core_clk  10,043        10,072        256.6, 313.1, 326.6   259.8, 316.8, 331.6
-  link_clk  703           703           189.5, 233.5, 240.2   189.6, 233.6, 240.4
+  core_clk  10,043        10,072        256.6, 313.1, 326.6   260.9, 318.0, 332.4
+  link_clk  703           703           189.5, 233.5, 240.2   189.6, 233.6, 240.3
   ring_clk  279           279           47.7, 120.1, 148.6    47.8, 120.2, 148.7
   ========= ============= ============= ===================== =====================
 
   The 29 new core_clk sinks are the ECO's registers on existing leaves of the
   tracker's and issue unit's gated clocks, and are not in a scan chain (their
   scan enables are tied low). At the fast corner core_clk's latest arrival
-  moves from 205.2 to 206.5 ps.
+  moves from 205.2 to 208.0 ps.
 
 Outline
 -------
