@@ -35,7 +35,7 @@ and the router's violations. The sign-off rows give the sign-off run's
 slack, the worst over all clocks at SS for setup and at FF for hold, and
 its rule deck's markers. The area is that of cells and macros.
 
-The routed layout of release 1.2 (the ECO's database of commit 007b384),
+The routed layout of release 1.2 (the ECO's database of commit ab17947),
 drawn by ``make runs/layout.png``:
 
 .. image:: layout.png

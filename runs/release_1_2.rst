@@ -113,3 +113,79 @@ Not run on this database: the sign-off command's other checks (bench,
 mutants, coverage, equivalence, DRC, LVS and the rest), a whole sign-off run,
 a clean-checkout ``make signoff``, the project's own checks on the ECO's
 database, and a release run.
+
+Timed placement: partial run and the first clean-checkout run
+-------------------------------------------------------------
+
+With the patch placed by timing on estimates from the extraction rules and
+the routed repair rounds (runs record Release 1.2: setup repair before
+routing, section Timed placement on estimates from the extraction rules),
+``make eco1`` at commit ab17947 read +10.2 ps of setup at SS and +12.1 ps of
+hold at FF in the flow. A partial sign-off run in the working checkout
+(``--only frozen,slack,corners,electrical -j 6``) then read::
+
+    PASS  frozen       7 of 7 items passed, 465 s
+    PASS  electrical   13 of 13 items passed, 667 s
+    PASS  slack        39 of 39 items passed, 676 s
+    PASS  corners      11 of 11 items passed, 678 s
+    figures: period_ns=1.25 setup_slack_ns=0.028276 hold_slack_ns=0.007572
+
+``make signoff SIGNOFF_ARGS=--record`` then ran in a clean checkout of
+commit e93798c with an empty build folder. It rebuilt release 1.1 from
+synthesis to its routed database, whose DEF was byte for byte that of the
+working checkout, and the ECO, whose DEF was also identical. Its sign-off
+run passed 25 checks and stopped four on a time-out::
+
+    PASS  frozen       7 of 7 items passed, 733 s
+    PASS  slack        39 of 39 items passed, 1737 s
+    PASS  bench        17 of 17 items passed, 3864 s
+    PASS  mutants      2 of 2 items passed, 5298 s
+    ERROR clocks       0 of 1 items passed, 5888 s
+            error run: openroad had not finished after 60 minutes ...
+    ERROR sdc, exceptions, constrained: the same timing audit (func, SS)
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF FAIL sundowner_amo_eco1 (not signed off): 25 passed; failed: clocks, sdc, constrained, exceptions; not applicable: antenna, rebuilt, levels, faults, record
+
+The four checks share one timing audit of the func mode at SS. In the first
+whole run of release 1.2 that audit took 40 minutes; here it ran beside the
+views build and ``make check-selftest`` in the working checkout, had written
+about three quarters of its table after 60 minutes, and was stopped by the
+sign-off's time-out. That is a failure of the run, not a pass. The
+configuration now doubles the sign-off tools' time-outs (commit cc0dcf3),
+and the run was made again with nothing else beside it (next section).
+
+The project's own checks that followed in the same target, on the ECO's
+database::
+
+    scan_shift: pass, 24 chains, 10987 flops, each out after its length
+    reset_x: pass, 8 control outputs known in 3800 samples after 4 resets of 100 ns, tl_ready up after each
+    gating: pass, 96.9% of 10061 core_clk flops behind a regional gate, limit 85%
+    slvt: pass, 6.3% of 63873 cells are SLVT (4050), limit 28%
+    clock_regions: pass, core_clk insertion 340 ps skew 73 ps, link_clk insertion 264 ps skew 54 ps, limits 350 and 80 ps, extracted, routed design
+    power: pass, idle cell power 9.1% of full load (2.205 of 24.190 mW), limit 15%, extracted
+    ir_drop: pass, VDD 1.69% (11.8 mV), VSS 2.97% (20.8 mV), limit 3%
+
+The target was stopped during the V0.M1.AUX.3 check, so that the sign-off run
+could be made again; the floorplan and latency checks did not run in it.
+
+``make check-selftest`` ran once in the working checkout with the ECO's
+database as input. Each check failed on its bad input, as it must. Two of
+those failures are weaker than they look: the drop check failed because the
+routed activity file was missing in that checkout, not on its single-bump
+input, and the latency check at a bound of 9 failed because the bound's
+assertion fired and the log held no full-load figure.
+
+========================================== ================= =================
+Figure                                     First ECO         Commit ab17947
+========================================== ================= =================
+setup slack, func, SS                      -704.0 ps         +28.3 ps
+setup slack, func, TT                      -183.7 ps         +254.7 ps
+hold slack, FF (func and shift)            +7.8 ps           +7.6 ps
+setup slack, shift, SS                     ..                +5,458.8 ps
+cells added, removed, resized, moved       7,716, 4,017,     8,669, 4,017,
+(frozen check)                             0, 0              0, 0
+nets rerouted (frozen check)               19,829            21,621
+cell area                                  8,964.5 um2       9,050.3 um2
+power, workload, TT                        ..                63.17 mW
+owned-line latency, full load              10 cycles         10 cycles
+========================================== ================= =================
