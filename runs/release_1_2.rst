@@ -166,7 +166,13 @@ database::
     ir_drop: pass, VDD 1.69% (11.8 mV), VSS 2.97% (20.8 mV), limit 3%
 
 The target was stopped during the V0.M1.AUX.3 check, so that the sign-off run
-could be made again; the floorplan and latency checks did not run in it.
+could be made again; the floorplan and latency checks did not run in it. The
+three ran in the working checkout on the same database (byte for byte) and
+passed::
+
+    v0_m1: PASS, no marker among 2692655 V0 shapes over the whole die
+    floorplan check: pass
+    latency: pass, full-load phase worst 10 cycles, 959 requests under the bound's conditions in the run, worst 10 cycles (bound 10)
 
 ``make check-selftest`` ran once in the working checkout with the ECO's
 database as input. Each check failed on its bad input, as it must. Two of
