@@ -195,3 +195,29 @@ cell area                                  8,964.5 um2       9,050.3 um2
 power, workload, TT                        ..                63.17 mW
 owned-line latency, full load              10 cycles         10 cycles
 ========================================== ================= =================
+
+Second clean-checkout run, stopped
+----------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran again in the same clean checkout
+at commit cc0dcf3 (time-outs doubled), with nothing to rebuild and nothing
+else running beside it. Before it was stopped, 80 minutes in, for this
+landing, these checks had ended::
+
+    PASS  frozen       7 of 7 items passed, 780 s
+    PASS  lvs          7 of 7 items passed, 954 s
+    PASS  equiv        6 of 6 items passed, 2898 s
+    PASS  macros       11 of 11 items passed, 3672 s
+    PASS  electrical   13 of 13 items passed, 3744 s
+    PASS  parasitics   3 of 3 items passed, 3747 s
+    PASS  slack        39 of 39 items passed, 3754 s
+    PASS  corners      11 of 11 items passed, 3754 s
+    PASS  power        5 of 5 items passed, 4062 s
+    PASS  coverage     3 of 3 items passed, 4096 s
+    PASS  rtl          7 of 7 items passed, 4662 s
+
+with lock, size, structure, placement, grid, crossings and design passing
+earlier. The timing audit (func, SS) had started 60 minutes in and written
+about half its table when the run was stopped; bench, mutants, gatesim, drc,
+ir, routing, clocks, sdc, constrained and exceptions had not ended. The run
+gave no verdict, and release 1.2 is not signed off.
