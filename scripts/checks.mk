@@ -124,6 +124,16 @@ check-selftest: $(CHECK_NETLIST)
 	$(call expect_failure,check-slvt,CHECK_EDIT=tests/cases/slvt_bad.tcl,slvt)
 	$(call expect_failure,check-clock,CHECK_EDIT=tests/cases/clock_cpl_load.tcl,clock_regions)
 	$(call expect_failure,check-power,POWER_LOG=tests/cases/power_busy_idle.log,power)
+	@test -s $(IR_ACTIVITY) || { echo "selftest: check-ir needs the full-load activity that make checks writes ($(IR_ACTIVITY))"; exit 1; }
 	$(call expect_failure,check-ir,IR_BUMPS=tests/cases/ir_single_bump.toml,ir_drop)
 	$(call expect_failure,check-v0-m1,V0_WIDEN=1,v0_m1)
 	$(call expect_failure,check-latency,LATENCY_BOUND=9,latency)
+	@# the figure's own path: the passing run's log read against a bound of 9
+	@test -s $(CHECKS_DIR)/latency/routed.log || { echo "selftest: the latency figure case needs the log that make checks writes ($(CHECKS_DIR)/latency/routed.log)"; exit 1; }
+	@if python3 scripts/latency_result.py $(CHECKS_DIR)/latency/routed.log 9 > $(CHECKS_DIR)/selftest/latency_figure.log; then \
+		cat $(CHECKS_DIR)/selftest/latency_figure.log; echo "selftest: the latency result passed a figure over its bound"; exit 1; \
+	elif grep -q '^latency: FAIL.*over the bound of 9' $(CHECKS_DIR)/selftest/latency_figure.log; then \
+		echo "selftest: the latency result fails on a figure over its bound, as it must: $$(cat $(CHECKS_DIR)/selftest/latency_figure.log)"; \
+	else \
+		cat $(CHECKS_DIR)/selftest/latency_figure.log; echo "selftest: the latency result failed without naming the figure"; exit 1; \
+	fi
