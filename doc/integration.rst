@@ -22,8 +22,10 @@ Release 1.2
 Release 1.2 is a functional ECO of the routed database of release 1.1: the
 issue order that bounds the owned-line latency (plan, section Dispatch pacing
 and latency), copied into the routed block with every release cell in place.
-Its sign-off state is given in the README and the runs record Release 1.2
-sign-off. The views of both releases were built by ``make views``
+It is signed off: ``make signoff`` from a clean checkout of commit 0ea29de
+ended SIGNOFF PASS, and the project's own checks passed after it on the
+ECO's database (runs, record Release 1.2 sign-off, section Clean-checkout
+sign-off). The views of both releases were built by ``make views``
 (``VIEW_PNR=build/pnr`` for release 1.1), each from its own routed database
 and read back; those of release 1.2 come from the ECO's database of commit
 ab17947. For the top:
@@ -502,13 +504,14 @@ then. The flops inside the reset synchronizers are on no chain.
 Sign-off
 --------
 
-The block is signed off at commit 04c564f: its whole sign-off run ended
-SIGNOFF PASS and the project's own checks passed after it. No ``--release``
-run was made. The DRC deck runs on 56 of the die's 276 windows; two other
+Release 1.1 is signed off at commit 04c564f and release 1.2 at commit
+0ea29de: for each, a whole sign-off run ended SIGNOFF PASS and the project's
+own checks passed after it. No ``--release`` run was made. The DRC deck runs on 56 of the die's 276 windows; two other
 draws of 56 passed alone, and rule V0.M1.AUX.3 passes over the whole die in
-the project's own check. The owned-line latency goal is missed when measured
-from the design's events (11 cycles against 10; the interface and the plan
-give the conditions under which the bound holds).
+the project's own check. Measured from the design's events, the owned-line
+latency of release 1.1 is 11 cycles against the bound of 10, and that of
+release 1.2 is 10 (the interface and the plan give the conditions under
+which the bound holds).
 
 These are not judged by the block:
 

@@ -221,3 +221,86 @@ earlier. The timing audit (func, SS) had started 60 minutes in and written
 about half its table when the run was stopped; bench, mutants, gatesim, drc,
 ir, routing, clocks, sdc, constrained and exceptions had not ended. The run
 gave no verdict, and release 1.2 is not signed off.
+
+Clean-checkout sign-off: SIGNOFF PASS
+-------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of commit 0ea29de
+with an empty build folder. A CI run of the same sources ran beside it, at
+the lowest priority, from its 26th to its 68th minute, and nothing else ran
+beside it. The target rebuilt
+release 1.1 to its routed database and applied the ECO in 35 minutes, and
+both DEFs were byte for byte those of the working checkout (SHA-256
+c0d96327 and adcf0615). The sign-off run then took 126 minutes::
+
+    PASS  frozen       7 of 7 items passed, 728 s
+    PASS  lvs          7 of 7 items passed, 861 s
+    PASS  equiv        6 of 6 items passed, 1036 s
+    PASS  slack        39 of 39 items passed, 1646 s
+    PASS  bench        17 of 17 items passed, 2351 s
+    PASS  coverage     3 of 3 items passed, 3499 s
+    PASS  rtl          7 of 7 items passed, 3804 s
+    PASS  power        5 of 5 items passed, 4756 s
+    PASS  gatesim      24 of 24 items passed, 5041 s
+    PASS  drc          3 of 3 items passed, 5116 s
+    PASS  mutants      2 of 2 items passed, 5291 s
+    PASS  ir           2 of 2 items passed, 5306 s
+    PASS  exceptions   3 of 3 items passed, 7529 s
+    PASS  clocks       22 of 22 items passed, 7530 s
+    PASS  constrained  19 of 19 items passed, 7530 s
+    PASS  sdc          22 of 22 items passed, 7533 s
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   record       26 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sundowner_amo_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Lock, size, placement, structure, design, grid, crossings, macros,
+parasitics, electrical, corners and routing passed as well. The timing
+audit of the func mode at SS, which two earlier runs had not finished,
+took about 93 minutes here, inside the doubled time-out of 120. The run
+wrote release 1.2's rows to ``runs/signoff.csv``.
+
+The project's own checks followed in the same target, on the ECO's
+database, and every one passed (60 minutes)::
+
+    scan_shift: pass, 24 chains, 10987 flops, each out after its length
+    reset_x: pass, 8 control outputs known in 3800 samples after 4 resets of 100 ns, tl_ready up after each
+    gating: pass, 96.9% of 10061 core_clk flops behind a regional gate, limit 85%
+    slvt: pass, 6.3% of 63873 cells are SLVT (4050), limit 28%
+    clock_regions: pass, core_clk insertion 340 ps skew 73 ps, link_clk insertion 264 ps skew 54 ps, limits 350 and 80 ps, extracted, routed design
+    power: pass, idle cell power 9.1% of full load (2.205 of 24.190 mW), limit 15%, extracted
+    ir_drop: pass, VDD 1.69% (11.8 mV), VSS 2.97% (20.8 mV), limit 3%
+    v0_m1: PASS, no marker among 2692655 V0 shapes over the whole die
+    floorplan check: pass
+    latency: pass, full-load phase worst 10 cycles, 959 requests under the bound's conditions in the run, worst 10 cycles (bound 10)
+
+The floorplan check reads the placement of release 1.1, which the ECO
+keeps (the frozen check holds its ports, pins, outline, placement and clock
+tree). Its chains count the release's 10,987 scan flops. The ECO's 29 new
+registers are not on a chain.
+
+================================ =============== ===============
+Figure                           Release 1.1     Release 1.2
+================================ =============== ===============
+verdict                          SIGNOFF PASS    SIGNOFF PASS
+setup slack, SS                  +67.8 ps        +28.3 ps
+hold slack, FF                   +5.3 ps         +7.6 ps
+owned-line latency, full load    11 cycles       10 cycles
+cells added, removed, resized,   ..              8,669, 4,017,
+moved (frozen check)                             0, 0
+nets rerouted (frozen check)     ..              21,621
+synthesized cells                49,803          52,186
+cell area                        8,672.9 um2     9,050.3 um2
+wire length                      524,893 um      579,375 um
+power, workload, TT              ..              63.17 mW
+DRC (56 of 276 windows), LVS     clean           clean
+mutants caught, all and control  27/30, 18/20    27/30, 18/20
+coverage, lines and branches     99.8%, 99.2%    99.85%, 99.22%
+================================ =============== ===============
+
+The mutant check's survivors are 6, 13 and 17 among all mutants and 101
+and 103 in control logic. 101 is caught by the event probe of the
+``same_line`` run, which the sign-off's mutant check does not read, and 103
+and 13 are discussed in the design review, section Surviving mutants.
+
+Not run in this target: ``make check-selftest`` and ``make views``, which
+run apart from it.
