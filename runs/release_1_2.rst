@@ -302,5 +302,24 @@ and 103 in control logic. 101 is caught by the event probe of the
 ``same_line`` run, which the sign-off's mutant check does not read, and 103
 and 13 are discussed in the design review, section Surviving mutants.
 
-Not run in this target: ``make check-selftest`` and ``make views``, which
-run apart from it.
+``make check-selftest`` then ran in the same clean checkout, pulled to
+commit cb09a25 (the self-test's cases, no design input changed), with the
+ECO's database as input. Every check failed on its bad input, each on the
+figure it judges. The drop check now needs the full-load activity that
+``make checks`` writes, and a new case reads the passing latency log
+against a bound of 9::
+
+    scan_shift: FAIL, 1 of 24 chains wrong
+    reset_x: FAIL, 15200 unknown control samples of 30400
+    gating: FAIL, 33.3% of 3 core_clk flops behind a regional gate, limit 85%
+    slvt: FAIL, 53.2% of 63873 cells are SLVT (33962), limit 28%
+    clock_regions: FAIL, core_clk insertion 432 ps skew 164 ps, ...
+    power: FAIL, idle cell power 119.1% of full load (24.311 of 20.406 mW), limit 15%, extracted
+    ir_drop: FAIL, VDD 44.42% (311.0 mV), VSS 33.56% (234.9 mV), limit 3%
+    v0_m1: FAIL, 6690 markers among 2692655 V0 shapes, ...
+    latency: FAIL, full-load phase not measured (bound 9): ...; the bound's assertion fired 20 times
+    latency: FAIL, full-load phase worst 10 cycles, ... (bound 9): full-load phase worst 10 cycles, over the bound of 9
+
+Not run in this target: ``make views``, whose views of the byte-identical
+database of commit ab17947 are described in the integration notes, and a
+``--release`` run.
