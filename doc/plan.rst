@@ -677,7 +677,11 @@ requests reach one half at one every two core cycles while fills, victim
 reads or snoop answers wait for the same macro. Each waiting transfer then
 takes a cycle from issue on that half, and the stress run (``make
 bench-stress``) measures the worst owned-line request in that case, with
-requests that joined a cold miss left out.
+requests that joined a cold miss left out. On release 1.2 (``make
+eco-bench-stress``) the worst takes 14 cycles (runs, record Owned-line
+latency: the issue order of release 1.2).
+The transfers on its half are a cause that the bound leaves out, so this is
+no miss of the bound.
 
 Eviction, retry and unsupported requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
