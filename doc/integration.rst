@@ -513,6 +513,13 @@ latency of release 1.1 is 11 cycles against the bound of 10, and that of
 release 1.2 is 10 (the interface and the plan give the conditions under
 which the bound holds).
 
+The worst hold slack inside the block is +7.6 ps at the fast corner in
+release 1.2 (+7.8 ps in release 1.1), from the block's own sign-off run with
+its port budgets. A top that times the block flat, with its netlist and
+parasitics, can read hold inside it a few picoseconds worse, because the
+top's own clock arrival and slews at the pins replace the budgets. That
+margin is left for it, and flat hold timing at the top is not judged here.
+
 These are not judged by the block:
 
 * Current density in the straps and bumps, and electromigration.
