@@ -398,7 +398,21 @@ ingress gate inverted                                   count of regional clock 
                                                         one ingress slot in two lists at once, which the
                                                         design never makes, so the mutant differs at the
                                                         tracker's ports and no proof at that level can
-                                                        hold. No constrained proof and no test were made
+                                                        hold. A second miter drives the tracker as the
+                                                        dispatch unit does, with slots read in order and a
+                                                        slot taken again only after it has left its list,
+                                                        and with issue picking only offered heads (task
+                                                        env_enqueue). It holds by bounded model checking
+                                                        to depth 6 only, with 24 entries, which ends
+                                                        before the earliest refill that could show the
+                                                        change (step 8), so it proves nothing about the
+                                                        mutant. A PDR run of it, outside the rules, ended
+                                                        undecided after 15 minutes. The
+                                                        same harness fails as it must with the slot order
+                                                        dropped (task env_reuse, step 8) and on a mutant
+                                                        that records no kind for a joining request (task
+                                                        env_kind, step 7), both with two entries. The
+                                                        mutant stays open, with no test
 104, ``amo_ring.sv:267``, link copy launched without    caught in release 1.2 by ``test=ring``: a phase at
 waiting for the acknowledge                             ring_clk periods of 1.0, 0.5 and 0.25 ns against
                                                         link_clk at 1.0 ns, and with link_clk slowed to

@@ -3,7 +3,8 @@
 PROOF_DIR := $(BUILD)/proofs
 
 # unit:task:expected. The load rows are bad inputs; the other FAIL rows show where a
-# mutant differs at a unit's own ports
+# mutant differs at a unit's own ports. The env rows drive the tracker as dispatch and
+# issue do, and their PASS rows are bounded by the depth in tracker.sby
 PROOF_CASES := \
   completion:ports:FAIL \
   completion:written:FAIL \
@@ -11,7 +12,10 @@ PROOF_CASES := \
   completion:load:FAIL \
   completion:pipeline:PASS \
   completion:pipeline_load:FAIL \
-  tracker:enqueue:FAIL
+  tracker:enqueue:FAIL \
+  tracker:env_enqueue:PASS \
+  tracker:env_kind:FAIL \
+  tracker:env_reuse:FAIL
 
 .PHONY: mutant-proofs
 mutant-proofs: eco-src
