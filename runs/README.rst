@@ -28,6 +28,7 @@ release_1_2               24    sign-off  -704     ..       ..       -400k +7.8 
 eco_setup_repair          24    route     -147     ..       ..       ..    +11.6    0        0       ..
 eco_setup_repair_ab17947  24    route     +10      ..       ..       0     +12.1    0        0       ..
 signoff_1_2_0ea29de       24    sign-off  +28      ..       ..       0     +7.6     0        0       14,269
+release_1_2_81dcff9       24    sign-off  +28      ..       ..       0     +7.6     0        0       14,269
 ========================= ===== ========= ======== ======== ======== ===== ======== ======== ======= ========
 
 Rows from the clock tree on are timed with propagated clocks, hold at the

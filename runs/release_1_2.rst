@@ -322,4 +322,30 @@ against a bound of 9::
 
 Not run in this target: ``make views``, whose views of the byte-identical
 database of commit ab17947 are described in the integration notes, and a
-``--release`` run.
+``--release`` run, which followed alone (next section).
+
+Release run: SIGNOFF PASS
+-------------------------
+
+``signoff run signoff/sundowner_amo_eco1.toml --release -j 8`` then ran in
+the same clean checkout, pulled to commit 81dcff9 (records and self-test
+cases only, no design input changed), on the ECO's database of the
+clean-checkout sign-off, with nothing else beside it but one bench run and
+the bounded miters of the design review on four cores. The release bars
+allow no open item, and the pending list is empty. The run took 136 minutes
+and compared every figure with the rows that the clean-checkout sign-off
+wrote to ``runs/signoff.csv``::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 806 s
+    PASS  slack        39 of 39 items passed, 2912 s
+    PASS  mutants      2 of 2 items passed, 4616 s
+    PASS  sdc          22 of 22 items passed, 8125 s
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS sundowner_amo_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure equals that of the clean-checkout sign-off: setup slack
++28.3 ps at SS, hold slack +7.6 ps at FF in both modes, 8,669 cells added
+and 4,017 removed, 21,621 nets rerouted, mutants 27 of 30 and 18 of 20 with
+the same survivors, and coverage 99.85% of lines and 99.22% of branches.
+The DRC deck read 56 windows of 276, as before.
