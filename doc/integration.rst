@@ -506,17 +506,17 @@ Sign-off
 
 Release 1.1 is signed off at commit 04c564f and release 1.2 at commit
 0ea29de: for each, a whole sign-off run ended SIGNOFF PASS and the project's
-own checks passed after it. A ``--release`` run, which allows no open
-item, passed on each database too (for release 1.2 at commit 81dcff9, runs,
-record Release 1.2 sign-off, section Release run). The DRC deck runs on 56 of the die's 276 windows; two other
-draws of 56 passed alone, and rule V0.M1.AUX.3 passes over the whole die in
-the project's own check. Measured from the design's events, the owned-line
-latency of release 1.1 is 11 cycles against the bound of 10, and that of
-release 1.2 is 10 (the interface and the plan give the conditions under
-which the bound holds).
+own checks passed after it. A ``--release`` run, which allows no open item,
+passed on each database too (for release 1.2 at commit 81dcff9, runs, record
+Release 1.2 sign-off, section Release run). The DRC deck runs on 56 of the
+die's 276 windows. Two other draws of 56 passed alone on each database, and
+rule V0.M1.AUX.3 passes over the whole die in the project's own check.
+Measured from the design's events, the owned-line latency of release 1.1 is
+11 cycles against the bound of 10, and that of release 1.2 is 10 (the
+interface and the plan give the conditions under which the bound holds).
 
 The worst hold slack inside the block is +7.6 ps at the fast corner in
-release 1.2 (+7.8 ps in release 1.1), from the block's own sign-off run with
+release 1.2 (+5.3 ps in release 1.1), from the block's own sign-off run with
 its port budgets. A top that times the block flat, with its netlist and
 parasitics, can read hold inside it a few picoseconds worse, because the
 top's own clock arrival and slews at the pins replace the budgets. That

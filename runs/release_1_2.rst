@@ -349,3 +349,10 @@ Every figure equals that of the clean-checkout sign-off: setup slack
 and 4,017 removed, 21,621 nets rerouted, mutants 27 of 30 and 18 of 20 with
 the same survivors, and coverage 99.85% of lines and 99.22% of branches.
 The DRC deck read 56 windows of 276, as before.
+
+The DRC deck was then run alone on the same database with two other draws
+of windows (``signoff run ... --only drc --seed 2`` and ``--seed 3``, each
+in a folder of its own, four cores each, side by side). Both passed, each
+on 56 windows, in 21 minutes. Windows that no draw took are not checked,
+apart from rule V0.M1.AUX.3, which the project's check reads over the whole
+die.
