@@ -27,8 +27,10 @@ ended SIGNOFF PASS, and the project's own checks passed after it on the
 ECO's database (runs, record Release 1.2 sign-off, section Clean-checkout
 sign-off). The views of both releases were built by ``make views``
 (``VIEW_PNR=build/pnr`` for release 1.1), each from its own routed database
-and read back; those of release 1.2 come from the ECO's database of commit
-ab17947. For the top:
+and read back. Those of release 1.2 were built again from the signed-off
+database in the clean checkout at commit 81dcff9, and equal those of the
+byte-identical database of commit ab17947 but for the GDS's structure dates.
+For the top:
 
 * Pins are unchanged. The LEF pins and their shapes are identical, the
   outline and the pin order too, as the sign-off's frozen check also found.

@@ -356,3 +356,25 @@ in a folder of its own, four cores each, side by side). Both passed, each
 on 56 windows, in 21 minutes. Windows that no draw took are not checked,
 apart from rule V0.M1.AUX.3, which the project's check reads over the whole
 die.
+
+Views
+-----
+
+``make views -o build/eco1/pnr/6_final.gds`` then ran in the same clean
+checkout at commit 81dcff9 (``-o`` keeps make from judging the signed-off
+layout out of date, so the views come from that very database). It took 3
+minutes on four threads, writing each corner's timing model in a run of its
+own, and every read-back passed::
+
+    views_readback: pass, slow, LEF and Liberty read in a one-instance wrapper, model within 0.3 ps of the routed block at 10 ports
+    views_readback: pass, typical, LEF and Liberty read in a one-instance wrapper, model within 0.2 ps of the routed block at 10 ports
+    views_readback: pass, fast, LEF and Liberty read in a one-instance wrapper, model within 0.2 ps of the routed block at 10 ports
+    views_readback: pass, gds, sundowner_amo 226.26 by 113.13 um, 1417 pin labels on their LEF pins, 1837 pin shapes of which 422 supply straps
+    views_readback: pass, func netlist, netlist, SPEF and SDC read alone and timed as the routed database
+    views_readback: pass, shift netlist, netlist, SPEF and SDC read alone and timed as the routed database
+
+Every view but the GDS equals, byte for byte, the one built earlier from the
+database of commit ab17947. The GDS is the signed-off layout's own, copied,
+and differs from the earlier copy only in 1,332 bytes of structure dates.
+``make views-readback-test`` then failed on each of its three bad inputs, as
+it must.
