@@ -350,12 +350,33 @@ and 4,017 removed, 21,621 nets rerouted, mutants 27 of 30 and 18 of 20 with
 the same survivors, and coverage 99.85% of lines and 99.22% of branches.
 The DRC deck read 56 windows of 276, as before.
 
-The DRC deck was then run alone on the same database with two other draws
-of windows (``signoff run ... --only drc --seed 2`` and ``--seed 3``, each
-in a folder of its own, four cores each, side by side). Both passed, each
-on 56 windows, in 21 minutes. Windows that no draw took are not checked,
-apart from rule V0.M1.AUX.3, which the project's check reads over the whole
-die.
+The DRC deck was then run alone on the same database with other draws of
+windows (``signoff run ... --only drc --seed N``, each in a folder of its
+own, four cores each, three side by side). Seeds 2 and 3 passed, each on 56
+windows, in 21 minutes. Nine more draws, seeds 4 to 12, ran the same way in
+the same checkout at commit 81dcff9 and passed, each on 56 windows, in 19
+to 25 minutes:
+
+==== ======= ====== ===================================
+Seed Verdict Time s Markers in rules that stock blocks
+                    also break (not judged)
+==== ======= ====== ===================================
+4    PASS    1,119  156,976
+5    PASS    1,117  159,745
+6    PASS    1,132  154,563
+7    PASS    1,341  157,172
+8    PASS    1,349  159,288
+9    PASS    1,350  159,206
+10   PASS    1,369  162,670
+11   PASS    1,385  155,199
+12   PASS    1,482  162,960
+==== ======= ====== ===================================
+
+So twelve draws of 56 windows passed on release 1.2's database. The deck
+names no window in its output, so the number of distinct windows that the
+draws took together was not counted, and windows that no draw took are not
+checked, apart from rule V0.M1.AUX.3, which the project's check reads over
+the whole die.
 
 Views
 -----
