@@ -353,7 +353,7 @@ The DRC deck read 56 windows of 276, as before.
 The DRC deck was then run alone on the same database with other draws of
 windows (``signoff run ... --only drc --seed N``, each in a folder of its
 own, four cores each, three side by side). Seeds 2 and 3 passed, each on 56
-windows, in 21 minutes. Nine more draws, seeds 4 to 12, ran the same way in
+windows, in 21 minutes. Twelve more draws, seeds 4 to 15, ran the same way in
 the same checkout at commit 81dcff9 and passed, each on 56 windows, in 19
 to 25 minutes:
 
@@ -370,9 +370,12 @@ Seed Verdict Time s Markers in rules that stock blocks
 10   PASS    1,369  162,670
 11   PASS    1,385  155,199
 12   PASS    1,482  162,960
+13   PASS    1,362  157,655
+14   PASS    1,426  159,295
+15   PASS    1,444  161,785
 ==== ======= ====== ===================================
 
-So twelve draws of 56 windows passed on release 1.2's database. The deck
+So fifteen draws of 56 windows passed on release 1.2's database. The deck
 names no window in its output, so the number of distinct windows that the
 draws took together was not counted, and windows that no draw took are not
 checked, apart from rule V0.M1.AUX.3, which the project's check reads over
