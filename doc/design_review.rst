@@ -407,12 +407,31 @@ ingress gate inverted                                   count of regional clock 
                                                         before the earliest refill that could show the
                                                         change (step 8), so it proves nothing about the
                                                         mutant. A PDR run of it, outside the rules, ended
-                                                        undecided after 15 minutes. The
-                                                        same harness fails as it must with the slot order
-                                                        dropped (task env_reuse, step 8) and on a mutant
-                                                        that records no kind for a joining request (task
-                                                        env_kind, step 7), both with two entries. The
-                                                        mutant stays open, with no test
+                                                        undecided after 15 minutes. An induction proof
+                                                        (``make mutant-induction``) strengthens that
+                                                        harness with asserted invariants: one-hot matches,
+                                                        unique lines among live entries, a record for each
+                                                        ingress slot of its list, its predecessor and
+                                                        whether a successor was linked to it, and design
+                                                        and mutant equal in every register but the
+                                                        next-slot words with no linked successor. It
+                                                        assumes four things of the fabric and issue
+                                                        inputs: an entry is sent without a pop only as the
+                                                        second beat of a line write, a fill names a
+                                                        PENDING entry, a free names an evicting entry with
+                                                        no waiters, and a snoop answer's done never names
+                                                        a released entry. Its base case holds, but the
+                                                        induction step at k = 1 was undecided after 15
+                                                        minutes with 24 entries (task prove, a failure of
+                                                        the target), and in runs outside the target after
+                                                        10 to 20 minutes with 2 and 4 entries. With slots
+                                                        not read in order it fails at step 3, on the
+                                                        invariant that the slot in d2 is in no list (task
+                                                        reuse). The bounded harness fails as it must with
+                                                        the slot order dropped (task env_reuse, step 8)
+                                                        and on a mutant that records no kind for a joining
+                                                        request (task env_kind, step 7), both with two
+                                                        entries. The mutant stays open, with no test
 104, ``amo_ring.sv:267``, link copy launched without    caught in release 1.2 by ``test=ring``: a phase at
 waiting for the acknowledge                             ring_clk periods of 1.0, 0.5 and 0.25 ns against
                                                         link_clk at 1.0 ns, and with link_clk slowed to

@@ -40,3 +40,25 @@ mutant-proofs: eco-src
 	  [ "$$result" = "$$expected" ] || status=1; \
 	done; \
 	exit $$status
+
+# unbounded proof of the tracker's enqueue mutant under the dispatch-unit harness, with
+# its bad input (slots not read in order) first. Only PASS on prove passes.
+INDUCT_DIR := $(BUILD)/proofs_induct
+
+.PHONY: mutant-induction
+mutant-induction: eco-src
+	@rm -rf $(INDUCT_DIR) && mkdir -p $(INDUCT_DIR)
+	@cp $(ECO_SRC)/rtl/amo_pkg.sv $(ECO_SRC)/rtl/amo_tracker.sv tests/proofs/tracker_env_miter.sv tests/proofs/tracker_induct_miter.sv tests/proofs/tracker_induct.sby $(INDUCT_DIR)/
+	@cp $(ECO_SRC)/rtl/amo_tracker.sv $(INDUCT_DIR)/tracker_enqueue.sv
+	@patch -s --no-backup-if-mismatch $(INDUCT_DIR)/tracker_enqueue.sv < tests/proofs/tracker_enqueue.patch
+	@status=0; \
+	for case in reuse:FAIL prove:PASS; do \
+	  task=$${case%%:*}; expected=$${case#*:}; \
+	  begin=$$(date +%s); \
+	  (cd $(INDUCT_DIR) && TMPDIR=/tmp sby -f tracker_induct.sby $$task > $$task.log 2>&1); \
+	  result=$$(cut -d' ' -f1 $(INDUCT_DIR)/tracker_induct_$$task/status 2>/dev/null); \
+	  [ -n "$$result" ] || result=ERROR; \
+	  printf '%-12s %-16s %-8s expected %-5s %4d s\n' tracker_induct $$task $$result $$expected $$(( $$(date +%s) - begin )); \
+	  [ "$$result" = "$$expected" ] || status=1; \
+	done; \
+	exit $$status
