@@ -18,20 +18,19 @@ bench-sim:
 	done; \
 	exit $$status
 
-# The bound's assertion over many seeds of the patched copy, with the event
-# probe: fabric stress at 60 seeds and three line counts, every other run at 12.
-SWEEP_DIR = $(BUILD)/eco1/sweep
+# The bound's assertion over many seeds, with the event probe: fabric stress
+# at 60 seeds and three line counts, every other run at 12.
+SWEEP_DIR = $(BUILD)/sweep
 
-.PHONY: eco-latency-sweep
-eco-latency-sweep: eco-src
+.PHONY: latency-sweep
+latency-sweep:
 	@rm -rf $(SWEEP_DIR) && mkdir -p $(SWEEP_DIR)
-	@eval "set -- $$(python3 eco/bench_vars.py $(ECO_SRC) $(SWEEP_DIR))"; for kv in "$$@"; do export "$$kv"; done; \
-	status=0; runs=0; \
+	@status=0; runs=0; \
 	for args in $$(for seed in $$(seq 1 60); do for lines in 6 12 24; do echo "+test=fabric_stress,+seed=$$seed,+lines=$$lines"; done; done; \
 	             for test in workload snoop same_line ops reset_link reset_core reset_ring reset_all cex ring; do \
 	               for seed in $$(seq 1 12); do echo "+test=$$test,+seed=$$seed"; done; done); do \
 	  $(SIM) sim --top $(BENCH_TOP) --timescale 1ns/1ps --threads 2 --build-threads 4 --cache $(SWEEP_DIR)/cache \
-	    $$(for dir in $$BENCH_INC; do echo -I$$dir; done) $(BENCH_MODELS) $$BENCH_RTL $$BENCH_FILES $$(echo $$args | tr , ' ') \
+	    $(addprefix -I,$(BENCH_INC)) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) $$(echo $$args | tr , ' ') \
 	    +period_ns=$(BENCH_PERIOD) > $(SWEEP_DIR)/run.log 2>&1; \
 	  last=$$(grep -v '^- ' $(SWEEP_DIR)/run.log | tail -n 1); runs=$$((runs + 1)); \
 	  echo "$$args $$(grep '^event probe' $(SWEEP_DIR)/run.log | sed 's/event probe: \([0-9]*\) .*worst \([0-9]*\) cycles;.*/\1 \2/') $$last" >> $(SWEEP_DIR)/sweep.txt; \
