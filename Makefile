@@ -3,15 +3,14 @@
 BUILD := build
 TOP := sundowner_amo
 CONFIG := signoff/$(TOP).toml
-ECO_CONFIG := signoff/$(TOP)_eco1.toml
 JOBS ?= 8
 
 .DEFAULT_GOAL := all
-.PHONY: all ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-eco
+.PHONY: all ci ci-function ci-flow ci-equiv ci-early ci-floorplan
 
 include tools/tools.mk
--include tools/sim.mk tools/flow.mk tools/equiv.mk tools/eco.mk
--include tb/bench.mk model/model.mk flow/flow.mk eco/eco.mk scripts/checks.mk tests/proofs/proofs.mk
+-include tools/sim.mk tools/flow.mk tools/equiv.mk
+-include tb/bench.mk model/model.mk flow/flow.mk scripts/checks.mk scripts/hold.mk tests/proofs/proofs.mk
 
 all: bench
 
@@ -19,8 +18,19 @@ all: bench
 ci:
 	bash .ci/run
 
-ci-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(BUILD)/ci/function
+# the function checks in three runs side by side, each in its own folder
+CI_FUNCTION_JOBS ?= 3
+.PHONY: ci-bench ci-coverage ci-mutants
+ci-function: ci-bench ci-coverage ci-mutants
+
+ci-bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(CI_FUNCTION_JOBS) --out $(BUILD)/ci/bench
+
+ci-coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage -j $(CI_FUNCTION_JOBS) --out $(BUILD)/ci/coverage
+
+ci-mutants:
+	$(SIGNOFF) run $(CONFIG) --only mutants -j $(CI_FUNCTION_JOBS) --out $(BUILD)/ci/mutants
 
 ci-flow: place
 
@@ -30,6 +40,3 @@ ci-early: early
 
 ci-floorplan: check-floorplan check-floorplan-test
 
-# release 1.2, the ECO: its patched sources against the lock, design and bench checks
-ci-eco: eco-src
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench -j 4 --out $(BUILD)/ci/eco

@@ -264,7 +264,7 @@ urgent head, and the completion of a line write with its upper beat first.
        half it needs is kept, so it cannot fail then. The issue model covers
        line writes in D2, urgent line writes and forced beats and finds 10.
      - issue model, ``make check-latency``, every bench run with the event
-       probe (``make eco-bench``)
+       probe (``make bench``)
    * - E3
      - high
      - Read literally, only a later request that could issue waits on a kept

@@ -48,10 +48,9 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb $(PNR_DIR)/gds_inputs.sha
 		-rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd 'empty=fake(ram|regfile).*' -rd out=$@ > $(PNR_DIR)/6_final_gds.log 2>&1 || (tail $(PNR_DIR)/6_final_gds.log; exit 1)
 	grep '^merge:' $(PNR_DIR)/6_final_gds.log
 
-# hand-off views of the routed block, release 1.2's unless VIEW_PNR names
-# release 1.1's layout folder; the region table is handed off with whatever it
-# shows, and a missing table stops the rule
-VIEW_PNR ?= $(ECO1_PNR)
+# hand-off views of the routed block; the region table is handed off with
+# whatever it shows, and a missing table stops the rule
+VIEW_PNR ?= $(PNR_DIR)
 VIEW_DIR := $(BUILD)/views
 VIEW_WORK := $(BUILD)/views_work
 VIEW_CORNERS := slow typical fast
@@ -145,13 +144,10 @@ views-readback-test:
 bumps: $(PNR_DIR)/6_final.def
 	python3 flow/lib/bump_sites.py $< 50 16 > signoff/$(TOP).bumps.toml
 
-# The whole level from its sources: release 1.1 to its routed database, the
-# ECO on it, release 1.2's sign-off run and the project's own checks on the
-# ECO's database. SIGNOFF_PNR=build/pnr SIGNOFF_CONFIG=signoff/sundowner_amo.toml
-# LATENCY_COPY=build/eco1/frozen_rtl LATENCY_BENCH_DIR=build/eco1/frozen_bench
-# signs off release 1.1 the same way.
-SIGNOFF_PNR ?= $(ECO1_PNR)
-SIGNOFF_CONFIG ?= $(ECO_CONFIG)
+# the whole level from its sources, the sign-off run and the project's own
+# checks on the routed database
+SIGNOFF_PNR ?= $(PNR_DIR)
+SIGNOFF_CONFIG ?= $(CONFIG)
 .PHONY: signoff bumps
 signoff: $(SIGNOFF_PNR)/6_final.gds bumps
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1; status=$$?; tail -n 40 $(BUILD)/signoff.log; \
@@ -169,7 +165,7 @@ $(PNR_DIR)/6_final.png: $(PNR_DIR)/6_final.gds scripts/picture.tcl
 # and the trunk, and KLayout draws them, because highlights are lost when
 # OpenROAD saves an image without its window.
 LAYOUT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef,$(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef,$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef,$(PLATFORM)/lef/fakeregfile_64x64.lef,$(PLATFORM)/lef/fakeram7_64x256.lef
-LAYOUT_PNR ?= $(ECO1_PNR)
+LAYOUT_PNR ?= $(PNR_DIR)
 .PHONY: layout-picture
 layout-picture: $(LAYOUT_PNR)/layout.png
 $(LAYOUT_PNR)/layout.png: $(LAYOUT_PNR)/6_final.odb scripts/layout_picture.tcl scripts/layout_picture.py

@@ -27,6 +27,7 @@ module amo_completion
   input  logic [3:0]                w0_tag,
   input  logic [5:0]                w0_slot,
   input  logic                      w0_pair,
+  input  logic                      w0_fields_x2,
   input  logic [CPL_DATA_WIDTH-1:0] w0_old,
 
   // completion queue write side
@@ -125,9 +126,12 @@ module amo_completion
   localparam int REQUESTER_AT = OPD_REQUESTER_LSB - OPD_ATTR_LSB;
   localparam int TAG_AT = OPD_TAG_LSB - OPD_ATTR_LSB;
 
-  assign attr = fields_w0[REQUESTER_AT-1:0];
-  assign requester = fields_w0[TAG_AT-1:REQUESTER_AT];
-  assign tag = {fields_w0[31:TAG_AT], w0_tag};
+  logic [31:0] fields;
+
+  assign fields = w0_fields_x2 ? fields_x2 : fields_w0;
+  assign attr = fields[REQUESTER_AT-1:0];
+  assign requester = fields[TAG_AT-1:REQUESTER_AT];
+  assign tag = {fields[31:TAG_AT], w0_tag};
   assign returns_data = (w0_status == STATUS_SUCCESS) && (w0_op != OP_WRITE);
 
   assign header = {ctrl_completer_id, ring_station, w0_offset, w0_op, w0_size, w0_status, attr, requester, tag};

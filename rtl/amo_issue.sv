@@ -28,6 +28,8 @@ module amo_issue
   input  logic [TRACKER_DEPTH-1:0]      head_reserved,
   input  logic [TRACKER_DEPTH-1:0]      head_grant,
   input  logic [TRACKER_DEPTH*6-1:0]    head_slot,
+  input  logic [TRACKER_DEPTH-1:0]      head_urgent,
+  input  logic                          urgent_upper_first,
 
   // issue to the tracker
   output logic                          issue_valid,
@@ -76,6 +78,7 @@ module amo_issue
   output logic [3:0]                    w0_tag,
   output logic [5:0]                    w0_slot,
   output logic                          w0_pair,
+  output logic                          w0_fields_x2,
 
   output logic                          issue_busy
 );
@@ -166,6 +169,7 @@ module amo_issue
   logic             reserve_free;
   logic [DEPTH-1:0] eligible;
   logic [DEPTH-1:0] low_first;
+  logic [DEPTH-1:0] allowed;
 
   assign d2_half = (d2_class == CLASS_LINE) ? 1'b0 : d2_offset[5];
   assign d2_line_write = (d2_class == CLASS_LINE);
@@ -174,6 +178,10 @@ module amo_issue
   assign pair_of = (head_pair & ~d2_direct) | (d2_line_write ? d2_direct : '0);
   assign reserved_of = head_reserved & ~d2_direct;
   assign reserve_free = cpl_avail_two || (cpl_avail_one && !reserve_d2);
+
+  // other heads wait while an urgent head or a d2 request could take their issue cycle
+  // or their half
+  assign allowed = head_urgent | d2_direct | (((head_urgent | d2_direct) != '0) ? '0 : '1);
 
   // a waiting fabric transfer holds back every operation on its half; the beats
   // of a line write go in either order, whichever finds both halves free
@@ -184,7 +192,7 @@ module amo_issue
       single_ok = half_of[e] ? (!xfer_wait[1] && (covered[1][e] || !w0_on[1])) : (!xfer_wait[0] && (covered[0][e] || !w0_on[0]));
       low_first[e] = (xfer_wait == 2'b00) && (covered[0][e] || !w0_on[0]) && !x2_upper;
       high_first = (xfer_wait == 2'b00) && (covered[1][e] || !w0_on[1]) && !x2_lower;
-      eligible[e] = ready[e] && (reserved_of[e] || reserve_free) && (pair_of[e] ? (low_first[e] || high_first) : single_ok);
+      eligible[e] = ready[e] && allowed[e] && (reserved_of[e] || reserve_free) && (pair_of[e] ? (low_first[e] || high_first) : single_ok);
     end
   end
 
@@ -193,15 +201,23 @@ module amo_issue
   logic [5:0]             second_slot;
   logic                   second_flip;
   logic [DEPTH-1:0]       head_eligible;
+  logic [DEPTH-1:0]       urgent_upper;
+  logic [DEPTH-1:0]       urgent_lower;
   logic [DEPTH-1:0]       pick;
   logic                   fire;
 
   assign head_eligible = eligible & ~d2_direct;
+  assign urgent_upper = eligible & head_urgent & half_of & ~pair_of;
+  assign urgent_lower = eligible & head_urgent & ~(half_of & ~pair_of);
 
-  // granted heads first, then the other heads by entry, then the d2 request; every waiting
-  // head is older than the d2 request, and pacing stops header reads while one waits
+  // urgent heads first, the older of two; then granted heads, the other heads by entry,
+  // and the d2 request, which no other head meets
   always_comb begin
-    if ((eligible & head_grant) != '0) begin
+    if ((urgent_upper != '0) && (urgent_lower != '0)) begin
+      pick = lowest(urgent_upper_first ? urgent_upper : urgent_lower);
+    end else if ((urgent_upper | urgent_lower) != '0) begin
+      pick = lowest(urgent_upper | urgent_lower);
+    end else if ((eligible & head_grant) != '0) begin
       pick = lowest(eligible & head_grant);
     end else if (head_eligible != '0) begin
       pick = lowest(head_eligible);
@@ -331,7 +347,7 @@ module amo_issue
     if (rst || queue_rst) begin
       x0_cpl <= 1'b0;
     end else begin
-      x0_cpl <= second_pending ? second_flip : ((fire && !chosen_flip) || d2_noline);
+      x0_cpl <= !second_pending && (fire || d2_noline);
     end
   end
 
@@ -343,13 +359,20 @@ module amo_issue
       x0_upper <= 1'b0;
       x0_slot <= second_slot;
       x0_pair <= 1'b1;
-    end else if (second_pending || chosen_flip) begin
-      x0_entry <= second_pending ? second_entry : chosen_entry;
+    end else if (second_pending) begin
+      x0_entry <= second_entry;
       x0_half <= 1'b1;
       x0_status <= STATUS_SUCCESS;
       x0_upper <= 1'b1;
-      x0_slot <= second_pending ? second_slot + 6'd1 : chosen_slot + 6'd1;
+      x0_slot <= second_slot + 6'd1;
       x0_pair <= 1'b0;
+    end else if (chosen_flip) begin
+      x0_entry <= chosen_entry;
+      x0_half <= 1'b1;
+      x0_status <= STATUS_SUCCESS;
+      x0_upper <= 1'b0;
+      x0_slot <= chosen_slot;
+      x0_pair <= 1'b1;
     end else if (d2_noline) begin
       x0_entry <= '0;
       x0_half <= 1'b0;
@@ -364,6 +387,27 @@ module amo_issue
       x0_upper <= 1'b0;
       x0_slot <= chosen_slot;
       x0_pair <= chosen_pair;
+    end
+  end
+
+  // A line write whose upper beat goes first completes with that beat, so its
+  // requester fields, read with the lower beat's operand a cycle later, are taken
+  // from the completion unit's x2 stage.
+  logic x0_fields_x2;
+  logic x1_fields_x2;
+  logic x2_fields_x2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      x0_fields_x2 <= 1'b0;
+      x1_fields_x2 <= 1'b0;
+      x2_fields_x2 <= 1'b0;
+      w0_fields_x2 <= 1'b0;
+    end else begin
+      x0_fields_x2 <= chosen_flip;
+      x1_fields_x2 <= x0_fields_x2;
+      x2_fields_x2 <= x1_fields_x2;
+      w0_fields_x2 <= x2_fields_x2;
     end
   end
 

@@ -30,6 +30,8 @@ module amo_tracker
   output logic [TRACKER_DEPTH-1:0]      head_reserved,
   output logic [TRACKER_DEPTH-1:0]      head_grant,
   output logic [TRACKER_DEPTH*6-1:0]    head_slot,
+  output logic [TRACKER_DEPTH-1:0]      head_urgent,
+  output logic                          urgent_upper_first,
 
   // issue
   input  logic                          issue_valid,
@@ -104,6 +106,7 @@ module amo_tracker
   logic [1:0]            head_kind [DEPTH];
   logic [DEPTH-1:0]      head_half_q;
   logic [DEPTH-1:0]      head_reserved_q;
+  logic [DEPTH-1:0]      urgent;
   logic [5:0]            next_slot [64];
   logic [1:0]            slot_kind [64];
   logic [63:0]           slot_half;
@@ -261,6 +264,19 @@ module amo_tracker
 
   assign issuable = ((is_owned | is_busy) & ~snoop_block & ~answer_block) | (is_pending & filled);
 
+  // An urgent head could have issued from d2 and did not. It keeps its half until it
+  // issues: a request that could issue from d2 waits there while its half is kept,
+  // so each half has at most one urgent head, and the older of two goes first.
+  logic [1:0] urgent_on;
+
+  always_comb begin
+    urgent_on = 2'b00;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (urgent[e] && (head_pair[e] || !head_half_q[e])) urgent_on[0] = 1'b1;
+      if (urgent[e] && (head_pair[e] || head_half_q[e])) urgent_on[1] = 1'b1;
+    end
+  end
+
   // d2 decision
   logic [DEPTH-1:0]       d2_match;
   logic [TABLE_DEPTH-1:0] d2_table;
@@ -307,11 +323,15 @@ module amo_tracker
   logic second_beat;
 
   assign d2_alloc = d2_alloc_want && d2_can_reserve;
-  assign d2_noline = (noline_unsupported || noline_retry) && d2_can_reserve && !second_beat;
+  // a completion in d2 takes the cycle's issue, so it waits while an urgent head waits
+  assign d2_noline = (noline_unsupported || noline_retry) && d2_can_reserve && !second_beat && (urgent == '0);
   assign d2_status = noline_unsupported ? STATUS_UNSUPPORTED : STATUS_RETRY;
   // a request that becomes the head of a pending entry with no waiter reserves in d2
   assign d2_join_reserve = d2_join && (|(d2_match & is_pending & ~waiting));
-  assign d2_join_ok = d2_join && (!d2_join_reserve || d2_can_reserve);
+  logic d2_urgent_wait;
+
+  assign d2_urgent_wait = d2_join && ((d2_match & ~waiting & issuable) != '0) && ((d2_class == CLASS_LINE) ? (urgent_on != 2'b00) : urgent_on[d2_upper_half]);
+  assign d2_join_ok = d2_join && (!d2_join_reserve || d2_can_reserve) && !d2_urgent_wait;
   assign d2_accept = d2_join_ok || d2_alloc || d2_noline;
   assign reserve_d2 = rerequest_reserve || d2_alloc || d2_noline || (d2_join_ok && d2_join_reserve);
   assign d2_direct = d2_join_ok ? (d2_match & ~waiting & issuable) : '0;
@@ -365,6 +385,18 @@ module amo_tracker
   assign head_half = head_half_q;
   assign head_reserved = head_reserved_q;
   assign head_grant = is_pending & filled;
+  assign head_urgent = urgent;
+
+  // half of the older urgent head, when each half has one
+  logic urgent_first;
+
+  always_ff @(posedge clk) begin
+    if ((d2_direct != '0) && !(issue_valid && issue_direct)) begin
+      urgent_first <= urgent_on[!d2_half] ? !d2_half : d2_half;
+    end
+  end
+
+  assign urgent_upper_first = urgent_first;
 
   // issue and pop
   logic [DEPTH-1:0] issue_onehot;
@@ -788,6 +820,16 @@ module amo_tracker
         head_reserved_q[e] <= 1'b0;
       end else if (rerequest_reserve && regrant_pick[e]) begin
         head_reserved_q[e] <= 1'b1;
+      end
+
+      // a snoop held on the line ends the claim on the half, so that the fabric
+      // holds back only the requests to that line
+      if (rst || queue_rst) begin
+        urgent[e] <= 1'b0;
+      end else if (d2_direct[e] && !direct_here) begin
+        urgent[e] <= 1'b1;
+      end else if (pop_here || !issuable[e]) begin
+        urgent[e] <= 1'b0;
       end
 
       // list registers with and without a pop, chosen last by the issue decision

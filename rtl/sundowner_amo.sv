@@ -174,6 +174,8 @@ module sundowner_amo
   logic [TRACKER_DEPTH-1:0]   head_reserved;
   logic [TRACKER_DEPTH-1:0]   head_grant;
   logic [TRACKER_DEPTH*6-1:0] head_slot;
+  logic [TRACKER_DEPTH-1:0]   head_urgent;
+  logic                       urgent_upper_first;
   logic                       issue_valid;
   logic [ENTRY_WIDTH-1:0]     issue_entry;
   logic                       issue_pop;
@@ -212,6 +214,7 @@ module sundowner_amo
   logic [3:0]                w0_tag;
   logic [5:0]                w0_slot;
   logic                      w0_pair;
+  logic                      w0_fields_x2;
   logic [HALF_WIDTH-1:0]     lb_rdata_h0;
   logic [HALF_WIDTH-1:0]     lb_rdata_h1;
   logic                      line_buffer_busy;
@@ -567,6 +570,8 @@ module sundowner_amo
     .head_reserved(head_reserved),
     .head_grant(head_grant),
     .head_slot(head_slot),
+    .head_urgent(head_urgent),
+    .urgent_upper_first(urgent_upper_first),
     .issue_valid(issue_valid),
     .issue_entry(issue_entry),
     .issue_pop(issue_pop),
@@ -628,6 +633,8 @@ module sundowner_amo
     .head_reserved(head_reserved),
     .head_grant(head_grant),
     .head_slot(head_slot),
+    .head_urgent(head_urgent),
+    .urgent_upper_first(urgent_upper_first),
     .issue_valid(issue_valid),
     .issue_entry(issue_entry),
     .issue_pop(issue_pop),
@@ -662,6 +669,7 @@ module sundowner_amo
     .w0_tag(w0_tag),
     .w0_slot(w0_slot),
     .w0_pair(w0_pair),
+    .w0_fields_x2(w0_fields_x2),
     .issue_busy(issue_busy)
   );
 
@@ -794,6 +802,7 @@ module sundowner_amo
     .w0_tag(w0_tag),
     .w0_slot(w0_slot),
     .w0_pair(w0_pair),
+    .w0_fields_x2(w0_fields_x2),
     .w0_old(w0_old),
     .cq_wr_en(cq_wr_en),
     .cq_wr_data(cq_wr_data),

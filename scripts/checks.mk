@@ -75,18 +75,12 @@ check-v0-m1:
 	python3 scripts/v0_m1_result.py $(V0_OUT).log $(V0_OUT).lyrdb
 
 # Owned-line latency from the design's events: the workload run with the event
-# probe, on the patched sources of the database under check. The bound may be
-# lowered to see the check fail, never raised.
-LATENCY_COPY ?= $(ECO_SRC)
-LATENCY_BENCH_DIR ?= $(ECO_DIR)/bench
+# probe. The bound may be lowered to see the check fail, never raised.
 LATENCY_BOUND ?= 10
 
-check-latency: $(LATENCY_COPY)/design.json
+check-latency: $(BENCH_BINARY)
 	@mkdir -p $(CHECKS_DIR)/latency
-	@eval $(MAKE) --no-print-directory bench-build $(call eco_bench_vars,$(LATENCY_COPY),$(LATENCY_BENCH_DIR)) \
-		> $(CHECKS_DIR)/latency/$(CHECK_TAG)_build.log 2>&1 \
-		|| { echo "latency: FAIL, the bench did not build, see $(CHECKS_DIR)/latency/$(CHECK_TAG)_build.log"; exit 1; }
-	@$(LATENCY_BENCH_DIR)/obj/V$(BENCH_TOP) +test=workload +latency_bound=$(LATENCY_BOUND) +period_ns=$(BENCH_PERIOD) \
+	@$(BENCH_BINARY) +test=workload +latency_bound=$(LATENCY_BOUND) +period_ns=$(BENCH_PERIOD) \
 		> $(CHECKS_DIR)/latency/$(CHECK_TAG).log 2>&1; \
 	python3 scripts/latency_result.py $(CHECKS_DIR)/latency/$(CHECK_TAG).log $(LATENCY_BOUND)
 

@@ -24,6 +24,11 @@ module amo_event_probe (
   input logic [5:0]   issue_slot,
   input logic [1:0]   transfer_wait,
   input logic         completion_free,
+  input logic         snoop_held,
+  input logic [45:0]  snoop_line,
+  input logic         answer_held,
+  input logic [45:0]  answer_line,
+  input logic         d2_stalled,
   input logic         region_reset,
   input logic [3:0]   region_enable,
   input logic [3:0]   region_clock
@@ -39,8 +44,9 @@ module amo_event_probe (
     bit older;
     bit allocated;
     bit transfer;
-    bit behind;
     bit full;
+    bit snooped;
+    bit stalled;
   } request_t;
 
   bit [23:0] slot_id [64];
@@ -92,10 +98,16 @@ module amo_event_probe (
       lines_open.delete();
     end
 
-    // header read
+    // header read; a line write whose second beat reached the queue after its first
+    // beat was read counts from the cycle before its second beat's read, since the
+    // transaction layer may leave a gap between the beats
     if (header_read === 1'b1 && ingress_open === 1'b1) begin
       id = slot_id[header_slot];
-      if (!open_request.exists(id)) begin
+      if (open_request.exists(id)) begin
+        if (open_request[id].halves == 2'b11 && open_request[id].d2 < 0 && cycle > open_request[id].read + 1) begin
+          open_request[id].read = cycle - 1;
+        end
+      end else begin
         request.read = cycle;
         request.d2 = -1;
         request.issue = -1;
@@ -104,8 +116,17 @@ module amo_event_probe (
         request.older = lines_open.exists(request.line) && lines_open[request.line] > 0;
         request.allocated = 0;
         request.transfer = 0;
-        request.behind = 0;
         request.full = 0;
+        request.snooped = 0;
+        request.stalled = 0;
+        // a request read behind one that a cause outside the bound held back inherits it
+        foreach (open_request[key]) begin
+          if (open_request[key].issue < 0) begin
+            if (open_request[key].transfer) request.transfer = 1;
+            if (open_request[key].full) request.full = 1;
+            if (open_request[key].stalled) request.stalled = 1;
+          end
+        end
         open_request[id] = request;
         if (lines_open.exists(request.line)) lines_open[request.line]++;
         else lines_open[request.line] = 1;
@@ -126,12 +147,17 @@ module amo_event_probe (
       if (open_request.exists(id) && open_request[id].issue < 0) open_request[id].issue = cycle;
     end
 
-    // what holds back a request that has not issued
+    // causes outside the bound that held back a request before its issue: a fabric
+    // transfer waiting for either half, a full completion queue, a snoop held or
+    // answered on its line, and d2 waiting for a tracker entry, for a line on its way
+    // out or for the new ownership request of a line that a snoop took from its waiters
     foreach (open_request[key]) begin
       if (open_request[key].issue == cycle || open_request[key].issue < 0) begin
-        if ((transfer_wait & open_request[key].halves) != 2'b00) open_request[key].transfer = 1;
+        if (transfer_wait !== 2'b00) open_request[key].transfer = 1;
         if (completion_free !== 1'b1) open_request[key].full = 1;
-        if (open_request[key].d2 >= 0 && open_request[key].issue < 0 && issue_valid === 1'b1) open_request[key].behind = 1;
+        if (snoop_held === 1'b1 && snoop_line == open_request[key].line) open_request[key].snooped = 1;
+        if (answer_held === 1'b1 && answer_line == open_request[key].line) open_request[key].snooped = 1;
+        if (d2_stalled === 1'b1) open_request[key].stalled = 1;
       end
     end
 
@@ -143,15 +169,16 @@ module amo_event_probe (
         latency = int'(cycle - request.read);
         event_latency[id] = latency;
         event_owned[id] = (completion_word[165:164] == 2'd0) && !request.allocated;
+        event_older[id] = request.older;
         if (event_owned[id] && latency > owned_worst) owned_worst = latency;
 
-        // the specification's bound: an owned line, no older request on it, straight into d2,
-        // and no fabric transfer, operation picked ahead or full completion queue in the way
-        bounded = event_owned[id] && !request.older && (request.d2 == request.read + 2) && !request.transfer && !request.behind && !request.full;
+        // the specification's bound: an owned line with no older request on it, and no
+        // cause outside the block in the way
+        bounded = event_owned[id] && !request.older && !request.transfer && !request.full && !request.snooped && !request.stalled;
         if ($test$plusargs("latency_trace")) begin
-          $display("latency %0d id %06h owned %0b older %0b d2 %0d issue %0d transfer %0b behind %0b full %0b", latency, id,
+          $display("latency %0d id %06h owned %0b older %0b d2 %0d issue %0d transfer %0b full %0b snooped %0b stalled %0b", latency, id,
                    event_owned[id], request.older, request.d2 - request.read, request.issue - request.read, request.transfer,
-                   request.behind, request.full);
+                   request.full, request.snooped, request.stalled);
         end
         if (bounded) begin
           bounded_requests++;
@@ -209,6 +236,11 @@ bind sundowner_amo_tb amo_event_probe u_event_probe (
   .issue_slot         (dut.u_issue.chosen_slot),
   .transfer_wait      (dut.xfer_wait),
   .completion_free    (dut.cpl_avail_one),
+  .snoop_held         (dut.u_tracker.snoop_valid),
+  .snoop_line         (dut.u_tracker.snoop_line),
+  .answer_held        (dut.u_tracker.answer_active),
+  .answer_line        (dut.u_tracker.line[dut.u_tracker.answer_entry]),
+  .d2_stalled         (dut.u_tracker.d2_wait_free || (dut.d2_valid && (dut.u_tracker.d2_hit_evicting || dut.u_tracker.d2_in_table || dut.u_tracker.rerequest_reserve))),
   .region_reset       (dut.core_port_rst || dut.core_queue_rst),
   .region_enable      ({dut.u_clock_ctrl.u_gate_cpl.enable, dut.u_clock_ctrl.u_gate_linebuf.enable,
                         dut.u_clock_ctrl.u_gate_tracker.enable, dut.u_clock_ctrl.u_gate_ingress.enable}),

@@ -661,6 +661,7 @@ package amo_ref_pkg;
   bit events_probed;
   int event_latency[int unsigned];
   bit event_owned[int unsigned];
+  bit event_older[int unsigned];
   int bounded_requests;
   int bounded_worst;
   int owned_worst;

@@ -8,6 +8,9 @@ task automatic test_half_stress();
   int worst;
   int owned;
   int over;
+  int alone_worst;
+  int alone;
+  int alone_over;
   realtime base;
 
   spacing = '{25, 10, 5};
@@ -18,9 +21,32 @@ task automatic test_half_stress();
   for (int i = 0; i < owned_lines + 4; i++) fetch_add(address_of(i, 0, 0), 3'd3, 64'd0);
   wait_quiet();
 
+  // rate of owned-line atomics that all need half 0, sent as fast as the credits allow
+  first_id = request_counter + 1;
+  for (int i = 0; i < 400; i++) fetch_add(address_of(i % owned_lines, 0, 5'(8 * ((i / owned_lines) % 4))), 3'd3, 64'(i));
+  last_id = request_counter;
+  wait_quiet(40000);
+  begin
+    realtime first_ns;
+    realtime last_ns;
+    first_ns = 1.0e12;
+    last_ns = 0;
+    for (int unsigned id = first_id; id <= last_id; id++) begin
+      if (u_tl.completion_time.exists(id)) begin
+        if (u_tl.completion_time[id] < first_ns) first_ns = u_tl.completion_time[id];
+        if (u_tl.completion_time[id] > last_ns) last_ns = u_tl.completion_time[id];
+      end
+    end
+    $display("FIGURE owned_one_half_cycles_per_request %0.3f", (last_ns - first_ns) / core_period_ns / (last_id - first_id));
+    $display("owned_one_half_cycles_per_request is the rate of 400 atomics to 8 owned lines, all in half 0, with no fabric traffic");
+  end
+
   worst = 0;
   owned = 0;
   over = 0;
+  alone_worst = 0;
+  alone = 0;
+  alone_over = 0;
   foreach (spacing[round]) begin
     core_cycles(40);
     base = aligned_time(0);
@@ -46,6 +72,12 @@ task automatic test_half_stress();
         if (event_latency[id] > 10) over++;
         if (event_latency[id] > worst) worst = event_latency[id];
       end
+      // requests that joined a cold miss wait for its fill, so they are counted apart
+      if (event_latency.exists(id) && event_owned[id] && !event_older[id]) begin
+        alone++;
+        if (event_latency[id] > 10) alone_over++;
+        if (event_latency[id] > alone_worst) alone_worst = event_latency[id];
+      end
     end
     $display("half_stress round %0d, a cold miss every %0d requests: worst owned-line latency so far %0d cycles, %0d of %0d over 10",
              round, spacing[round], worst, over, owned);
@@ -53,6 +85,9 @@ task automatic test_half_stress();
 
   if (events_probed) begin
     $display("FIGURE owned_latency_stress_cycles %0d", worst);
+    $display("FIGURE owned_alone_latency_stress_cycles %0d", alone_worst);
+    $display("owned_alone_latency_stress_cycles is the largest time over the %0d of them with no older request on their line, which leaves out those that joined a cold miss; %0d took more than 10",
+             alone, alone_over);
     $display("owned_latency_stress_cycles is the largest time in core cycles from header read to completion-queue write over %0d owned-line requests to half 0 at one every two core cycles with fabric transfers on that half; %0d took more than 10",
              owned, over);
   end else begin

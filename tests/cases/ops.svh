@@ -129,7 +129,41 @@ task automatic test_ops();
   check_idle_status("after the retry case");
 endtask
 
+// a request that meets the writes of up to four requests ahead of it on its half waits as an
+// urgent head, and a line write, a request for the other half or one for its own half follows
+// it. Dispatch is held off while each group is queued, so that its headers are read back to back
+task automatic urgent_head_cases();
+  int unsigned urgent_id;
+  int waited;
+  for (int i = 0; i < 8; i++) fetch_add(address_of(130 + i, 0, 0), 3'd3, 64'd0);
+  wait_quiet();
+  waited = 0;
+  for (int writes = 1; writes <= 4; writes++) begin
+    for (int half = 0; half < 2; half++) begin
+      for (int behind = 0; behind < 3; behind++) begin
+        u_ring.write_control(32'h0000_0026);
+        for (int k = 0; k < writes; k++) fetch_add(address_of(130 + k, half, 5'd8), 3'd3, 64'(k + 1));
+        urgent_id = request_counter + 1;
+        fetch_add(address_of(134, half, 5'd16), 3'd3, 64'd1);
+        case (behind)
+          0: write_line(address_of(135, 0, 0), random_data(), $urandom, random_data(), $urandom);
+          1: fetch_add(address_of(136, !half, 5'd0), 3'd3, 64'd2);
+          default: fetch_add(address_of(137, half, 5'd0), 3'd3, 64'd3);
+        endcase
+        while (u_tl.queued() > 0) @(negedge link_clk);
+        core_cycles(10);
+        u_ring.write_control(32'h0000_0027);
+        wait_quiet();
+        if (event_latency.exists(urgent_id) && event_latency[urgent_id] > 6) waited++;
+      end
+    end
+  end
+  if (events_probed && waited == 0) model.fail("urgent head case not reached: no request waited for the writes ahead of it");
+endtask
+
 task automatic test_same_line();
+  urgent_head_cases();
+
   for (int i = 0; i < 8; i++) fetch_add(address_of(i, 0, 0), 3'd2, 32'd1);
   wait_quiet();
   // back-to-back misses to one line

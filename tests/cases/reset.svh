@@ -158,6 +158,7 @@ endtask
 
 task automatic test_reset_link();
   longint start;
+  bit [31:0] status;
 
   fill_across_link_reset();
 
@@ -219,6 +220,38 @@ task automatic test_reset_link();
     wait_quiet();
     check_idle_status("after requests to the lines whose ownership requests a link reset held");
   end
+
+  // the same with a cold miss in every tracker entry, first from an empty tracker and then
+  // with the lines of the requests that had left still held, so that other entries are
+  // taken first
+  pulse_reset(1, 0, 0);
+  wait_ready();
+  for (int round = 0; round < 2; round++) begin
+    u_fab.own_ready_pct = 0;
+    for (int i = 0; i < model.depth; i++) fetch_add(address_of(200 + 64 * round + i, i % 2, 5'd8), 3'd3, 64'd3);
+    start = u_fab.cycle;
+    do begin
+      core_cycles(100);
+      read_status(status);
+    end while (status[5:0] != 6'(model.depth) && u_fab.cycle - start < 4000);
+    core_cycles(200);
+    read_status(status);
+    if (status[5:0] != 6'(model.depth) || model.pending_requests() != model.depth) begin
+      model.fail($sformatf("STATUS %08h with %0d requests open before the link reset, expected all %0d entries waiting for ownership",
+                           status, model.pending_requests(), model.depth));
+    end
+    pulse_reset(0, 1, 0);
+    wait_ready();
+    u_fab.own_ready_pct = 100;
+    wait_quiet();
+    core_cycles(200);
+    check_idle_status($sformatf("after a link reset with a cold miss in every entry, round %0d", round));
+  end
+  for (int round = 0; round < 2; round++) begin
+    for (int i = 0; i < model.depth; i++) fetch_add(address_of(200 + 64 * round + i, 1 - i % 2, 5'd16), 3'd3, 64'd4);
+  end
+  wait_quiet();
+  check_idle_status("after requests to the lines of those cold misses");
 
   crossing_sweep(0, 1, 0, 30, 1);
   register_sweep(0, 1, 0);

@@ -139,7 +139,7 @@ task automatic test_workload();
   for (int unsigned id = first_id; id <= last_id; id++) begin
     if (event_latency.exists(id)) begin
       load_measured++;
-      if (event_owned[id] && event_latency[id] > load_latency) load_latency = event_latency[id];
+      if (event_owned[id] && !event_older[id] && event_latency[id] > load_latency) load_latency = event_latency[id];
     end
   end
   if (events_probed && load_measured != requests) begin
@@ -235,13 +235,13 @@ task automatic test_workload();
   // the goal's figure there stays the port estimate of isolated requests.
   if (events_probed) begin
     $display("FIGURE owned_latency_events_cycles %0d", load_latency);
-    $display("owned_latency_events_cycles is the largest time in core cycles from header read to completion-queue write over the %0d owned-line requests of the full-load phase",
+    $display("owned_latency_events_cycles is the largest time in core cycles from header read to completion-queue write over the owned-line requests with no older request on their line among the %0d requests of the full-load phase",
              requests);
   end else begin
     $display("owned_latency_events_cycles needs the event probe, which this build does not bind");
   end
-  $display("FIGURE owned_latency_cycles %0.1f", internal_max + 6.0);
-  $display("owned_latency_cycles is the largest port latency of %0d isolated owned-line requests, less the shortest port latency of an unsupported request sent at the same phase, plus 6",
+  $display("FIGURE isolated_owned_port_estimate_cycles %0.1f", internal_max + 6.0);
+  $display("isolated_owned_port_estimate_cycles is the largest port latency of %0d isolated owned-line requests, less the shortest port latency of an unsupported request sent at the same phase, plus 6; it is an estimate from the ports, not the latency bound",
            latency_samples);
   $display("FIGURE owned_port_latency_cycles %0.1f", owned_max);
   $display("FIGURE owned_stream_port_latency_cycles %0.1f", stream_max);

@@ -1,4 +1,4 @@
-# miters of a unit of the patched copy against a mutant of it, each with its expected result
+# miters of a unit against a mutant of it, each with its expected result
 
 PROOF_DIR := $(BUILD)/proofs
 
@@ -18,14 +18,14 @@ PROOF_CASES := \
   tracker:env_reuse:FAIL
 
 .PHONY: mutant-proofs
-mutant-proofs: eco-src
+mutant-proofs:
 	@rm -rf $(PROOF_DIR) && mkdir -p $(PROOF_DIR)
 	@for unit in completion tracker; do \
 	  mkdir -p $(PROOF_DIR)/$$unit; \
-	  cp $(ECO_SRC)/rtl/amo_pkg.sv $(ECO_SRC)/rtl/amo_issue.sv $(ECO_SRC)/rtl/amo_$$unit.sv tests/proofs/$$unit.sby $(PROOF_DIR)/$$unit/ || exit 1; \
+	  cp rtl/amo_pkg.sv rtl/amo_issue.sv rtl/amo_$$unit.sv tests/proofs/$$unit.sby $(PROOF_DIR)/$$unit/ || exit 1; \
 	  cp $(wildcard tests/proofs/*_miter.sv) $(PROOF_DIR)/$$unit/; \
 	  for patch in tests/proofs/$${unit}_*.patch; do \
-	    cp $(ECO_SRC)/rtl/amo_$$unit.sv $(PROOF_DIR)/$$unit/$$(basename $$patch .patch).sv; \
+	    cp rtl/amo_$$unit.sv $(PROOF_DIR)/$$unit/$$(basename $$patch .patch).sv; \
 	    patch -s --no-backup-if-mismatch $(PROOF_DIR)/$$unit/$$(basename $$patch .patch).sv < $$patch || exit 1; \
 	  done; \
 	done
@@ -46,10 +46,10 @@ mutant-proofs: eco-src
 INDUCT_DIR := $(BUILD)/proofs_induct
 
 .PHONY: mutant-induction
-mutant-induction: eco-src
+mutant-induction:
 	@rm -rf $(INDUCT_DIR) && mkdir -p $(INDUCT_DIR)
-	@cp $(ECO_SRC)/rtl/amo_pkg.sv $(ECO_SRC)/rtl/amo_tracker.sv tests/proofs/tracker_env_miter.sv tests/proofs/tracker_induct_miter.sv tests/proofs/tracker_induct.sby $(INDUCT_DIR)/
-	@cp $(ECO_SRC)/rtl/amo_tracker.sv $(INDUCT_DIR)/tracker_enqueue.sv
+	@cp rtl/amo_pkg.sv rtl/amo_tracker.sv tests/proofs/tracker_env_miter.sv tests/proofs/tracker_induct_miter.sv tests/proofs/tracker_induct.sby $(INDUCT_DIR)/
+	@cp rtl/amo_tracker.sv $(INDUCT_DIR)/tracker_enqueue.sv
 	@patch -s --no-backup-if-mismatch $(INDUCT_DIR)/tracker_enqueue.sv < tests/proofs/tracker_enqueue.patch
 	@status=0; \
 	for case in reuse:FAIL prove:PASS; do \
