@@ -95,7 +95,7 @@ $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(2).odb $(PNR_DIR)/$(3)_inputs.sha
 	grep -E '$(4)' $(PNR_DIR)/$(1).log
 endef
 
-$(eval $(call late_stage,4_cts,3_place,cts,^(clock: region|stage )))
+$(eval $(call late_stage,4_cts,3_place,cts,^(clock: region|stage |scan: )))
 $(eval $(call late_stage,5_1_grt,4_cts,grt,^stage |[Oo]verflow))
 $(eval $(call late_stage,5_2_route,5_1_grt,route,violations|DRT-0199|^stage ))
 $(eval $(call late_stage,6_0_trim,5_2_route,trim,violations|^(stage|trim:) ))
