@@ -24,10 +24,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
-# outline 2:1, south edge long
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [snap [expr {sqrt($core_area / $aspect)}] $row_height]
-set core_width [snap [expr {$aspect * ($core_height + 2 * $core_margin) - 2 * $core_margin}] $site_width]
+# The outline stays that of release 1.1 (53% of its measured area, 2:1,
+# south edge long), because the top places the block eight times.
+set core_height [snap $core_height $row_height]
+set core_width [snap $core_width $site_width]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_x0 $core_margin

@@ -41,6 +41,8 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICG* SDFL* DFF*
 # floorplan targets
 set utilization 0.53
 set aspect 2.0
+set core_width 224.10
+set core_height 110.97
 set core_margin 1.08
 set south_keepout 8.0
 set macro_halo 2.0
