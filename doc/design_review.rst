@@ -323,6 +323,85 @@ urgent head, and the completion of a line write with its upper beat first.
      - Both are listed in the plan.
      - ``+test=reset_link``, ``+test=ops`` (line writes)
 
+Review of the scan order
+------------------------
+
+The reordering of the chains by the clock tree (plan, section Scan) was
+given, with the requirements and the plan's section, to one reviewer who had
+no part in it. It ran the first version of the procedure on the placed and
+on the tree stage's databases of release 2.0 and the scan shift simulation
+on the netlists that this wrote, and worked interleaved leaves, the
+synchronizers, repair cells on links, the port buffers, inversion parity and
+links between regions through it. On the placed database all 24 chains
+shifted with their lengths unchanged (11,016 flops). Its findings S1 to S7
+and their state are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 33 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - On a database where timing repair has put an inverter pair behind the
+       scan_out port buffer, the first version took the second inverter's
+       input as the chain's tail, so the new last flop reached the port
+       inverted (chain 1 shifted out inverted on the tree stage's database).
+     - The tail is now the pin on the last flop's output whose buffers and
+       inverters reach the port at even inversion, and that whole path
+       stays. The stage stops on an odd one.
+     - ``make check-scan`` on the routed netlist (``make signoff``)
+   * - S2
+     - medium
+     - Repair cells that fed only old links were removed in handle order, so
+       the first of an inverter pair survived while the second still loaded
+       it (47 left on the tree stage's database).
+     - Removal repeats until no cell is left without a load, and the stage
+       prints the count.
+     - the tree stage's ``scan:`` lines
+   * - S3
+     - medium
+     - Synchronizer stages were found again through the sole-reader rule,
+       which counts a repair cell on the scan link as a functional load, so
+       one pair of ``u_ring.u_sync_core_ready`` was split on a repaired
+       database, and its first stage would drive another scan input.
+     - A unit now continues while the next flop's data input is reached from
+       the last one's output through buffers and inverters. The stage keeps
+       162 such links in order on the tree stage's database (152 found by the
+       stitch), and no chain ends between them.
+     - the tree stage's ``scan:`` lines, sign-off crossings
+   * - S4
+     - low
+     - Two regions with equal mean places interleaved their leaves.
+     - Region and leaf names break ties, so a group never interleaves.
+     - the tree stage's ``scan:`` lines
+   * - S5
+     - low
+     - The chain report written at the tree stage names first and last flops
+       that the placed netlist does not have there.
+     - None needed: the shift check reads the lengths alone, which the
+       reordering keeps, and ``make signoff`` runs it on the routed netlist.
+     - ``make check-scan``
+   * - S6
+     - low
+     - Links between regions have no lockup latch, and in the shift mode the
+       flow's timer passes no edge through a clock gate whose test enable is
+       held, so those links are repaired for hold in the functional mode,
+       where the scan input's hold arc is timed on the same tree.
+     - The plan says so. The sign-off times the shift mode on every gate.
+     - sign-off slack, ``make hold-classes``
+   * - S7
+     - low
+     - The plan overstated what the first version did, and the reordering is
+       not run in CI, which stops at placement.
+     - The plan states the procedure as built. CI does not run the tree
+       stage; the reordering is checked by ``make signoff`` alone.
+     - ``make check-scan`` on the routed netlist
+
 Later cases as they stand
 -------------------------
 

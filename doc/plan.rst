@@ -835,7 +835,28 @@ after a first global placement. Each clock gets at least its flop count
 divided by 500, rounded up, and the rest of the 24 go to the clock furthest
 below its share of the flops. The layout's scan step writes the allocation to
 the shift constraints' chain list, and its report gives the length of every
-chain. At depth 24 the last placement gives:
+chain.
+
+Once the clock tree is built, and before hold repair, each chain keeps its
+flops but is reordered by the tree. A unit is a flop with the flops that
+follow it in the chain and take its output as data (synchronizer stages
+among them), and it stays whole. The units of one region (a clock gate, or
+the ungated part of a clock) stay together, and within a region those of
+one clock leaf, each group at the mean place of its units in the placed
+order, with names breaking ties. The chain therefore still runs down and up
+its strip and ends at the same ports. Repair cells that fed only the old
+links are removed. A link on one leaf has almost no skew and no derated
+clock path below its common buffer, and in release 1.1 no such link needed a
+delay cell (runs, record Causes of the hold repairs in release 1.1). Links
+between leaves, and the few between regions, take delay cells. No lockup
+latch is added, since a chain never leaves its clock. The flow's timer
+passes no clock edge through a gate whose test enable is held, so links
+between regions are repaired in the functional mode, where the same scan
+input's hold is timed on the same tree. The tree stage prints the links on
+one leaf, on two leaves of one region and across regions before and after
+the reordering.
+
+At depth 24 the last placement gives:
 
 ========= ====== ============================== =============
 Clock     Flops  Chains                         Longest chain

@@ -241,3 +241,255 @@ proc remove_idle_tie {net} {
     }
     odb::dbNet_destroy $net
 }
+
+# Chains in the order of the built clock tree: within each chain, the units
+# of one region, then of one leaf, stay together, each group where its
+# members stood on average in the placed order. A link between two leaves
+# sees their skew and the clock paths' derates, and needs hold repair that
+# a link on one leaf does not.
+proc scan_reorder_by_leaf {report} {
+    set block [ord::get_db_block]
+    set chain_count [llength [lsearch -all [lmap bterm [$block getBTerms] { $bterm getName }] {scan_in\[*}]]
+    if {!$chain_count} { error "scan: no scan_in ports" }
+    set before {0 0 0}
+    set after {0 0 0}
+    set pairs 0
+    set removed 0
+    set out [open $report w]
+    puts $out "chain clock flops first last"
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        lassign [chain_order $chain] order head tail buffers
+        set before [vector_add $before [link_split $order]]
+
+        # units: a flop with the flops next in the chain that its output
+        # feeds as data, synchronizer stages among them
+        set units {}
+        set unit {}
+        foreach inst $order {
+            if {[llength $unit] && [feeds_data [lindex $unit end] $inst]} {
+                lappend unit $inst
+                incr pairs
+                continue
+            }
+            if {[llength $unit]} { lappend units $unit }
+            set unit [list $inst]
+        }
+        lappend units $unit
+
+        # regions, then leaves, by the mean place of their units; names
+        # break ties, so that groups never interleave
+        set index 0
+        set region_places {}
+        set leaf_places {}
+        set keyed {}
+        foreach unit $units {
+            set leaf [[pin_net [lindex $unit 0] CLK] getName]
+            set region [clock_region [pin_net [lindex $unit 0] CLK]]
+            dict lappend region_places $region $index
+            dict lappend leaf_places $leaf $index
+            lappend keyed [list $region $leaf $index $unit]
+            incr index
+        }
+        set ranked {}
+        foreach item $keyed {
+            lassign $item region leaf index unit
+            lappend ranked [list [mean [dict get $region_places $region]] $region [mean [dict get $leaf_places $leaf]] $leaf $index $unit]
+        }
+        foreach {key kind} {4 -integer 3 -ascii 2 -real 1 -ascii 0 -real} {
+            set ranked [lsort $kind -index $key $ranked]
+        }
+        set new {}
+        foreach item $ranked { lappend new {*}[lindex $item 5] }
+        if {[llength $new] != [llength $order]} { error "scan: chain $chain lost flops in reordering" }
+
+        incr removed [restitch_chain $new $head $tail $buffers]
+        lassign [chain_order $chain] check
+        if {$check ne $new} { error "scan: chain $chain does not read back in its new order" }
+        set after [vector_add $after [link_split $new]]
+        set clock [clock_root [pin_net [lindex $new 0] CLK]]
+        puts $out "$chain $clock [llength $new] [[lindex $new 0] getName] [[lindex $new end] getName]"
+    }
+    close $out
+    puts "scan: links on one leaf, two leaves of one region, two regions: before [join $before {, }], after [join $after {, }]"
+    puts "scan: $pairs data links kept in order, $removed repair cells left without load removed"
+}
+
+proc mean {values} {
+    expr {double([tcl::mathop::+ {*}$values]) / [llength $values]}
+}
+
+proc vector_add {a b} {
+    lmap x $a y $b { expr {$x + $y} }
+}
+
+# the clock gate or port above a clock net, through repeaters
+proc clock_region {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { error "scan: clock net [$net getName] has no driver" }
+        if {[string match ICG* [[$driver getMaster] getName]]} { return [$driver getName] }
+        set input [pin_net $driver A]
+        if {$input eq "NULL"} { error "scan: clock cell [$driver getName] has no input" }
+        set net $input
+    }
+    error "scan: no clock root above [$net getName]"
+}
+
+# links of a chain split by where their clocks part
+proc link_split {order} {
+    set counts {0 0 0}
+    set last ""
+    foreach inst $order {
+        if {$last ne ""} {
+            set from [pin_net $last CLK]
+            set to [pin_net $inst CLK]
+            if {$from eq $to} {
+                lset counts 0 [expr {[lindex $counts 0] + 1}]
+            } elseif {[clock_region $from] eq [clock_region $to]} {
+                lset counts 1 [expr {[lindex $counts 1] + 1}]
+            } else {
+                lset counts 2 [expr {[lindex $counts 2] + 1}]
+            }
+        }
+        set last $inst
+    }
+    return $counts
+}
+
+proc is_repair_cell {inst} {
+    regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]
+}
+
+proc is_inverter {inst} {
+    regexp {^(INV|CKINV)} [[$inst getMaster] getName]
+}
+
+# whether a flop's output reaches another flop's data input through
+# buffers and inverters only
+proc feeds_data {from to} {
+    set nets [list [pin_net $from QN]]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+                if {$inst eq $to && $pin eq "D"} { return 1 }
+                if {$pin eq "A" && [is_repair_cell $inst]} { lappend next [pin_net $inst Y] }
+            }
+        }
+        set nets $next
+    }
+    return 0
+}
+
+# The scan inputs reached from a net through buffers and inverters, at even
+# inversion. Timing repair moves scan inputs behind its inverter pairs.
+proc next_scan_input {net buffers_name {inverted 0}} {
+    upvar $buffers_name buffers
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI" && [is_scan_flop $inst]} {
+            if {$inverted} { error "scan: [$inst getName]/SI is driven inverted" }
+            lappend found $iterm
+        } elseif {$pin eq "A" && [is_repair_cell $inst]} {
+            set output [pin_net $inst Y]
+            if {$output eq "NULL"} continue
+            set below [next_scan_input $output buffers [expr {$inverted ^ [is_inverter $inst]}]]
+            if {[llength $below]} {
+                lappend buffers [$inst getName]
+                lappend found {*}$below
+            }
+        }
+    }
+    return $found
+}
+
+# the pin on a net whose buffers and inverters lead to a port, at even
+# inversion, or the port itself on the net
+proc port_load {net port {inverted 0}} {
+    foreach bterm [$net getBTerms] {
+        if {$bterm eq $port} {
+            if {$inverted} { error "scan: [$port getName] is driven inverted" }
+            return $bterm
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "A"} continue
+        set inst [$iterm getInst]
+        if {![is_repair_cell $inst]} continue
+        set output [pin_net $inst Y]
+        if {$output eq "NULL"} continue
+        if {[port_load $output $port [expr {$inverted ^ [is_inverter $inst]}]] ne ""} { return $iterm }
+    }
+    return ""
+}
+
+# a chain's flops in shift order, the net at its head, the pin or port at its
+# tail, and the repair cells on its links
+proc chain_order {chain} {
+    set block [ord::get_db_block]
+    set input [$block findBTerm scan_in\[$chain\]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { error "scan: scan_in\[$chain\] is not connected" }
+    set buffers {}
+    set found [next_scan_input [$input getNet] buffers]
+    if {[llength $found] != 1} { error "scan: scan_in\[$chain\] reaches [llength $found] scan inputs" }
+    set head [[lindex $found 0] getNet]
+    set order {}
+    while {[llength $found]} {
+        if {[llength $found] > 1} { error "scan: a flop of chain $chain reaches [llength $found] scan inputs" }
+        set inst [[lindex $found 0] getInst]
+        if {[llength $order] > 1000} { error "scan: chain $chain does not end" }
+        lappend order $inst
+        set found [next_scan_input [pin_net $inst QN] buffers]
+    }
+    set tail [port_load [pin_net [lindex $order end] QN] [$block findBTerm scan_out\[$chain\]]]
+    if {$tail eq ""} { error "scan: chain $chain does not reach scan_out\[$chain\]" }
+    list $order $head $tail $buffers
+}
+
+# Links as the order gives them; repair cells that fed only the old links
+# are removed, each once its loads are gone.
+proc restitch_chain {order head tail buffers} {
+    foreach inst $order { [$inst findITerm SI] disconnect }
+    set net $head
+    foreach inst $order {
+        [$inst findITerm SI] connect $net
+        set net [pin_net $inst QN]
+    }
+    $tail disconnect
+    $tail connect $net
+
+    set block [ord::get_db_block]
+    set removed 0
+    set names [lsort -unique $buffers]
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach name $names {
+            set buffer [$block findInst $name]
+            if {$buffer eq "NULL"} continue
+            set output [pin_net $buffer Y]
+            if {$output ne "NULL" && ([llength [lmap iterm [$output getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set iterm
+            }]] || [llength [$output getBTerms]])} continue
+            odb::dbInst_destroy $buffer
+            if {$output ne "NULL"} { odb::dbNet_destroy $output }
+            incr removed
+            set changed 1
+        }
+    }
+    return $removed
+}

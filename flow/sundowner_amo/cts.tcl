@@ -70,6 +70,9 @@ foreach inst [$block getInsts] {
 # regions after trimming
 report_groups [concat $core_groups $link_groups] slow
 
+# chains in the tree's order, ahead of hold repair
+scan_reorder_by_leaf $::env(FLOW_OUT)/scan_chains.rpt
+
 # constraints again, with the port budgets at the built tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_ROOT)/constraints/func.sdc
