@@ -18,7 +18,8 @@ MACRO_MODELS := $(sort $(wildcard macros/*.sv))
 .PHONY: checks check-selftest check-gating check-slvt check-clock check-power check-ir check-v0-m1 check-latency
 
 # outline and utilization are held by check-floorplan
-checks: check-scan check-reset-x check-gating check-slvt check-clock check-power check-ir check-v0-m1 check-floorplan check-latency
+checks: check-scan check-reset-x check-gating check-slvt check-clock check-power check-ir check-v0-m1 check-floorplan check-latency \
+	check-hold-repair
 
 # run a script in OpenROAD and print its result line
 openroad_check = \
@@ -122,6 +123,7 @@ check-selftest: $(CHECK_NETLIST)
 	$(call expect_failure,check-ir,IR_BUMPS=tests/cases/ir_single_bump.toml,ir_drop)
 	$(call expect_failure,check-v0-m1,V0_WIDEN=1,v0_m1)
 	$(call expect_failure,check-latency,LATENCY_BOUND=9,latency)
+	$(call expect_failure,check-hold-repair,HOLD_SCAN_MOST=0 HOLD_OUT=$(CHECKS_DIR)/selftest/hold,hold_repair)
 	@# the figure's own path: the passing run's log read against a bound of 9
 	@test -s $(CHECKS_DIR)/latency/routed.log || { echo "selftest: the latency figure case needs the log that make checks writes ($(CHECKS_DIR)/latency/routed.log)"; exit 1; }
 	@if python3 scripts/latency_result.py $(CHECKS_DIR)/latency/routed.log 9 > $(CHECKS_DIR)/selftest/latency_figure.log; then \

@@ -83,8 +83,8 @@ def typical(rows):
 
 
 def main():
-    if len(sys.argv) != 2:
-        fail("usage: hold_classes.py FOLDER")
+    if len(sys.argv) not in (2, 4):
+        fail("usage: hold_classes.py FOLDER [SCAN_MOST ALL_BELOW]")
     folder = Path(sys.argv[1])
     cells = read_table(folder, "delay_cells.tsv")
     ends = read_table(folder, "endpoints.tsv")
@@ -169,6 +169,16 @@ def main():
     (folder / "summary.txt").write_text(text + "\n")
     print(text)
     print(f"hold_classes: pass, {len(cells)} delay cells, {len(ends)} endpoints, {len(links)} scan links")
+
+    # the release's targets: scan-link cells at most one bound, all cells below the other
+    if len(sys.argv) == 4:
+        scan_most, all_below = int(sys.argv[2]), int(sys.argv[3])
+        scan_cells = int(sum(row["delay_cells"] for row in repaired_links))
+        verdict = "pass" if scan_cells <= scan_most and len(cells) < all_below else "FAIL"
+        print(f"hold_repair: {verdict}, {scan_cells} delay cells on scan links (at most {scan_most}), "
+              f"{len(cells)} in all (below {all_below})")
+        if verdict != "pass":
+            sys.exit(1)
 
 
 if __name__ == "__main__":
