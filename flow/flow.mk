@@ -140,6 +140,19 @@ views-readback-test:
 	if [ $$status -ne 0 ]; then echo "views read-back fails on an SDC that names a missing register, as it must"; \
 	else echo "views read-back passed an SDC that names a missing register"; exit 1; fi
 
+# Outline, pins and supply pins of the views' LEF against an earlier
+# release's, which LEF_REFERENCE names; a LEF that lost a pin must fail.
+.PHONY: lef-compare lef-compare-test
+lef-compare:
+	@test -n "$(LEF_REFERENCE)" || { echo "lef_compare: FAIL, no LEF_REFERENCE given"; exit 1; }
+	@python3 scripts/lef_compare.py $(LEF_REFERENCE) $(VIEW_DIR)/$(TOP).lef
+
+lef-compare-test:
+	@mkdir -p $(VIEW_WORK)
+	@sed -f tests/cases/lef_pin_removed.sed $(VIEW_DIR)/$(TOP).lef > $(VIEW_WORK)/compare_pin_removed.lef
+	@if python3 scripts/lef_compare.py $(VIEW_DIR)/$(TOP).lef $(VIEW_WORK)/compare_pin_removed.lef; then \
+		echo "lef comparison passed a LEF without a pin"; exit 1; else echo "lef comparison fails on a LEF without a pin, as it must"; fi
+
 # feed points of the drop analysis, from the M9 straps of the routed design
 bumps: $(PNR_DIR)/6_final.def
 	python3 flow/lib/bump_sites.py $< 50 16 > signoff/$(TOP).bumps.toml

@@ -96,7 +96,7 @@ foreach pin $pins {
         fail "no clock arrival at $name"
     }
     set group [dict get $sinks $name]
-    foreach key [list $group "[lindex $group 0] all"] {
+    foreach key [lsort -unique [list $group "[lindex $group 0] all"]] {
         if {[dict get $count $key] == 0} {
             dict set latest $key $late
             dict set earliest $key $early

@@ -60,3 +60,24 @@ reason = "the queue reset of each side reaches the other side's domain only thro
 scheme = "qualified"
 from = ["u_ring.link_copy_held", "u_ring.core_copy_held", "u_ring.status_held"]
 reason = "register copies are held stable while their request is asserted, and the receiving side loads them only on the synchronized request"
+
+# release 2.0 against release 1.1 and the ECO of release 1.2
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.050
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "cell_area_um2"
+max = 9050.2
+
+[[goal]]
+figure = "power_mw"
+max = 63.16
+
+[[goal]]
+figure = "wire_length_um"
+max = 579374
