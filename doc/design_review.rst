@@ -333,8 +333,8 @@ on the tree stage's databases of release 2.0 and the scan shift simulation
 on the netlists that this wrote, and worked interleaved leaves, the
 synchronizers, repair cells on links, the port buffers, inversion parity and
 links between regions through it. On the placed database all 24 chains
-shifted with their lengths unchanged (11,016 flops). Its findings S1 to S7
-and their state are below.
+shifted with their lengths unchanged (11,016 flops). Its findings S1 to S7,
+and S8 found after it, are below with their state.
 
 .. list-table::
    :header-rows: 1
@@ -351,9 +351,9 @@ and their state are below.
        scan_out port buffer, the first version took the second inverter's
        input as the chain's tail, so the new last flop reached the port
        inverted (chain 1 shifted out inverted on the tree stage's database).
-     - The tail is now the pin on the last flop's output whose buffers and
-       inverters reach the port at even inversion, and that whole path
-       stays. The stage stops on an odd one.
+     - The tail is now the input of the cell that drives the port, and the
+       stage stops where the cells between it and the last flop invert
+       (see S8).
      - ``make check-scan`` on the routed netlist (``make signoff``)
    * - S2
      - medium
@@ -394,6 +394,20 @@ and their state are below.
        where the scan input's hold arc is timed on the same tree.
      - The plan says so. The sign-off times the shift mode on every gate.
      - sign-off slack, ``make hold-classes``
+   * - S8
+     - high
+     - Found after the review, by the equivalence proof of the first routed
+       netlist with the reordering (NOT-EQUIVALENT at the ingress header
+       macro's read enable) and by the workload on that netlist. The fix for
+       S1 moved the first cell after the old last flop, and that cell (an
+       inverter of chain 0, a buffer of chain 1) also drove the flop's
+       functional loads, which then followed the new last flop.
+     - Only the cell that drives the port moves; the cells between it and
+       the old last flop stay with their functional loads, and those left
+       without a load are removed. The placed netlist reordered so is proved
+       equal to the RTL with scan held off.
+     - sign-off equivalence and gate simulation, ``make equiv`` on the
+       routed netlist
    * - S7
      - low
      - The plan overstated what the first version did, and the reordering is

@@ -416,24 +416,38 @@ proc next_scan_input {net buffers_name {inverted 0}} {
     return $found
 }
 
-# the pin on a net whose buffers and inverters lead to a port, at even
-# inversion, or the port itself on the net
-proc port_load {net port {inverted 0}} {
-    foreach bterm [$net getBTerms] {
-        if {$bterm eq $port} {
-            if {$inverted} { error "scan: [$port getName] is driven inverted" }
-            return $bterm
-        }
-    }
+# The input of the cell that drives a chain's scan_out port, or the port
+# itself where a flop drives it. Cells between the last flop and that input
+# also serve the flop's functional loads, so they stay where they are, and
+# the port's own cell moves to the new last flop. The cells passed are
+# added to the repair cells; those left without a load are removed.
+proc port_tail {port last buffers_name} {
+    upvar $buffers_name buffers
+    set net [$port getNet]
+    set driver ""
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "A"} continue
-        set inst [$iterm getInst]
-        if {![is_repair_cell $inst]} continue
-        set output [pin_net $inst Y]
-        if {$output eq "NULL"} continue
-        if {[port_load $output $port [expr {$inverted ^ [is_inverter $inst]}]] ne ""} { return $iterm }
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    return ""
+    if {$driver eq "" || $driver eq $last} { return $port }
+    if {![is_repair_cell $driver]} { error "scan: [$port getName] is driven by [$driver getName]" }
+    set tail [$driver findITerm A]
+    set net [$tail getNet]
+    set inverted 0
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set source ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
+        }
+        if {$source eq $last} {
+            if {$inverted} { error "scan: [$port getName] is driven inverted" }
+            return $tail
+        }
+        if {$source eq "" || ![is_repair_cell $source]} break
+        lappend buffers [$source getName]
+        set inverted [expr {$inverted ^ [is_inverter $source]}]
+        set net [pin_net $source A]
+    }
+    error "scan: [$port getName] is not reached from [$last getName]"
 }
 
 # a chain's flops in shift order, the net at its head, the pin or port at its
@@ -454,8 +468,7 @@ proc chain_order {chain} {
         lappend order $inst
         set found [next_scan_input [pin_net $inst QN] buffers]
     }
-    set tail [port_load [pin_net [lindex $order end] QN] [$block findBTerm scan_out\[$chain\]]]
-    if {$tail eq ""} { error "scan: chain $chain does not reach scan_out\[$chain\]" }
+    set tail [port_tail [$block findBTerm scan_out\[$chain\]] [lindex $order end] buffers]
     list $order $head $tail $buffers
 }
 
