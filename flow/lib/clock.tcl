@@ -145,6 +145,9 @@ proc sinks_of_kind {sinks kind} {
 # buffers in front of each group's head pin, or, for a group with no head,
 # in front of its sinks on each of its leaf nets. groups: {name {head net
 # kind}}, where kind picks registers, macros or all sinks under the net.
+# A group gets only whole buffers that keep it at or below the latest mean.
+# Rounding up let a group pass the latest one, which the others then
+# followed round after round, and raised every region's insertion delay.
 proc balance_groups {groups corner cell step rounds estimate} {
     for {set round 1} {$round <= $rounds} {incr round} {
         set means {}
@@ -159,7 +162,7 @@ proc balance_groups {groups corner cell step rounds estimate} {
         dict for {name group} $groups {
             lassign $group head net kind
             if {$kind eq ""} { set kind all }
-            set count [expr {int(($target - [dict get $means $name]) / $step + 0.25)}]
+            set count [expr {int(floor(($target - [dict get $means $name]) / $step))}]
             puts [format "clock: round %d group %s mean %.1f ps, %d buffers to add" $round $name [dict get $means $name] $count]
             if {$count <= 0} continue
             if {$head ne ""} {
