@@ -29,18 +29,20 @@ set port_skip {core_clk link_clk ring_clk scan_en}
 set ports [buffer_logic_inputs BUFx4_ASAP7_75t_L $port_skip 1]
 puts [format "eco: routed setup %.1f ps, hold %.1f ps, %d limit violations, %d inputs unbuffered" $setup $hold $limits $ports]
 
-# One round on the routed design when it misses or keeps under 6 ps of hold,
+# One round on the routed design when it keeps under 55 ps of setup, the
+# sign-off's goal of 50 with room for extraction, or under 6 ps of hold,
 # the least that the sign-off extraction has taken from it: repair the last setup,
 # slew and hold misses, place what changed, and route its nets again, also
 # over a short that the router left. A design that meets everything keeps
 # its clean route.
-if {$refused || $setup < 0 || $hold < 6 || $limits > 0 || $ports > 0} {
+set setup_goal 55.0
+if {$refused || $setup < $setup_goal || $hold < 6 || $limits > 0 || $ports > 0} {
     set_routing_layers -signal $route_layers -clock M6-M7
     flow_hook route_layers
     global_route -start_incremental
     buffer_logic_inputs BUFx4_ASAP7_75t_L $port_skip
     if {$limits > 0} { repair_design }
-    if {$setup < 0} { repair_timing -setup -setup_margin 25 }
+    if {$setup < $setup_goal} { repair_timing -setup -setup_margin [expr {$setup_goal + 5.0}] }
     if {$hold < 6} {
         unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
         repair_timing -hold -hold_margin 8

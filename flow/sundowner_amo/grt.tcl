@@ -30,7 +30,9 @@ foreach inst [$block getInsts] {
 
 # repair on the global routes, then the routes of what changed
 repair_design
-repair_timing -setup -setup_margin 25
+# The routes take about 15 ps of setup from the global routes' estimate, and
+# the sign-off aims at 50 ps of setup slack at SS.
+repair_timing -setup -setup_margin 65
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 10
 detailed_placement
