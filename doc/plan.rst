@@ -898,9 +898,10 @@ Floorplan
 Core size
 ~~~~~~~~~
 
-The floorplan derives the outline from the cell area of each synthesis, at
-52.6% utilization with a 2:1 die, and the outline is fixed at RTL freeze.
-The last routed database has these figures:
+The outline was derived from the cell area of release 1.1's synthesis, at
+52.6% utilization with a 2:1 die, and is held since then, because the top
+places the block eight times. Release 2.0's synthesis fills the same core to
+53.3%. Release 1.1's routed database has these figures:
 
 ============================================== ===================
 Item                                           Value
@@ -1021,7 +1022,10 @@ drive the ungated flops and the two core_clk gates of the ring station
 Below each gate the tree builder makes an ordinary tree with a skew bound,
 and each macro clock pin gets a buffer of its own beside it. The branches are
 then trimmed to meet insertion and skew over every core_clk flop and macro
-clock pin.
+clock pin. At the tree and global-route stages a group gets only whole trim
+buffers that keep its mean arrival at or below the latest group's, so the
+latest group never moves. On the routed design the trim sizes the buffers on
+the paths to the latest and the earliest sink.
 
 ============================ ======== ===================
 Term                         Budget   Routed, estimate

@@ -29,6 +29,12 @@ eco_setup_repair          24    route     -147     ..       ..       ..    +11.6
 eco_setup_repair_ab17947  24    route     +10      ..       ..       0     +12.1    0        0       ..
 signoff_1_2_0ea29de       24    sign-off  +28      ..       ..       0     +7.6     0        0       14,269
 release_1_2_81dcff9       24    sign-off  +28      ..       ..       0     +7.6     0        0       14,269
+release_2_0_b844c62       24    route     +49      +358     +4528    0     ..       ..       ..      ..
+scan_order_e69c031        24    route     +51      +320     +4520    0     +10.7    ..       0       ..
+scan_order_e69c031        24    sign-off  +73      ..       ..       0     +10.7    ..       ..      ..
+scan_order_ed6a3bd        24    route     +70      +320     +4519    0     +11.0    ..       0       14,055
+clock_balance_a5bee1d     24    route     +25      +318     +4522    0     +7.3     ..       ..      ..
+setup_goal_44debe2        24    route     +83      +319     +4520    0     +10.8    1        0       14,085
 ========================= ===== ========= ======== ======== ======== ===== ======== ======== ======= ========
 
 Rows from the clock tree on are timed with propagated clocks, hold at the
