@@ -9,84 +9,99 @@ south-east edge. Ports, formats and protocols are defined in the interface
 of sundowner_amo). These notes give what the chip team needs to place, connect,
 power and time the block.
 
-Figures that come from the layout are those of the signed-off database,
-the routed database of commit 04c564f (RTL of commit 6578b55, tracker depth
-24), whose whole sign-off run ended SIGNOFF PASS (runs, record Closure: DRC,
-clock skew and the own checks), and of the views that ``make views`` built
-from it in the same clean checkout. Each table names the run that gave it.
+Figures that come from the layout are those of release 2.0, the routed
+database that a clean checkout of commit 44debe2 builds (tracker depth 24),
+and of the views that ``make views`` built from it in the same checkout,
+where every read-back passed. The sign-off verdict of release 2.0 is given
+in the section Sign-off. Where a section gives figures of release 1.1 or 1.2
+instead, it names that release. Each table names the run that gave it.
 Figures that rest on the macros' typical-only views are estimates.
 
-Release 1.2
+Release 2.0
 -----------
 
-Release 1.2 is a functional ECO of the routed database of release 1.1: the
-issue order that bounds the owned-line latency (plan, section Dispatch pacing
-and latency), copied into the routed block with every release cell in place.
-It is signed off: ``make signoff`` from a clean checkout of commit 0ea29de
-ended SIGNOFF PASS, and the project's own checks passed after it on the
-ECO's database (runs, record Release 1.2 sign-off, section Clean-checkout
-sign-off). The views of both releases were built by ``make views``
-(``VIEW_PNR=build/pnr`` for release 1.1), each from its own routed database
-and read back. Those of release 1.2 were built again from the signed-off
-database in the clean checkout at commit 81dcff9, and equal those of the
-byte-identical database of commit ab17947 but for the GDS's structure dates.
-For the top:
+Release 2.0 is implemented again from synthesis, with the issue order that
+bounds the owned-line latency (plan, section Dispatch pacing and latency) in
+the RTL and its registers on the scan chains. The outline, pins, macro
+placement and power grid are held (runs, record Release 2.0). Release 1.2
+was a functional ECO that copied the same issue order into the routed
+database of release 1.1, and release 2.0 supersedes it. The views of
+release 1.2 were built again by ``make views`` in a clean checkout of commit
+81dcff9, and every read-back passed there too. For the top:
 
-* Pins are unchanged. The LEF pins and their shapes are identical, the
-  outline and the pin order too, as the sign-off's frozen check also found.
-* The timing models move by a few picoseconds at most ports. The ports that
-  the read-back compares, with the model's figure of release 1.1, then of
-  release 1.2 (ps):
+* Pins are unchanged, and so are the outline and the pin order. The LEF of
+  release 2.0 equals that of release 1.2 byte for byte, and
+  ``make lef-compare`` against release 1.2's LEF, run in the clean checkout
+  of commit 44debe2, gives::
+
+      lef_compare: pass, size 226.26 by 113.13, 1417 pins with 1837 shapes equal, supplies VDD VSS included
+
+* The macro placements and the special nets of the power grid are identical
+  in the two routed DEF files. The core_clk trunk follows the same plan, but
+  its 13 buffers were legalized up to 4.2 um away from their release 1.2
+  places, and the trim on the routed database sized several of them
+  differently (``clock_trunk_linebuf_1`` is a BUFx4f in release 1.2 and a
+  BUFx16f in release 2.0).
+* The timing models move at every port that the read-back compares. The
+  model's figures of release 1.2, then of release 2.0 (ps):
 
   ================ ================================ ====== ====== ====== ======
   Port             Arc                              Slow   Slow   Fast   Fast
-                                                    1.1    1.2    1.1    1.2
+                                                    1.2    2.0    1.2    2.0
   ================ ================================ ====== ====== ====== ======
-  fab_own_valid    clock-to-output from core_clk    540.1  549.3  309.5  314.8
-  fab_wb_data[0]   clock-to-output from core_clk    478.7  482.1  270.3  272.7
-  fab_own_ready    setup before core_clk            190.1  225.6  107.8  126.3
-  fab_own_ready    hold after core_clk              227.9  203.2  148.7  135.9
-  fab_fill_data[0] hold after core_clk              222.5  225.9  148.9  151.2
-  tl_cpl_valid     clock-to-output from link_clk    334.3  357.2  190.5  202.2
-  tl_cpl_valid     shortest output from link_clk    284.7  303.4  166.8  176.8
-  tl_req_valid     hold after link_clk              155.9  134.1  103.3   92.1
-  tl_req_credit    clock-to-output from link_clk    345.9  346.0  196.0  196.0
-  ring_out_valid   clock-to-output from ring_clk    223.8  224.4  120.2  120.6
-  ring_in_valid    hold after ring_clk               22.3   22.8   24.1   24.4
+  fab_own_valid    clock-to-output from core_clk    549.3  575.3  314.8  327.3
+  fab_own_valid    shortest output from core_clk    470.7  491.4  272.1  278.4
+  fab_wb_data[0]   clock-to-output from core_clk    482.1  506.1  272.7  287.1
+  fab_wb_data[0]   shortest output from core_clk    404.6  433.1  233.7  246.5
+  fab_own_ready    setup before core_clk            225.6  125.6  126.3   69.0
+  fab_own_ready    hold after core_clk              203.2  213.9  135.9  140.0
+  fab_fill_data[0] setup before core_clk            -93.0  -77.4  -55.0  -47.3
+  fab_fill_data[0] hold after core_clk              225.9  206.3  151.2  141.9
+  tl_cpl_valid     clock-to-output from link_clk    357.2  349.1  202.2  192.4
+  tl_cpl_valid     shortest output from link_clk    303.4  295.6  176.8  168.2
+  tl_req_credit    clock-to-output from link_clk    346.0  378.4  196.0  205.8
+  tl_req_credit    shortest output from link_clk    297.8  333.9  172.1  180.5
+  tl_req_valid     setup before link_clk             27.5   44.0   21.1   32.6
+  tl_req_valid     hold after link_clk              134.1  127.6   92.1   87.0
+  tl_req_data[0]   setup before link_clk            -37.8  -34.6  -27.6  -20.4
+  tl_req_data[0]   hold after link_clk              153.2  147.5  108.8   98.9
+  ring_out_valid   clock-to-output from ring_clk    224.4  273.4  120.6  145.6
+  ring_out_valid   shortest output from ring_clk    192.0  231.8  104.0  126.9
+  ring_in_valid    setup before ring_clk            331.5  331.1  313.2  310.5
+  ring_in_valid    hold after ring_clk               22.8   23.9   24.4   27.6
   ================ ================================ ====== ====== ====== ======
 
-  The largest moves are at ``fab_own_ready`` (+35.5 ps setup and 24.7 ps
-  less hold at slow), ``tl_cpl_valid`` (+22.9 ps clock-to-output at slow)
-  and ``tl_req_valid`` (21.8 ps less hold at slow). The release 1.2 figures
-  are those of the ECO's database of commit ab17947. The top's budgets must
-  be checked again against the views of release 1.2.
+  At the slow corner the setup of ``fab_own_ready`` falls by 100.0 ps, the
+  clock-to-output of ``ring_out_valid`` grows by 49.0 ps and that of
+  ``tl_req_credit`` by 32.4 ps, and the fabric outputs leave 20.7 to
+  28.5 ps later. The top's budgets must be checked again against the views
+  of release 2.0.
 
 * Clock arrival at the sinks of each clock pin, slow corner (ps):
 
   ========= ============= ============= ===================== =====================
-  Clock     Sinks 1.1     Sinks 1.2     Earliest, mean,       Earliest, mean,
-                                        latest 1.1            latest 1.2
+  Clock     Sinks 1.2     Sinks 2.0     Earliest, mean,       Earliest, mean,
+                                        latest 1.2            latest 2.0
   ========= ============= ============= ===================== =====================
-  core_clk  10,043        10,072        256.6, 313.1, 326.6   260.9, 318.0, 332.4
-  link_clk  703           703           189.5, 233.5, 240.2   189.6, 233.6, 240.3
-  ring_clk  279           279           47.7, 120.1, 148.6    47.8, 120.2, 148.7
+  core_clk  10,072        10,072        260.9, 318.0, 332.4   249.6, 307.6, 324.0
+  link_clk  703           703           189.6, 233.6, 240.3   182.8, 226.6, 233.8
+  ring_clk  279           279           47.7, 120.2, 148.7    52.2, 126.5, 151.0
   ========= ============= ============= ===================== =====================
 
-  The 29 new core_clk sinks are the ECO's registers on existing leaves of the
-  tracker's and issue unit's gated clocks, and are not in a scan chain (their
-  scan enables are tied low). At the fast corner core_clk's latest arrival
-  moves from 205.2 to 208.0 ps.
+  The sink counts are equal. The 29 registers that release 1.2's ECO added
+  were on no scan chain there and are on the chains in release 2.0. At the
+  fast corner core_clk's latest arrival moves from 208.0 to 202.6 ps.
 
 Outline
 -------
 
 The block is a rectangle of 226.26 by 113.13 um (core 224.1 by 111.0 um) at
-tracker depth 24, with the south edge long. The outline has been fixed since RTL
-freeze. It holds 11 SRAM macros and 59,221 standard cells after routing
-(fillers and taps not counted), of which 4,629 are hold delay cells. The two
-64x256 line-buffer macros are stacked at the east edge, and the nine 64x64
-macros stand in the west half. ``TRACKER_DEPTH`` is 24, and the ID register
-reports it.
+tracker depth 24, with the south edge long. The outline has been fixed since
+RTL freeze. In release 2.0 it holds 11 SRAM macros and 61,221 standard cells
+after routing (fillers and taps not counted), of which 3,762 are hold delay
+cells. The two 64x256 line-buffer macros are stacked at the east edge, and
+the nine 64x64 macros stand in the west half. ``TRACKER_DEPTH`` is 24, and
+the ID register reports it.
 
 Views
 -----
@@ -142,16 +157,16 @@ cannot be read or disagrees with another:
   Liberty, and the pin file must place it where the LEF has it.
 * The model's longest and shortest clock-to-output, setup and hold at ten
   ports are compared with the routed block's own timing at the same corner
-  (table below). A difference above 5 ps fails. On the signed-off database
-  the largest is 0.3 ps.
+  (table below). A difference above 5 ps fails. On the database of release
+  2.0 the largest is 0.2 ps.
 * KLayout reads the GDS. Its outline must be the LEF's, and every pin label
   must stand on its LEF pin, with a pin shape under every LEF pin shape.
 * The netlist, the slow SPEF and each mode's SDC are read alone in the layout
   tool with the kit's cells. No constraint may name an object that the
   netlist lacks, and the worst setup and hold slack at the slow corner must
   come within 1 ps of the routed database's under the same SDC. On the
-  signed-off database both agree to 0.1 ps in each mode, at +55.4 ps of
-  setup and +23.2 ps of hold in ``func``.
+  database of release 2.0 both agree within 0.1 ps in each mode, at
+  +83.3 ps of setup and +30.7 ps of hold in ``func``.
 
 The SDC views set the port budgets from the clock arrival at named port
 registers inside the block, and therefore serve timing of the netlist. A top
@@ -161,8 +176,8 @@ timed with the Liberty views sets its own budgets at the pins.
 ``fab_own_ready`` removed, on the slow Liberty read as the fast one, and on
 the ``func`` SDC with one more line that names a register the netlist lacks.
 It passes only when the layout tool's and KLayout's read-back both fail on
-the LEF, the model comparison fails on the Liberty (by 216.5 ps), and the
-netlist read-back fails on the SDC.
+the LEF, the model comparison fails on the Liberty, and the netlist
+read-back fails on the SDC.
 
 Placement of the copies
 -----------------------
@@ -203,8 +218,9 @@ Eight R0 copies placed on a pitch of a whole multiple of 50 um (250 um
 across, for instance) all keep the analysed feed. The last column compares
 the straps of a copy at these offsets with those of an R0 copy, both taken
 against the bump pattern. The strap positions above come from the LEF that
-``make views`` writes from the signed-off database, and they will change if
-the grid changes. The offsets depend only on the outline and the bump pattern.
+``make views`` writes from the database of release 2.0, and they will change
+if the grid changes. The offsets depend only on the outline and the bump
+pattern.
 
 Pins
 ----
@@ -251,32 +267,33 @@ Pin                What the neighbour sees
                    register, timed as a clock-gating setup check
 ================== =========================================================
 
-The sign-off timing met the port budget on each of these paths, so the
-neighbour times the pins as ordinary registered inputs. The ready pins decide
-the pin register's load at the transfer edge, which a full-rate valid/ready
-channel needs. The Liberty view carries the setup of each of them.
+The sign-off timing of releases 1.1 and 1.2 met the port budget on each of
+these paths, so the neighbour times the pins as ordinary registered inputs.
+The ready pins decide the pin register's load at the transfer edge, which a
+full-rate valid/ready channel needs. The Liberty view carries the setup of
+each of them.
 
 The read-back gives these figures at the pins, counted from the clock edge
 at the block's clock pin, with the clock's uncertainty included. They are
-the routed block's own figures in the read-back of the signed-off database. A
+the routed block's own figures in the read-back of release 2.0's database. A
 setup may be negative and a hold positive, because the capture flop is
 clocked after the pin. The Liberty models give the same figures within
-0.3 ps.
+0.2 ps.
 
 ====================== ========= ======================== ========================
 Pin                    Direction Slow: setup or longest   Fast: hold or shortest
                                  clock-to-output          clock-to-output
 ====================== ========= ======================== ========================
-``fab_own_valid``      out       539.9 ps                 267.4 ps
-``fab_wb_data[0]``     out       478.4 ps                 231.7 ps
-``fab_own_ready``      in        190.0 ps                 148.7 ps
-``fab_fill_data[0]``   in        -89.6 ps                 148.9 ps
-``tl_cpl_valid``       out       334.1 ps                 166.9 ps
-``tl_req_credit``      out       345.6 ps                 172.1 ps
-``tl_req_valid``       in        27.5 ps                  103.3 ps
-``tl_req_data[0]``     in        -37.7 ps                 108.8 ps
-``ring_out_valid``     out       223.5 ps                 103.7 ps
-``ring_in_valid``      in        332.0 ps                 24.1 ps
+``fab_own_valid``      out       575.3 ps                 278.4 ps
+``fab_wb_data[0]``     out       505.9 ps                 246.5 ps
+``fab_own_ready``      in        125.6 ps                 140.0 ps
+``fab_fill_data[0]``   in        -77.4 ps                 141.9 ps
+``tl_cpl_valid``       out       348.9 ps                 168.4 ps
+``tl_req_credit``      out       378.2 ps                 180.6 ps
+``tl_req_valid``       in        43.9 ps                  87.0 ps
+``tl_req_data[0]``     in        -34.6 ps                 98.9 ps
+``ring_out_valid``     out       273.3 ps                 127.0 ps
+``ring_in_valid``      in        331.1 ps                 27.6 ps
 ====================== ========= ======================== ========================
 
 A top that uses the Liberty views must propagate its clocks, because the
@@ -284,9 +301,8 @@ model's clock tree delay counts only then. It must also apply its 5% OCV
 derate to the block's cell, because the model's output arcs carry none.
 Without the derate the model's outputs come out 6 to 25 ps early on the
 longest path and 5 to 23 ps late on the shortest (the read-back of the
-release 1.0 database run once without the derate; not run again on the
-signed-off database), which hides that much of the
-neighbours' setup and hold.
+release 1.0 database, run once without the derate and not again since),
+which hides that much of the neighbours' setup and hold.
 
 Supply
 ------
@@ -346,48 +362,48 @@ every signal between them. In ``shift`` all three pins run at 100 MHz.
 
 To balance its own tree against the block, the top takes the arrival at the
 block's sinks after each clock pin. These figures come from the views step
-on the signed-off database, rising edge with 5% OCV and extracted wires, with no
-driving cell at the pin:
+on the database of release 2.0, rising edge with 5% OCV and extracted wires,
+with no driving cell at the pin:
 
 ========= ===== ============================ ============================ ============================
 Clock     Sinks Slow: earliest, mean, latest Typical                      Fast
 ========= ===== ============================ ============================ ============================
-core_clk  10043 256.6, 313.1, 326.6 ps       192.2, 234.7, 247.4 ps       156.4, 191.1, 205.2 ps
-link_clk  703   189.5, 233.5, 240.2 ps       141.4, 174.7, 181.1 ps       113.3, 142.6, 149.3 ps
-ring_clk  279   47.7, 120.1, 148.6 ps        36.8, 90.6, 112.4 ps         30.5, 74.1, 92.3 ps
+core_clk  10072 249.6, 307.6, 324.0 ps       188.5, 233.3, 246.4 ps       153.7, 192.0, 202.6 ps
+link_clk  703   182.8, 226.6, 233.8 ps       134.6, 167.4, 174.8 ps       107.8, 134.7, 141.4 ps
+ring_clk  279   52.2, 126.5, 151.0 ps        41.1, 96.6, 115.0 ps         34.7, 79.9, 95.0 ps
 ========= ===== ============================ ============================ ============================
 
 The sinks are the clock pins of flops and macros, a two-clock macro counting
 under both of its clocks. Each Liberty view also carries the clock tree delay
 of its clock pins (for core_clk, rising, at the first input slew of the table,
-270.1 to 311.0 ps at the slow corner and 164.7 to 195.4 ps at the fast one).
+262.7 to 304.8 ps at the slow corner and 161.8 to 191.9 ps at the fast one).
 
 The region table, which is the figure held against the limits, is measured
 with the driving buffer of the functional constraints (BUFx4) at the pin. It
-is the table that ``make views`` writes from the signed-off database:
+is the table that ``make views`` writes from the database of release 2.0:
 
 ========= ======== ===== =========== ========= ========
 Clock     Region   Sinks Earliest ps Latest ps Skew ps
 ========= ======== ===== =========== ========= ========
-core_clk  INGRESS  313   268.3       331.5     63.2
-core_clk  TRACKER  5991  263.0       326.6     63.6
-core_clk  LINEBUF  3332  268.1       334.2     66.1
-core_clk  CPL      94    273.0       331.1     58.0
-core_clk  ungated  313   281.2       332.0     50.8
-core_clk  all      10043 263.0       334.2     71.2
-link_clk  all      703   210.5       264.2     53.7
+core_clk  INGRESS  313   267.7       317.4     49.7
+core_clk  TRACKER  6020  263.9       327.7     63.8
+core_clk  LINEBUF  3332  256.2       320.4     64.2
+core_clk  CPL      94    275.5       331.7     56.3
+core_clk  ungated  313   255.9       314.2     58.3
+core_clk  all      10072 255.9       331.7     75.8
+link_clk  all      703   202.4       256.6     54.1
 ========= ======== ===== =========== ========= ========
 
-core_clk and link_clk meet both limits, each with more than 5 ps to spare.
-The branches were trimmed on the routed database (runs, record Clock trim
-on the routed database). With no driving cell at the pin, the core_clk
-sinks of the slow column above spread over 70.0 ps. The table's own file
-lists link_clk with 1,406 sinks, because its script counts each link_clk sink
-twice. The arrival figures are not affected.
+Both clocks meet both limits. core_clk reaches 331.7 ps of insertion
+against 350 ps and 75.8 ps of skew against 80 ps, leaving 18.3 ps and
+4.2 ps. link_clk reaches 256.6 ps and 54.1 ps. The branches are trimmed on the
+routed database (runs, records Clock trim on the routed database and Release
+2.0). With no driving cell at the pin, the core_clk sinks of the slow column
+above spread over 74.4 ps.
 
 core_clk feeds four regional clock gates below a planned trunk, and 96.9% of
-its flops sit behind a gate (``check-gating`` on the routed netlist of the
-signed-off database).
+its flops sit behind a gate (``check-gating`` on the routed netlist of
+release 1.1).
 
 Power
 -----
@@ -488,13 +504,13 @@ Scan
 ``scan_en``, ``scan_in[23:0]`` and ``scan_out[23:0]`` are on the north edge.
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, each chain lies in one
 clock domain, and no chain holds more than 500 flops. The lengths are those of
-the scan report of the signed-off database:
+the scan report of release 2.0's database:
 
 ========= ======================= ==============
 Clock     Chains                  Flops a chain
 ========= ======================= ==============
 link_clk  0, 1                    344
-core_clk  2 to 10, 12 to 23 (21)  477 or 478
+core_clk  2 to 10, 12 to 23 (21)  478 or 479
 ring_clk  11                      273
 ========= ======================= ==============
 
