@@ -1,9 +1,9 @@
 include = ["signoff/sundowner_amo.limits.toml", "signoff/sundowner_amo.bumps.toml"]
 design = "design.json"
 # The timing audit of the func mode at SS took 40 to 93 minutes in the whole
-# runs of release 1.2, against a time-out of 60: every time-out of the
-# sign-off's tools is doubled.
-patience = 2
+# runs of release 1.2, and had not finished after 120 in release 2.0's: every
+# time-out of the sign-off's tools is tripled.
+patience = 3
 
 [files]
 synth = "build/synth/sundowner_amo.v"
