@@ -454,6 +454,12 @@ sign-off command still misses stands in its list of open items.
 Surviving mutants
 -----------------
 
+Release 2.0's sign-off run (commit 44debe2) drew its mutants from the RTL
+that now carries the issue order, caught 27 of 30 and 18 of 20, and left 6,
+13 and 17 among all mutants and 101 among the control mutants, the
+survivors of release 1.2. The answers below were given on release 1.2's RTL
+and bench, which release 2.0's equal, and stand for them.
+
 The mutant check of the sign-off run of commit 28ea962 caught 27 of 30 and
 18 of 20 in control logic. Each survivor was then written by hand into a
 copy of the RTL of that commit and run through the project's own bench

@@ -35,6 +35,7 @@ scan_order_e69c031        24    sign-off  +73      ..       ..       0     +10.7
 scan_order_ed6a3bd        24    route     +70      +320     +4519    0     +11.0    ..       0       14,055
 clock_balance_a5bee1d     24    route     +25      +318     +4522    0     +7.3     ..       ..      ..
 setup_goal_44debe2        24    route     +83      +319     +4520    0     +10.8    1        0       14,085
+release_2_0_44debe2       24    sign-off  +95      ..       ..       0     +10.9    ..       0       14,085
 ========================= ===== ========= ======== ======== ======== ===== ======== ======== ======= ========
 
 Rows from the clock tree on are timed with propagated clocks, hold at the

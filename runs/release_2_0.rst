@@ -65,6 +65,88 @@ record Clock trim on the routed database). The insertion and skew are those
 of the trim step, which the region table confirms within a picosecond. The
 delay cells are counted by ``make hold-classes``.
 
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of commit
+44debe2 with an empty build folder. The flow rebuilt the block from
+synthesis to GDS in about eight minutes, and its DEF equalled the working
+checkout's byte for byte (SHA-256 09edaf73). The sign-off run then took 175
+minutes::
+
+    PASS  lvs          7 of 7 items passed, 652 s
+    PASS  equiv        6 of 6 items passed, 1372 s
+    PASS  slack        39 of 39 items passed, 2782 s
+    PASS  bench        17 of 17 items passed, 3363 s
+    PASS  power        5 of 5 items passed, 3563 s
+    PASS  drc          3 of 3 items passed, 3906 s
+    PASS  gatesim      24 of 24 items passed, 3909 s
+    PASS  ir           2 of 2 items passed, 4112 s
+    PASS  mutants      2 of 2 items passed, 4332 s
+    PASS  routing      6 of 6 items passed, 4672 s
+    ERROR sdc          0 of 1 items passed, 10475 s
+            error run: openroad had not finished after 120 minutes (patience = 3 triples every time-out)
+    ERROR exceptions   0 of 1 items passed, 10475 s
+    ERROR constrained  0 of 1 items passed, 10475 s
+    ERROR clocks       0 of 1 items passed, 10475 s
+    PASS  goals        10 of 10 items passed, 0 s
+    SIGNOFF FAIL sundowner_amo (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions
+
+Lock, size, structure, placement, design, grid, crossings, rtl, parasitics,
+electrical, corners, macros and coverage passed as well. The four failed
+checks read one timing audit, of the func mode at SS, which had written
+32,008 lines when its time-out ended it, against the 59,019 of release
+1.2's audit in about 93 minutes. The shift mode's audit finished. A partial
+run of commit e69c031 had written 29,308 lines of the same audit in 53
+minutes; the cause of the slower run was not found. The four checks stand in
+``signoff/pending``, the sign-off's time-outs are tripled for the next run,
+and the release run was not run. The run wrote 22 figures to
+``runs/signoff.csv`` without the audit's; as the run failed, they are not
+committed.
+
+============================== ============ ============ ============
+Figure                         Release 1.1  Release 1.2  Release 2.0
+============================== ============ ============ ============
+setup slack, SS                +67.8 ps     +28.3 ps     +94.6 ps
+hold slack, FF                 +5.3 ps      +7.6 ps      +10.9 ps
+cell area                      8,672.9 um2  9,050.3 um2  8,866.4 um2
+power                          ..           63.17 mW     63.11 mW
+wire length                    ..           579,375 um   557,222 um
+hold delay cells, scan links   1,972        ..           268
+hold delay cells, all          4,629        ..           3,762
+registers on a scan chain      10,987       10,987       11,016
+owned-line latency             11 cycles    10 cycles    10 cycles
+CI                             1,197 s      1,424 s      1,189 s
+============================== ============ ============ ============
+
+Release 1.1's power and wire length were not recorded (the rows of
+``runs/signoff.csv`` named sundowner_amo are release 1.0's, 63.29 mW and
+524,893 um), and release 1.2's hold delay cells were not counted. Release
+2.0's CI ran beside its sign-off run, in a local clone.
+
+The project's own checks on the same database, in the same checkout::
+
+    scan_shift: pass, 24 chains, 11016 flops, each out after its length
+    reset_x: pass, 8 control outputs known in 3800 samples after 4 resets of 100 ns, tl_ready up after each
+    gating: pass, 96.9% of 10061 core_clk flops behind a regional gate, limit 85%
+    slvt: pass, 9.6% of 61221 cells are SLVT (5871), limit 28%
+    clock_regions: pass, core_clk insertion 332 ps skew 76 ps, link_clk insertion 257 ps skew 54 ps, limits 350 and 80 ps, extracted, routed design
+    power: pass, idle cell power 9.4% of full load (2.234 of 23.881 mW), limit 15%, extracted
+    ir_drop: pass, VDD 1.69% (11.9 mV), VSS 2.98% (20.9 mV), limit 3%
+    v0_m1: PASS, no marker among 2666719 V0 shapes over the whole die
+    floorplan check: pass
+    latency: pass, full-load phase worst 10 cycles, 959 requests under the bound's conditions in the run, worst 10 cycles (bound 10)
+    hold_repair: pass, 268 delay cells on scan links (at most 986), 3762 in all (below 4629)
+
+Every register but the 18 flops of the nine reset synchronizers is on a
+chain (11,016 of 11,034), and the shift simulation passes through every
+chain. The make target's own pass over these checks was stopped by mistake
+during the region table, after the first four had passed, and ``make checks``
+was run again alone on the same database (48 minutes). The self-test of the
+checks (``make check-selftest``) was not run on release 2.0's database; the
+new hold-repair check fails on release 1.1's database, and the LEF
+comparison on a LEF without a pin.
+
 Hold repair
 -----------
 
@@ -144,3 +226,10 @@ folder, passed 8 of 8 steps in 1,189 s. It ran at the lowest priority beside
 the sign-off run of the same commit. The three function runs took 863 s
 (lock, design and bench), 889 s (coverage) and 1,182 s (mutants), and the
 flow lane 603 s.
+
+Not run
+-------
+
+The release run, the sign-off audit again with longer time-outs, further DRC
+draws, ``make bench-sim``, ``make latency-sweep`` and the mutant proofs were
+not run on release 2.0.
