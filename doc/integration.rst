@@ -522,6 +522,16 @@ then. The flops inside the reset synchronizers are on no chain.
 Sign-off
 --------
 
+Release 2.0 is not signed off. Its whole sign-off run, from a clean
+checkout of commit 44debe2, passed 24 checks and all ten goals, with setup
++94.6 ps at SS and hold +10.9 ps at FF, but the timing audit of the func
+mode at SS had not finished after its time-out, so the checks clocks, sdc,
+constrained and exceptions have no verdict (runs, record Release 2.0). The
+project's own checks all passed on that database: the owned-line latency is
+10 cycles, and the drop 1.69% on VDD and 2.98% on VSS. Until the audit
+passes, the top should take release 2.0's views as candidates and keep
+release 1.2's, which are signed off, as the reference.
+
 Release 1.1 is signed off at commit 04c564f and release 1.2 at commit
 0ea29de: for each, a whole sign-off run ended SIGNOFF PASS and the project's
 own checks passed after it. A ``--release`` run, which allows no open item,
