@@ -20,11 +20,11 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_lef $platform/lef/fakeram7_64x256.lef
 
-# typical corner
+# slow corner, 0.63 V and 100 C, where every target is given
 foreach vt {LVT SLVT} {
-    read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
+    read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
     foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [lindex [glob $nldm/asap7sc7p5t_${group}_${vt}_TT_nldm_2*.lib.gz] 0]
+        read_liberty [lindex [glob $nldm/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz] 0]
     }
 }
 read_liberty $nldm/fakeregfile_64x64.lib

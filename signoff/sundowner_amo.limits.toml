@@ -113,3 +113,8 @@ min = 85
 figure = "die_area_um2"
 min = 25120
 max = 26090
+
+# the requirements give every target at SS, 0.63 V and 100 C, the static
+# drop and the idle power included
+[power]
+corner = "SS"
