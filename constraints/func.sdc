@@ -70,9 +70,11 @@ set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 5000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
-# The station address is a strap that holds while ring_rst_n is high. It
-# takes the ring budget, and its paths into the core domain are bounded to
-# that budget and one core period, with no hold check.
+# The station address is a strap that changes only while ring_rst_n and
+# core_rst_n are both low, because the ring station uses it and the completion
+# unit writes it into every completion header in the core domain. It takes the
+# ring budget, and its paths into the core domain are bounded to that budget
+# and one core period, with no hold check.
 set_input_delay {*}$ring_outside -max 5000 [get_ports {ring_station[*]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {ring_station[*]}]
 set_max_delay 6250 -ignore_clock_latency -from [get_ports {ring_station[*]}]

@@ -48,7 +48,7 @@ reason = "each reset is asserted asynchronously and released through a reset syn
 [[crossing]]
 scheme = "static"
 from = ["ring_station"]
-reason = "the station address is a strap that holds while ring_rst_n is high"
+reason = "the station address is a strap that changes only while ring_rst_n and core_rst_n are both low, since the ring station uses it in the ring domain and the completion unit writes it into every completion header in the core domain"
 
 [[crossing]]
 scheme = "synchroniser"
