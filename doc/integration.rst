@@ -494,9 +494,9 @@ Ring:
 * After a ring reset STATUS and the counters read 0 until the first copy from
   the core domain arrives.
 * ``ring_station[2:0]`` is a strap that gives each of the eight instances its
-  own ring address, 0 to 7. It must not change while ``ring_rst_n`` is high. It
-  is reported in the ID register and in the completer field of every
-  completion.
+  own ring address, 0 to 7. It must not change while ``ring_rst_n`` or
+  ``core_rst_n`` is high. It is reported in the ID register and in the
+  completer field of every completion.
 
 Scan
 ----

@@ -100,7 +100,8 @@ ring_out_data[47:0] out frame
 ring_station[2:0]   in  static station address of this instance
 =================== === ===================================================
 
-``ring_station`` is a strap. It must not change while ``ring_rst_n`` is high.
+``ring_station`` is a strap. It must not change while ``ring_rst_n`` or
+``core_rst_n`` is high.
 
 Requests
 --------
@@ -175,9 +176,9 @@ The beats of a line write must be sent one after the other, with no other
 request between them, though any number of idle cycles may separate them.
 The block checks the framing in queue order.
 
-* An entry with size 6 and ``beat`` = 0 whose next entry has ``beat`` = 1 is
-  one line write. The header fields of beat 1 other than ``beat`` are not
-  used.
+* An entry with size 6 and ``beat`` = 0, whatever its op, whose next entry has
+  ``beat`` = 1 is one request with one completion. The header fields of beat 1
+  other than ``beat`` are not used.
 * An entry with size 6 and ``beat`` = 0 whose next entry has ``beat`` = 0 is
   completed alone as UNSUPPORTED. The next entry is then handled as usual.
 * An entry with ``beat`` = 1 that does not follow such a beat 0 is completed
@@ -199,7 +200,9 @@ Bits      Field          Meaning
 40:38     size           from the request
 44:41     op             from the request
 50:45     addr_low       ``addr[5:0]`` of the request
-63:51     completer      ``{CONTROL.COMPLETER_ID, ring_station}``
+63:51     completer      ``{CONTROL.COMPLETER_ID, ring_station}`` as they
+                         stand when the completion is written to the
+                         completion queue
 ========= ============== ====================================================
 
 For a line write every field comes from beat 0. ``tl_cpl_data`` holds the old
@@ -211,8 +214,9 @@ its two beats.
 
 A deferrable write to a line that no tracker entry holds, at a time when no
 tracker entry is FREE, is completed with status RETRY and changes nothing. A
-write is never retried while any tracker entry is FREE, nor when its line is
-tracked. An atomic is never retried. It waits for a FREE entry.
+write is never retried while any tracker entry is FREE, nor when a tracker
+entry holds its line and is not giving it up. An atomic is never retried. It
+waits for a FREE entry.
 
 Credits
 -------
@@ -251,8 +255,9 @@ fab_own_op    Request that caused it
 3             a write of the line
 ============= ======================================================
 
-Every kind asks for ownership with data. The kind is a hint, and the fabric
-answers each alike.
+When the block asks again for a line that a snoop took, the kind is that of
+the waiter then at the head. Every kind asks for ownership with data. The
+kind is a hint, and the fabric answers each alike.
 
 Fills
 ~~~~~
@@ -274,6 +279,9 @@ fab_wb_kind  Message         Beats Meaning
 2            SNOOP_ACK       1     answer to a snoop, without data
 3            SNOOP_DATA      2     answer to a snoop, with data
 ============ =============== ===== =============================================
+
+A line is dirty once an operation other than a failed compare-and-swap has
+performed on it since its fill or its last answer with data.
 
 A two-beat message sends half 0 and then half 1, with no other beat between
 them. In a one-beat message ``fab_wb_half`` is 0 and ``fab_wb_data`` carries
@@ -302,7 +310,10 @@ Where a snoop meets other work on its line, the outcome is fixed:
 =================================== =========================================
 Line state when the snoop is taken  Outcome
 =================================== =========================================
-not held                            SNOOP_ACK at once
+not held                            SNOOP_ACK, first offered at most 4 core
+                                    cycles after the snoop is taken when
+                                    nothing waits ahead of it for the
+                                    writeback channel
 owned, no operation in flight       answered at once as in the table above
 operation in flight (BUSY)          held; an operation may still issue in
                                     the cycle in which the snoop is taken
@@ -318,12 +329,11 @@ eviction in progress                held until the eviction's last beat is
                                     taken, then SNOOP_ACK
 =================================== =========================================
 
-A snoop that waits behind a held snoop stops issue to its own line no later
-than the first cycle in which the earlier answer is offered on the
-writeback channel. A snoop taken in the cycle in which
-a request allocates a tracker entry for the same line meets a race whose
-order is free: it is either answered with SNOOP_ACK at once or held as on a
-PENDING line.
+For a snoop taken while another is outstanding, the table applies to its
+line as it stands when the answer ahead of it is offered, and issue to that
+line stops then. A snoop taken in the cycle in which a request allocates a
+tracker entry for the same line meets a race whose order is free: it is
+either answered as on a line not held or held as on a PENDING line.
 
 While a snoop is held the block may hold ``fab_snp_ready`` at 0. Every
 ownership grant therefore performs at least one operation before the line
@@ -342,12 +352,11 @@ Ordering rules for the fabric
   request for it is outstanding or its eviction is in progress.
 * The fabric takes writeback beats without waiting for a snoop or a fill to
   be taken, so the writeback channel never waits on the others.
-* Once the fabric has taken this block's eviction of a line, it must answer
-  a new ownership request of the block for that line with its fill even
-  while its own snoop of that line to the block is still unanswered. The
-  block may hold that snoop behind the new request's first operation, so a
-  fabric that waits for the snoop answer first deadlocks (Protocol models,
-  counterexample 3).
+* The fabric sends the fill of the block's ownership request even while its
+  own snoop of that line to the block is unanswered. The block may hold that
+  snoop behind the request's first operation (section Snoops, row PENDING),
+  so a fabric that waits for the snoop answer first deadlocks (Protocol
+  models, counterexample 3).
 
 Order of requests
 -----------------
@@ -365,7 +374,7 @@ two requests to one line                        arrival order, each sees the oth
                                                 result if it came later
 two requests to one half or one target          arrival order
 request to a line that is being evicted         waits until the eviction is done,
-                                                then asks for ownership again
+                                                then is handled as a miss
 fill and eviction of another line in one macro  order is free, both complete
 snoop and an operation on one line              table in section Snoops
 credit return and a reset of either side        section Resets
@@ -429,6 +438,8 @@ Number   Name         Access Reset      Contents
 0x05     UNSUPPORTED  RO     0          UNSUPPORTED completions written, modulo 2^32
 ======== ============ ====== ========== ========================================
 
+Bits not listed read as 0.
+
 ======== ============== ======= ===========================================
 Bits     Field          Reset   Function
 ======== ============== ======= ===========================================
@@ -481,12 +492,15 @@ core domain is in reset, ``fab_own_valid``, ``fab_wb_valid``,
 reset, ``ring_out_valid`` is 0. ``tl_ready``, ``tl_req_credit`` and
 ``tl_cpl_valid`` are 0 while the link domain or either queue is in reset.
 ``tl_ready`` rises once both sides of both queues are out of reset and the
-core and link domains hold a copy of the registers.
+core and link domains hold a copy of the registers. A ring reset alone leaves
+``tl_ready`` high.
 
 A reset pin is seen through a synchronizer, so its effect lags the pin by a
 few edges of each clock that it clears. Counted in edges of a domain's clock
 after the pin falls, a port of that domain may still take a transfer up to
-the fourth edge, and such a transfer is lost with the reset. From the fifth
+the fourth edge. A ring frame taken then may still leave at ``ring_out``,
+answered or not, and a register that it wrote returns to its reset value. A
+transfer taken then at any other port is lost with the reset. From the fifth
 edge on, the port shows no valid, ready or credit. ``tl_ready`` follows the
 same count in link_clk edges after ``link_rst_n`` or ``core_rst_n`` falls.
 After the pin rises, the domain leaves reset at the sixth edge and its ports

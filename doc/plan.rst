@@ -411,7 +411,8 @@ PENDING  granted head issues                        BUSY
 PENDING  second fill beat written, no reserved head OWNED     clean, only after a link reset
 OWNED    head issues                                BUSY
 BUSY     head issues again                          BUSY      allowed while no snoop is held
-BUSY     five cycles after the last issue           OWNED     dirty when any operation wrote
+BUSY     five cycles after the last issue           OWNED     dirty when an operation other than a
+                                                              failed CAS performed
 OWNED    SNP_CLEAN or SNP_CLEAN_DATA                OWNED     answer sent, line clean
 OWNED    SNP_INV or SNP_INV_DATA                    EVICTING  answer sent, line given up
 OWNED,   chosen as victim (no waiters), the BUSY    EVICTING  EVICT_DIRTY or EVICT_CLEAN
@@ -451,8 +452,8 @@ its last beat has been taken:
   pins.
 * At most four evictions are outstanding from their start to their last beat.
   A further eviction waits.
-* A D2 request to a line in the table waits as on an EVICTING entry, and a
-  write to it is never retried.
+* A D2 request to a line in the table waits as on an EVICTING entry and,
+  once its line has left the table, is handled as a miss.
 * A snoop to a line in the table, a line that enters the table in the
   cycle in which the snoop is matched included, is held and answered with
   SNOOP_ACK after the last beat.
@@ -548,12 +549,14 @@ whose table bits are not all 0, waits in D2. It then joins the waiters if the
 entry became PENDING, or misses and allocates once the line has left. No line
 is ever held by two entries, and the testbench asserts this in every cycle.
 
-The snoop's match is registered as the snoop enters the tracker, from the
-entries as they stand in that cycle. A snoop taken in the cycle in which D2
-allocates the same line meets a race whose order is free: it is answered with
-SNOOP_ACK at once, or held as on a PENDING line. An ownership request for a
-line that a waiting snoop is about to find not held waits until that snoop
-has been answered.
+The snoop's match vector is registered once, as the snoop enters the tracker,
+from the entries as they stand in that cycle. An entry that becomes FREE at
+that edge or later leaves the vector, a line that enters the writeback table
+in that cycle counts, and no entry joins later. A snoop taken in the cycle in
+which D2 allocates the same line meets a race whose order is free: it is
+answered with SNOOP_ACK at once, or held as on a PENDING line. An ownership
+request for a line that a waiting snoop is about to find not held waits until
+that snoop has been answered.
 
 Bypass
 ~~~~~~
@@ -698,13 +701,15 @@ in a later cycle. When a request waits in D2 for a FREE entry, up to four
 evictions run on demand whatever the target. A value of 0 leaves eviction on
 demand only.
 
-An atomic that misses waits in D2 while no entry is FREE. A deferrable write to
-a line that no entry holds completes at once with RETRY when no entry is FREE,
-and changes nothing. A write to a tracked line, an EVICTING one included, is
-never retried. A request whose op, size or alignment the interface does not
-allow, or that breaks the two-beat framing, completes in D2 with UNSUPPORTED,
-takes no entry and changes no line. RETRY and UNSUPPORTED completions take a
-completion entry, and D2 waits while none is free.
+An atomic that misses waits in D2 while no entry is FREE. A deferrable write
+to a line that no entry holds completes at once with RETRY when no entry is
+FREE, and changes nothing. A request to a line that is being evicted waits
+and, once its line has left the writeback table, is handled as a miss. A write
+to an OWNED, BUSY or PENDING line is never retried. A request whose op, size
+or alignment the interface does not allow, or that breaks the two-beat
+framing, completes in D2 with UNSUPPORTED, takes no entry and changes no line.
+RETRY and UNSUPPORTED completions take a completion entry, and D2 waits while
+none is free.
 
 Fabric protocol and races
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -733,8 +738,8 @@ These races have a fixed outcome:
   are written.
 * The writeback channel carries one message at a time. When a snoop answer and
   an eviction are ready in one cycle, the snoop answer goes first.
-* Snoops are answered one at a time in arrival order, and ``fab_snp_ready`` is
-  low while one is held.
+* Snoops are answered one at a time in arrival order. Up to two more snoops
+  can be taken while one is held, and they wait in order.
 
 Throughput
 ----------
