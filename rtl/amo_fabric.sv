@@ -58,6 +58,7 @@ module amo_fabric
   output logic                   wb_done_valid,
   output logic [ENTRY_WIDTH-1:0] wb_done_entry,
   output logic                   wb_done_evict,
+  output logic                   wb_untracked_done,
   output logic                   wb_free_valid,
   output logic [ENTRY_WIDTH-1:0] wb_free_entry,
   output logic [LINE_WIDTH-1:0]  wb_free_line,
@@ -554,6 +555,15 @@ module amo_fabric
   always_ff @(posedge clk) begin
     wb_done_entry <= wb_pin_entry;
     wb_done_evict <= !fab_wb_kind[1];
+  end
+
+  // a message about no tracked line taken at the pins
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wb_untracked_done <= 1'b0;
+    end else begin
+      wb_untracked_done <= fab_wb_valid && fab_wb_ready && wb_pin_last && !wb_pin_tracked;
+    end
   end
 
   assign fabric_busy = fab_own_valid || own_skid_valid[0] || fill_pin_valid || fill_skid_valid[0] || snp_pin_valid || snp_skid_valid[0] || message_valid || (wb_inflight != 3'd0) || (wb_held != 3'd0) || wb_done_valid;

@@ -75,6 +75,7 @@ module amo_tracker
   input  logic                          wb_done_valid,
   input  logic [ENTRY_WIDTH-1:0]        wb_done_entry,
   input  logic                          wb_done_evict,
+  input  logic                          wb_untracked_done,
   input  logic                          wb_free_valid,
   input  logic [ENTRY_WIDTH-1:0]        wb_free_entry,
   input  logic [LINE_WIDTH-1:0]         wb_free_line,
@@ -508,30 +509,36 @@ module amo_tracker
     end
   end
 
-  // the match is taken with the snoop, from the entries as they stand in that cycle
-  logic [LINE_WIDTH-1:0] match_line;
-
-  assign match_line = snoop_valid ? snoop_line : snp_addr;
-
+  // The match is registered once, as the snoop enters, from the entries as they stand in that
+  // cycle. An entry that becomes free then or later leaves it (a link reset frees a pending
+  // entry outside becoming_free, so a free entry leaves too) and no entry joins later, so a
+  // line allocated while the snoop waits is not answered from its new grant.
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
-      snoop_match[e] <= !is_free[e] && (line[e] == match_line);
+      if (!snoop_valid) begin
+        snoop_match[e] <= !is_free[e] && !becoming_free[e] && (line[e] == snp_addr);
+      end else begin
+        snoop_match[e] <= snoop_match[e] && !is_free[e] && !becoming_free[e];
+      end
     end
   end
 
   // a snoop to a line in the writeback table is held until its last beat is taken
+  logic [TABLE_DEPTH-1:0] snoop_table_hit;
+
   always_ff @(posedge clk) begin
-    logic found;
-    found = wb_free_valid && (wb_free_line == match_line);
     for (int k = 0; k < TABLE_DEPTH; k++) begin
-      found = found || (table_kept[k] && (table_line[k] == match_line));
-    end
-    if (rst) begin
-      snoop_table <= 1'b0;
-    end else begin
-      snoop_table <= found;
+      if (rst) begin
+        snoop_table_hit[k] <= 1'b0;
+      end else if (!snoop_valid) begin
+        snoop_table_hit[k] <= (table_kept[k] && (table_line[k] == snp_addr)) || (table_push_onehot[k] && (wb_free_line == snp_addr));
+      end else begin
+        snoop_table_hit[k] <= table_kept[k] && (snoop_table_hit[k] || (table_push_onehot[k] && (|(snoop_match & retiring))));
+      end
     end
   end
+
+  assign snoop_table = |snoop_table_hit;
 
   logic answer_start;
 
@@ -672,7 +679,31 @@ module amo_tracker
     end
   end
 
-  assign own_blocked = snoop_valid && !snoop_hit && (own_addr == snoop_line);
+  // The SNOOP_ACK to a line not held can wait on the writeback channel behind
+  // other messages, so every ownership request waits until it is taken at the
+  // pins. Messages about no tracked line leave in order, so a count of those
+  // handed on tells when the last such answer has left.
+  logic       untracked_fire;
+  logic [2:0] untracked_count;
+  logic [2:0] unheld_ahead;
+
+  assign untracked_fire = snoop_fire && !snoop_tracked;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      untracked_count <= 3'd0;
+      unheld_ahead <= 3'd0;
+    end else begin
+      untracked_count <= untracked_count + 3'(untracked_fire) - 3'(wb_untracked_done);
+      if (snoop_fire && !snoop_hit) begin
+        unheld_ahead <= untracked_count + 3'd1 - 3'(wb_untracked_done);
+      end else if (wb_untracked_done && (unheld_ahead != 3'd0)) begin
+        unheld_ahead <= unheld_ahead - 3'd1;
+      end
+    end
+  end
+
+  assign own_blocked = (snoop_valid && !snoop_hit && (own_addr == snoop_line)) || (unheld_ahead != 3'd0);
   assign own_valid = ((request_due & ~entry_in_table) != '0) && !own_blocked && !queue_rst;
   assign own_id = index_of(own_pick);
 
@@ -789,7 +820,7 @@ module amo_tracker
         dirty[e] <= 1'b0;
       end else if (w0_valid && w0_modified && (w0_entry == ENTRY_WIDTH'(e))) begin
         dirty[e] <= 1'b1;
-      end else if (snoop_fire && snoop_hit_vector[e]) begin
+      end else if (snoop_fire && snoop_hit_vector[e] && snoop_data) begin
         dirty[e] <= 1'b0;
       end
 
@@ -803,7 +834,13 @@ module amo_tracker
 
       if (alloc_here) begin
         line[e] <= d2_line;
+      end
+
+      // a line asked for again takes the kind of its head waiter
+      if (alloc_here) begin
         own_kind[e] <= kind_of(d2_class);
+      end else if (rerequest_reserve && regrant_pick[e]) begin
+        own_kind[e] <= head_kind[e];
       end
 
       // waiter list
@@ -870,6 +907,6 @@ module amo_tracker
   end
 
   assign stat_entries_used = 6'(DEPTH) - free_count;
-  assign tracker_busy = |(~is_free & ~is_owned) || (released != '0) || (waiting != '0) || snoop_valid || (request_due != '0) || answer_active || evict_want || evict_started || (evictions_out != 3'd0);
+  assign tracker_busy = |(~is_free & ~is_owned) || (released != '0) || (waiting != '0) || snoop_valid || (request_due != '0) || answer_active || evict_want || evict_started || (evictions_out != 3'd0) || (untracked_count != 3'd0);
 
 endmodule

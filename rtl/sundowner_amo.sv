@@ -241,6 +241,7 @@ module sundowner_amo
   logic                   wb_done_valid;
   logic [ENTRY_WIDTH-1:0] wb_done_entry;
   logic                   wb_done_evict;
+  logic                   wb_untracked_done;
   logic                   wb_free_valid;
   logic [ENTRY_WIDTH-1:0] wb_free_entry;
   logic [LINE_WIDTH-1:0]  wb_free_line;
@@ -601,6 +602,7 @@ module sundowner_amo
     .wb_done_valid(wb_done_valid),
     .wb_done_entry(wb_done_entry),
     .wb_done_evict(wb_done_evict),
+    .wb_untracked_done(wb_untracked_done),
     .wb_free_valid(wb_free_valid),
     .wb_free_entry(wb_free_entry),
     .wb_free_line(wb_free_line),
@@ -763,6 +765,7 @@ module sundowner_amo
     .wb_done_valid(wb_done_valid),
     .wb_done_entry(wb_done_entry),
     .wb_done_evict(wb_done_evict),
+    .wb_untracked_done(wb_untracked_done),
     .wb_free_valid(wb_free_valid),
     .wb_free_entry(wb_free_entry),
     .wb_free_line(wb_free_line),
