@@ -58,7 +58,10 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_all",
-      "+test=cex"
+      "+test=cex",
+      "+test=late_snoop_ack",
+      "+test=snoop_wait_match",
+      "+test=rerequest_kind"
     ]
   },
   "spec": "doc/plan.rst",

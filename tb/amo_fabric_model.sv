@@ -43,6 +43,9 @@ module amo_fabric_model (
     longint taken;
     bit force_first;
     bit gone;
+    bit crossed;
+    bit judged;
+    bit unheld;
   } snoop_taken_t;
 
   // knobs
@@ -53,6 +56,7 @@ module amo_fabric_model (
   bit fill_random_order;
   bit fill_high_first;
   bit stall_after_first_beat;
+  int wb_beats_allowed;
   bit hold_fills;
   int hold_below;
   bit [45:0] hold_line;
@@ -100,6 +104,8 @@ module amo_fabric_model (
   longint max_snoop_latency;
   longint last_own_cycle;
   bit [45:0] last_own_line;
+  longint own_cycle[bit [45:0]];
+  longint answer_cycle[bit [45:0]];
   longint traffic_cycle;
 
   initial begin
@@ -110,6 +116,7 @@ module amo_fabric_model (
     fill_random_order = 0;
     fill_high_first = 0;
     stall_after_first_beat = 0;
+    wb_beats_allowed = -1;
     hold_fills = 0;
     hold_below = 0;
     hold_line_enable = 0;
@@ -183,7 +190,10 @@ module amo_fabric_model (
       model.busy_entries--;
     end
     foreach (snoops_taken[i]) begin
-      if (snoops_taken[i].address == address) snoops_taken[i].gone = 1;
+      if (snoops_taken[i].address == address) begin
+        snoops_taken[i].gone = 1;
+        snoops_taken[i].crossed = 1;
+      end
     end
     line.state = LINE_FREE;
     line.entry = -1;
@@ -193,11 +203,7 @@ module amo_fabric_model (
 
   function automatic bit own_kind_waiting(amo_line line, bit [1:0] kind);
     foreach (line.pending[i]) begin
-      if (line.pending[i].supported) begin
-        if (!line.pending[i].is_write() && kind == 2'd0) return 1;
-        if (line.pending[i].is_write() && line.pending[i].size() == 3'd5 && kind == 2'd1) return 1;
-        if (line.pending[i].is_write() && line.pending[i].size() == 3'd6 && kind == 2'd3) return 1;
-      end
+      if (line.pending[i].supported && line.pending[i].own_kind_of() == kind) return 1;
     end
     return 0;
   endfunction
@@ -213,6 +219,7 @@ module amo_fabric_model (
     own_requests++;
     last_own_cycle = cycle;
     last_own_line = fab_own_addr;
+    own_cycle[fab_own_addr] = cycle;
     traffic_cycle = cycle;
     if (model.depth > 0 && entry >= model.depth) begin
       model.fail($sformatf("ownership request from entry %0d, beyond the tracker depth %0d", entry, model.depth));
@@ -232,13 +239,16 @@ module amo_fabric_model (
     if (fab_own_op == 2'd2) begin
       model.fail($sformatf("ownership request kind 2 for line %012h", fab_own_addr));
     end
-    // a line asked for again after a snoop may keep the kind of its first request
-    if (line.pending.size() > 0 && fab_own_op != 2'd2 && !own_kind_waiting(line, fab_own_op)
-        && line.own_kind_last != int'(fab_own_op)) begin
+
+    // A link reset may drop the request behind an ownership request that is already on its
+    // way to the pins, so the kinds that it dropped from a line not yet asked for count too.
+    if ((line.pending.size() > 0 || line.dropped_kinds != 0) && fab_own_op != 2'd2
+        && !own_kind_waiting(line, fab_own_op) && !line.dropped_kinds[fab_own_op]) begin
       model.fail($sformatf("ownership request kind %0d for line %012h, which no waiting request has",
                            fab_own_op, fab_own_addr));
     end
-    line.own_kind_last = fab_own_op;
+    line.dropped_kinds = 0;
+
     entry_state[entry] = LINE_GRANTED;
     entry_line[entry] = fab_own_addr;
     entry_fills[entry] = 0;
@@ -252,10 +262,10 @@ module amo_fabric_model (
     gap = (fill_gap_max > 0) ? $urandom % (fill_gap_max + 1) : 0;
     beat.entry = entry;
     beat.half = first_half;
-    beat.due = cycle + ROUND_TRIP - 1;
+    beat.due = cycle + ROUND_TRIP;
     fills.push_back(beat);
     beat.half = 1 - first_half;
-    beat.due = cycle + ROUND_TRIP + gap;
+    beat.due = cycle + ROUND_TRIP + 1 + gap;
     fills.push_back(beat);
   endtask
 
@@ -299,14 +309,22 @@ module amo_fabric_model (
                            wb_open_address, snoop.address));
       return;
     end
+    answer_cycle[snoop.address] = cycle;
     line = model.get_line(snoop.address);
     if (line.state == LINE_FREE) begin
       if (kind != 2'd2) model.fail($sformatf("SNOOP_DATA for line %012h that the block does not hold", snoop.address));
       return;
     end
+    if (snoop.unheld) begin
+      if (kind != 2'd2) begin
+        model.fail($sformatf("snoop to line %012h, which it found not held, answered with data from a later grant",
+                             snoop.address));
+      end
+      return;
+    end
     // a snoop that found the line not held, or crossed its eviction, may be answered
     // against that state after the block has asked for the line again
-    if (snoop.gone && line.state == LINE_GRANTED && kind == 2'd2) return;
+    if (snoop.gone && kind == 2'd2 && (line.state == LINE_GRANTED || snoop.crossed)) return;
     if (line.state == LINE_GRANTED) begin
       model.fail($sformatf("snoop to line %012h answered before both fill beats arrived", snoop.address));
       return;
@@ -383,10 +401,25 @@ module amo_fabric_model (
     line = model.get_line(snoop.address);
     snoop.gone = line.state == LINE_FREE;
     snoop.force_first = line.state == LINE_GRANTED && line.waiter_at_grant;
+    snoop.crossed = 0;
+    snoop.judged = 0;
+    snoop.unheld = 0;
     snoops_taken.push_back(snoop);
     snoops_sent++;
     traffic_cycle = cycle;
   endtask
+
+  // A snoop meets its line as it stands when the snoop enters the block's tracker, which it has
+  // done by the offer of the answer ahead of it, or two cycles after its transfer when none is
+  // ahead. A line then neither held nor wanted by any request stays not held for that snoop.
+  function void judge_snoops(bit answer_offered);
+    foreach (snoops_taken[i]) begin
+      if (!snoops_taken[i].judged && (i == 0 || (i == 1 && answer_offered))) begin
+        snoops_taken[i].judged = 1;
+        snoops_taken[i].unheld = model.line_quiet(snoops_taken[i].address);
+      end
+    end
+  endfunction
 
   function void random_traffic();
     bit [45:0] address;
@@ -432,7 +465,7 @@ module amo_fabric_model (
       // inputs for the coming edge
       random_traffic();
       fab_own_ready = chance(own_ready_pct);
-      fab_wb_ready = chance(wb_ready_pct);
+      fab_wb_ready = (wb_beats_allowed >= 0) ? wb_beats_allowed > 0 : chance(wb_ready_pct);
       if (!fill_presented && !hold_fills) begin
         foreach (fills[i]) begin
           if (!fill_presented && fills[i].due <= cycle && fills[i].entry >= hold_below
@@ -479,12 +512,17 @@ module amo_fabric_model (
         if (fab_snp_valid && fab_snp_ready) $display("%0t fabric snoop op %0d line %012h", $realtime, fab_snp_op, fab_snp_addr);
         if (fab_fill_valid && fab_fill_ready) $display("%0t fabric fill entry %0d half %0d", $realtime, fab_fill_id, fab_fill_half);
       end
-      if (fab_wb_valid && fab_wb_ready) take_wb();
+      judge_snoops(fab_wb_valid && fab_wb_kind[1] && !wb_open);
+      if (fab_wb_valid && fab_wb_ready) begin
+        take_wb();
+        if (wb_beats_allowed > 0) wb_beats_allowed--;
+      end
       if (fab_own_valid && fab_own_ready) take_own();
       if (fab_snp_valid && fab_snp_ready) begin
         take_snoop();
         snoop_presented = 0;
       end
+      judge_snoops(0);
       if (fab_fill_valid && fab_fill_ready) begin
         fill_taken();
         fill_presented = 0;

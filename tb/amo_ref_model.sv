@@ -79,6 +79,11 @@ package amo_ref_pkg;
       return header[3:0] == 4'd3;
     endfunction
 
+    function bit [1:0] own_kind_of();
+      if (!is_write()) return 2'd0;
+      return (size() == 3'd6) ? 2'd3 : 2'd1;
+    endfunction
+
     function bit [63:0] touched_bytes();
       bit [63:0] mask;
       int offset;
@@ -113,7 +118,7 @@ package amo_ref_pkg;
     bit waiter_at_grant;
     bit phantom;
     longint phantom_cycle;
-    int own_kind_last;
+    bit [3:0] dropped_kinds;
   endclass
 
   class amo_ref_model;
@@ -198,7 +203,7 @@ package amo_ref_pkg;
       line.ops_since_grant = 0;
       line.waiter_at_grant = 0;
       line.phantom = 0;
-      line.own_kind_last = -1;
+      line.dropped_kinds = 0;
       lines[address] = line;
       return line;
     endfunction
@@ -589,6 +594,9 @@ package amo_ref_pkg;
           if (line.state == LINE_FREE) begin
             line.phantom = 1;
             line.phantom_cycle = core_cycle;
+            foreach (line.pending[i]) begin
+              if (line.pending[i].supported) line.dropped_kinds[line.pending[i].own_kind_of()] = 1;
+            end
           end
           line.pending.delete();
         end
@@ -606,6 +614,7 @@ package amo_ref_pkg;
         line.state = LINE_FREE;
         line.entry = -1;
         line.phantom = 0;
+        line.dropped_kinds = 0;
       end
       busy_entries = 0;
       drop_all();

@@ -369,6 +369,9 @@ module sundowner_amo_tb;
   `include "reset.svh"
   `include "cex.svh"
   `include "latency_stress.svh"
+  `include "late_snoop_ack.svh"
+  `include "snoop_wait_match.svh"
+  `include "rerequest_kind.svh"
 
   // tl_ready waits for the ring's copy of the registers, which the ring side of a crossing
   // sends only after its own reset has released, no earlier than the fifth ring_clk edge
@@ -454,6 +457,9 @@ module sundowner_amo_tb;
       "reset_ring": test_reset_ring();
       "reset_all": test_reset_all();
       "cex": test_cex();
+      "late_snoop_ack": test_late_snoop_ack();
+      "snoop_wait_match": test_snoop_wait_match();
+      "rerequest_kind": test_rerequest_kind();
       "half_stress": test_half_stress();
       default: model.fail($sformatf("no test named %s", test_name));
     endcase

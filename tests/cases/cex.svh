@@ -76,7 +76,7 @@ task automatic test_cex();
     fetch_add(address_of(600 + delay, 1, 5'd8), 3'd3, 64'd1);
     fetch_add(address_of(700 + delay, 0, 5'd8), 3'd3, 64'd1);
     own_cycle_of(line_of(600 + delay), start, taken);
-    base = $realtime + (taken + 105 + delay - u_fab.cycle) * core_period_ns;
+    base = $realtime + (taken + 106 + delay - u_fab.cycle) * core_period_ns;
     fetch_add(address_of(600 + delay, 1, 5'd8), 3'd3, 64'd2, base);
     wait_quiet();
   end
