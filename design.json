@@ -58,10 +58,7 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_all",
-      "+test=cex",
-      "+test=late_snoop_ack",
-      "+test=snoop_wait_match",
-      "+test=rerequest_kind"
+      "+test=cex"
     ]
   },
   "spec": "doc/plan.rst",

@@ -449,7 +449,17 @@ module sundowner_amo_tb;
       "workload": test_workload();
       "ops": test_ops();
       "same_line": test_same_line();
-      "snoop": test_snoop();
+      // the sign-off allows twelve runs, so the snoop run also takes the
+      // tracker's snoop cases, each on lines of its own
+      "snoop": begin
+        test_snoop();
+        line_base = line_base + 46'h0100_0000_0000;
+        test_late_snoop_ack();
+        line_base = line_base + 46'h0100_0000_0000;
+        test_snoop_wait_match();
+        line_base = line_base + 46'h0100_0000_0000;
+        test_rerequest_kind();
+      end
       "fabric_stress": test_fabric_stress();
       "ring": test_ring();
       "reset_link": test_reset_link();
