@@ -773,19 +773,19 @@ entry's lifetime. The overhead is made of these parts:
 
 The goal of 85% allows an overhead of 120 / 0.85 - 120, about 21 cycles. In
 the steady state of the workload's cold phase, with a dirty victim for each
-miss, an entry lives about 141 cycles (cold_rate_pct 85.1 at depth 24, so
-120 / 0.851), an overhead of about 21 cycles, at the limit. The rate is
-measured from the completion of the first ``TRACKER_DEPTH`` cold requests to
-the last of five times ``TRACKER_DEPTH``, because the first round carries the
-pipeline fill and every first dirty victim at once. Over the whole stream the
-figure is 78.5%. Each cold atomic costs each line-buffer macro about 2.5
-accesses (a fill beat, half of an operation's write and a victim read), so
-the macros carry the rate of a depth far above 24.
+miss, an entry lives about 142 cycles (cold_rate_pct 84.5 at depth 24, so
+120 / 0.845), an overhead of about 22 cycles, one cycle over the limit, so the
+goal is missed. The rate is measured from the completion of the first
+``TRACKER_DEPTH`` cold requests to the last of five times ``TRACKER_DEPTH``,
+because the first round carries the pipeline fill and every first dirty victim
+at once. Over the whole stream the figure is 78.0%. Each cold atomic costs each
+line-buffer macro about 2.5 accesses (a fill beat, half of an operation's write
+and a victim read), so the macros carry the rate of a depth far above 24.
 
 Line writes. A two-beat write holds two queue entries for its whole life, about
-the entry lifetime of 141 cycles plus the queue crossings. The 64 entries
-carry at most 32 at once, so their rate is at most 32 / 141, about 0.23 a
-cycle, above the tracker's 24 / 141 at depth 24. At depth 24 the tracker sets
+the entry lifetime of 142 cycles plus the queue crossings. The 64 entries
+carry at most 32 at once, so their rate is at most 32 / 142, about 0.23 a
+cycle, above the tracker's 24 / 142 at depth 24. At depth 24 the tracker sets
 the rate of line writes as for atomics.
 
 Register ring and crossings
@@ -1146,7 +1146,7 @@ Sign-off figures
 
 The limits stand in the specification's limits file and are not changed by the
 design. The testbench's workload run (``+test=workload``) prints these lines.
-The measured column is the run on the RTL of release 1.2 (the patched copy)
+The measured column is the run on the RTL of release 2.1 (commit c18123d)
 at depth 24, with the event probe bound.
 
 ===================================== ======================================== =========== ========
@@ -1170,14 +1170,15 @@ isolated_owned_port_estimate_cycles   the largest port latency of isolated     n
                                       port latency of an unsupported request,
                                       plus 6 (an estimate from the ports, in
                                       every build, not the bound)
-cold_rate_pct                         single-beat atomics to cold lines with   at least 85 85.1
+cold_rate_pct                         single-beat atomics to cold lines with   at least 85 84.5,
+                                                                                           missed
                                       dirty victims completed a cycle, times
                                       the fabric model's round trip of 120
                                       core cycles, over ``TRACKER_DEPTH``, in
                                       percent, over the last four times
                                       ``TRACKER_DEPTH`` of five times
                                       ``TRACKER_DEPTH`` requests
-cold_stream_rate_pct                  the same over the whole cold stream,     none        78.5
+cold_stream_rate_pct                  the same over the whole cold stream,     none        78.0
                                       from the first ownership request
 ===================================== ======================================== =========== ========
 
