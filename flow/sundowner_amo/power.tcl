@@ -34,8 +34,24 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Via stacks from M9 to the macros' M4 supply pins. The kit's M5 to M6 rule
 # holds a single cut, so the stacks take the generated array instead. Three
 # columns a stack leave tracks over the macros to the clock and signals.
-define_pdn_grid -name macros -voltage_domains CORE -macro \
-    -cells {fakeregfile_64x64 fakeram7_64x256} -halo {0 0 0 0}
+# the grid generator takes -instances as glob patterns, so names are escaped
+set completion_macros {}
+set other_macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {[string match u_cpl_queue* [$inst getName]]} {
+        lappend completion_macros [string map {\\ \\\\ \[ \\\[ \] \\\]} [$inst getName]]
+    } else {
+        lappend other_macros [string map {\\ \\\\ \[ \\\[ \] \\\]} [$inst getName]]
+    }
+}
+define_pdn_grid -name macros -voltage_domains CORE -macro -instances $other_macros -halo {0 0 0 0}
 add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.078 0.078} -max_columns 3 -dont_use_vias {M6_M5}
+
+# The completion queue's macros stand at the west edge, farthest from the
+# VSS bumps, and the worst VSS drop at SS lay on their stacks. Their stacks
+# take the strap's whole width.
+define_pdn_grid -name completion_macros -voltage_domains CORE -macro -instances $completion_macros -halo {0 0 0 0}
+add_pdn_connect -grid completion_macros -layers {M4 M9} -cut_pitch {0.078 0.078} -dont_use_vias {M6_M5}
 
 pdngen
