@@ -73,7 +73,8 @@ the sign-off command runs under ``make signoff``.
        the first fix was not built. cold_rate_pct is measured in steady state
        on single-beat atomics with dirty victims at depth 24, and the plan
        derives the rate of line writes.
-     - cold_rate_pct in ``+test=workload`` (85.1 against 85)
+     - cold_rate_pct in ``+test=workload`` (84.5 against 85, missed, with
+       the fabric model's round trip of exactly 120 cycles)
    * - O5
      - serious
      - The last credit is spent on beat 0 of a line write to an owned line.
@@ -416,6 +417,53 @@ and S8 found after it, are below with their state.
        stage; the reordering is checked by ``make signoff`` alone.
      - ``make check-scan`` on the routed netlist
 
+Tracker faults found after release 2.0
+--------------------------------------
+
+Three faults of the tracker were found at the ports after release 2.0, each
+against a rule that the interface already stated. They were mended in
+release 2.1 without a change to the plan's structure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 33 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - serious
+     - A half write waits on an owned line. SNP_INV_DATA takes the line,
+       SNP_CLEAN_DATA is held on the give-up, the entry asks again and the
+       write performs, and only then is the held snoop answered SNOOP_ACK.
+       That answer cleared the dirty bit, so the line later left clean and
+       the write's bytes were lost.
+     - Only an answer with data clears the dirty bit.
+     - ``+test=snoop`` (the cases of ``+test=late_snoop_ack``)
+   * - T2
+     - serious
+     - A snoop to a line not held waits behind another answer or behind
+       evictions on the writeback channel, and an atomic to its line
+       allocates meanwhile. The snoop was matched again in every cycle, so
+       it was answered from the new grant (SNOOP_DATA, or the grant given up
+       for SNP_INV), and the ownership request left before the answer.
+     - The match vector and the table bits are registered once, as the
+       snoop enters the tracker, with D2's correction. Ownership requests
+       wait until the SNOOP_ACK of a line not held has been taken at the
+       pins.
+     - ``+test=snoop`` (the cases of ``+test=snoop_wait_match``, behind an
+       answer for each snoop kind and behind evictions)
+   * - T3
+     - moderate
+     - A line write and an atomic wait on a PENDING line that a snoop takes.
+       The atomic, the only waiter left, asks again with
+       ``fab_own_op`` 3.
+     - The repeated request takes its head waiter's kind.
+     - ``+test=snoop`` (the cases of ``+test=rerequest_kind``), the fabric
+       model's kind check in every run
+
 Later cases as they stand
 -------------------------
 
@@ -446,7 +494,8 @@ R5       Handled. A link reset withdraws a PENDING entry's ownership request
          entry reserves in D2. ``+test=reset_link`` covers all three.
 ======== =================================================================
 
-All twelve bench runs pass on the RTL of commit be1ad83. The first whole
+All twelve bench runs pass on the RTL of release 2.1 (commit c18123d), and
+did on the RTL of commit be1ad83. The first whole
 sign-off run saw ``+test=snoop``, ``+test=fabric_stress +seed=2 +lines=6`` and
 ``+test=reset_ring`` fail on the RTL and netlists of that hour. What the
 sign-off command still misses stands in its list of open items.

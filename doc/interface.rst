@@ -333,7 +333,9 @@ For a snoop taken while another is outstanding, the table applies to its
 line as it stands when the answer ahead of it is offered, and issue to that
 line stops then. A snoop taken in the cycle in which a request allocates a
 tracker entry for the same line meets a race whose order is free: it is
-either answered as on a line not held or held as on a PENDING line.
+either answered as on a line not held or held as on a PENDING line. No
+ownership request is sent while a SNOOP_ACK to a line not held waits to be
+taken, so a request for that line always follows its answer at the pins.
 
 While a snoop is held the block may hold ``fab_snp_ready`` at 0. Every
 ownership grant therefore performs at least one operation before the line

@@ -556,7 +556,10 @@ in that cycle counts, and no entry joins later. A snoop taken in the cycle in
 which D2 allocates the same line meets a race whose order is free: it is
 answered with SNOOP_ACK at once, or held as on a PENDING line. An ownership
 request for a line that a waiting snoop is about to find not held waits until
-that snoop has been answered.
+that snoop has been answered. Such a SNOOP_ACK can wait behind other messages
+on the writeback channel, so every ownership request waits until it has been
+taken at the pins. The writeback sequencer reports the last beat of each
+message about no tracked line, and the tracker counts those messages.
 
 Bypass
 ~~~~~~
