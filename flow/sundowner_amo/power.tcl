@@ -117,13 +117,8 @@ proc completion_m8_straps {} {
                 lassign $other onet ox0 oy0 ox1 oy1
                 if {$onet eq $net && $oy0 == $sy0 && $oy1 == $sy1 && $ox1 <= $x0 && $ox1 >= $x0 - $reach} { set start [expr {$ox1 - $overlap}] }
             }
-            if {$start eq ""} {
-                # nothing west of the macro: start at the net's first M9 strap over it
-                foreach strap9 $m9 {
-                    lassign $strap9 mnet mx0
-                    if {$mnet eq $net && $mx0 >= $x0 && ($start eq "" || $mx0 < $start)} { set start $mx0 }
-                }
-            }
+            # nothing west of the macro: start at its west edge
+            if {$start eq ""} { set start $x0 }
             lappend bands [list $net $start $sy0 [expr {$sx0 + $overlap}] $sy1]
         }
         # cut each track where a shape of the other net comes within spacing
@@ -145,9 +140,13 @@ proc completion_m8_straps {} {
             }
             if {$bx1 - $x >= [um 0.5]} { lappend pieces [list $net $x $by0 $bx1 $by1] }
         }
-        # joins from each stack's M8 pad of the net to the nearest piece of it
+        # joins from each stack's M8 pad of the net to the nearest piece of
+        # it, with no step in the joined outline shorter than the kit's
+        # minimum step: a pad that juts out of its piece by less is covered
+        # to that step, and a join that ends near a piece's end reaches it
+        set step [um 0.04]
         set joins {}
-        set by_width [lsort -integer -decreasing -command {apply {{a b} {
+        set by_width [lsort -decreasing -command {apply {{a b} {
             expr {([lindex $a 3] - [lindex $a 1]) - ([lindex $b 3] - [lindex $b 1])}
         }}} $shapes]
         foreach shape $by_width {
@@ -165,11 +164,18 @@ proc completion_m8_straps {} {
                 if {$pnet ne $net || $px0 > $sx0 || $px1 < $sx1} continue
                 set gap [expr {max($py0 - $sy1, $sy0 - $py1)}]
                 if {$gap > [um 0.3]} continue
-                if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $py0 $py1] }
+                if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap {*}[lrange $piece 1 4]] }
             }
-            if {$best eq "" || [lindex $best 0] <= 0} continue
-            set join [list $net $sx0 [expr {min($sy0, [lindex $best 1])}] $sx1 [expr {max($sy1, [lindex $best 2])}]]
-            lappend joins $join
+            if {$best eq ""} continue
+            lassign $best gap px0 py0 px1 py1
+            if {$sy0 >= $py0 && $sy1 <= $py1} continue
+            set jy0 [expr {min($sy0, $py0)}]
+            set jy1 [expr {max($sy1, $py1)}]
+            if {$jy0 < $py0 && $py0 - $jy0 < $step} { set jy0 [expr {$py0 - $step}] }
+            if {$jy1 > $py1 && $jy1 - $py1 < $step} { set jy1 [expr {$py1 + $step}] }
+            set jx0 [expr {$sx0 - $px0 < $step ? $px0 : $sx0}]
+            set jx1 [expr {$px1 - $sx1 < $step ? $px1 : $sx1}]
+            lappend joins [list $net $jx0 $jy0 $jx1 $jy1]
         }
         # every new shape keeps the spacing to the other net's shapes, old and new
         set others [concat $shapes $pieces $joins]
