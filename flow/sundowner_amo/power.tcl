@@ -61,13 +61,16 @@ pdngen
 # macros, the farthest from the VSS bumps, would reach the M8 mesh only
 # along the M9 straps past their ends. Each core strap that ends at the east
 # edge of a completion macro is carried across the macro on its own track,
-# cut where a via stack of the other net passes M8, joined to the stacks of
-# its own net beside it, and tied to each M9 strap of its net that it
-# crosses. Every new shape is checked against the other net's shapes.
+# joined to the via stacks of its own net beside it, cut where a shape of
+# the other net comes near, and tied to each M9 strap of its net that it
+# crosses. The rule deck wants 80 nm between M8 shapes where an edge is 80
+# to 120 nm long, so every new shape keeps 80 nm from the other net, and no
+# step in a joined outline is shorter than the kit's 40 nm minimum step.
 proc completion_m8_straps {} {
     set block [ord::get_db_block]
     set m8 [[[ord::get_db] getTech] findLayer M8]
-    set space [um 0.04]
+    set space [um 0.08]
+    set step [um 0.04]
     set reach [um 1.5]
     set overlap [um 0.1]
     set cut_space [um 0.06]
@@ -107,44 +110,25 @@ proc completion_m8_straps {} {
                 }
             }
         }
-        # a track for each core strap that starts just east of the macro
+        # a track for each core strap that starts just east of the macro,
+        # from the end of its strap west of the macro or from the macro's edge
         set bands {}
         foreach strap $straps {
             lassign $strap net sx0 sy0 sx1 sy1
             if {$sy0 < $y0 || $sy1 > $y1 || $sx0 < $x1 || $sx0 > $x1 + $reach} continue
-            set start {}
+            set start $x0
+            set west 0
             foreach other $straps {
                 lassign $other onet ox0 oy0 ox1 oy1
-                if {$onet eq $net && $oy0 == $sy0 && $oy1 == $sy1 && $ox1 <= $x0 && $ox1 >= $x0 - $reach} { set start [expr {$ox1 - $overlap}] }
+                if {$onet eq $net && $oy0 == $sy0 && $oy1 == $sy1 && $ox1 <= $x0 && $ox1 >= $x0 - $reach} {
+                    set start [expr {$ox1 - $overlap}]
+                    set west 1
+                }
             }
-            # nothing west of the macro: start at its west edge
-            if {$start eq ""} { set start $x0 }
-            lappend bands [list $net $start $sy0 [expr {$sx0 + $overlap}] $sy1]
+            lappend bands [list $net $start $sy0 [expr {$sx0 + $overlap}] $sy1 $west]
         }
-        # cut each track where a shape of the other net comes within spacing
-        set pieces {}
-        foreach band $bands {
-            lassign $band net bx0 by0 bx1 by1
-            set cuts {}
-            foreach shape $shapes {
-                lassign $shape snet sx0 sy0 sx1 sy1
-                if {$snet eq $net || $sy1 + $space <= $by0 || $sy0 - $space >= $by1} continue
-                if {$sx1 + $space <= $bx0 || $sx0 - $space >= $bx1} continue
-                lappend cuts [list [expr {$sx0 - $space}] [expr {$sx1 + $space}]]
-            }
-            set x $bx0
-            foreach cut [lsort -integer -index 0 $cuts] {
-                lassign $cut cx0 cx1
-                if {$cx0 - $x >= [um 0.5]} { lappend pieces [list $net $x $by0 $cx0 $by1] }
-                set x [expr {max($x, $cx1)}]
-            }
-            if {$bx1 - $x >= [um 0.5]} { lappend pieces [list $net $x $by0 $bx1 $by1] }
-        }
-        # joins from each stack's M8 pad of the net to the nearest piece of
-        # it, with no step in the joined outline shorter than the kit's
-        # minimum step: a pad that juts out of its piece by less is covered
-        # to that step, and a join that ends near a piece's end reaches it
-        set step [um 0.04]
+        # a join from each stack's M8 pad of a net to the nearest track of
+        # it, covering a pad that juts out of its track by less than a step
         set joins {}
         set by_width [lsort -decreasing -command {apply {{a b} {
             expr {([lindex $a 3] - [lindex $a 1]) - ([lindex $b 3] - [lindex $b 1])}
@@ -159,40 +143,68 @@ proc completion_m8_straps {} {
             }
             if {$inside} continue
             set best {}
-            foreach piece $pieces {
-                lassign $piece pnet px0 py0 px1 py1
-                if {$pnet ne $net || $px0 > $sx0 || $px1 < $sx1} continue
-                set gap [expr {max($py0 - $sy1, $sy0 - $py1)}]
+            foreach band $bands {
+                lassign $band bnet bx0 by0 bx1 by1
+                if {$bnet ne $net || $bx0 > $sx0 || $bx1 < $sx1} continue
+                set gap [expr {max($by0 - $sy1, $sy0 - $by1)}]
                 if {$gap > [um 0.3]} continue
-                if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap {*}[lrange $piece 1 4]] }
+                if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $by0 $by1] }
             }
             if {$best eq ""} continue
-            lassign $best gap px0 py0 px1 py1
-            if {$sy0 >= $py0 && $sy1 <= $py1} continue
-            set jy0 [expr {min($sy0, $py0)}]
-            set jy1 [expr {max($sy1, $py1)}]
-            if {$jy0 < $py0 && $py0 - $jy0 < $step} { set jy0 [expr {$py0 - $step}] }
-            if {$jy1 > $py1 && $jy1 - $py1 < $step} { set jy1 [expr {$py1 + $step}] }
-            set jx0 [expr {$sx0 - $px0 < $step ? $px0 : $sx0}]
-            set jx1 [expr {$px1 - $sx1 < $step ? $px1 : $sx1}]
-            lappend joins [list $net $jx0 $jy0 $jx1 $jy1]
+            lassign $best gap by0 by1
+            if {$sy0 >= $by0 && $sy1 <= $by1} continue
+            set jy0 [expr {min($sy0, $by0)}]
+            set jy1 [expr {max($sy1, $by1)}]
+            if {$jy0 < $by0 && $by0 - $jy0 < $step} { set jy0 [expr {$by0 - $step}] }
+            if {$jy1 > $by1 && $jy1 - $by1 < $step} { set jy1 [expr {$by1 + $step}] }
+            lappend joins [list $net $sx0 $jy0 $sx1 $jy1 $by0 $by1]
         }
-        # every new shape keeps the spacing to the other net's shapes, old and new
-        set others [concat $shapes $pieces $joins]
-        foreach new [concat $pieces $joins] {
-            lassign $new net nx0 ny0 nx1 ny1
-            foreach other $others {
-                lassign $other onet ox0 oy0 ox1 oy1
-                if {$onet eq $net} continue
-                if {$ox1 + $space > $nx0 && $ox0 - $space < $nx1 && $oy1 + $space > $ny0 && $oy0 - $space < $ny1} {
-                    error "power: M8 strap of $net at ([microns $nx0], [microns $ny0]) comes within spacing of $onet at ([microns $ox0], [microns $oy0])"
+        # cut each track where a shape or join of the other net comes within spacing
+        set others [concat $shapes [lmap join $joins { lrange $join 0 4 }]]
+        set pieces {}
+        foreach band $bands {
+            lassign $band net bx0 by0 bx1 by1 west
+            set cuts {}
+            foreach shape $others {
+                lassign $shape snet sx0 sy0 sx1 sy1
+                if {$snet eq $net || $sy1 + $space <= $by0 || $sy0 - $space >= $by1} continue
+                if {$sx1 + $space <= $bx0 || $sx0 - $space >= $bx1} continue
+                lappend cuts [list [expr {$sx0 - $space}] [expr {$sx1 + $space}]]
+            }
+            # a piece records whether it reaches a core strap at either end
+            set x $bx0
+            foreach cut [lsort -integer -index 0 $cuts] {
+                lassign $cut cx0 cx1
+                if {$cx0 - $x >= [um 0.5]} { lappend pieces [list $net $x $by0 $cx0 $by1 [expr {$west && $x == $bx0}]] }
+                set x [expr {max($x, $cx1)}]
+            }
+            if {$bx1 - $x >= [um 0.5]} { lappend pieces [list $net $x $by0 $bx1 $by1 1] }
+        }
+        # a join stays where a piece of its track covers it, reaching the
+        # piece's end where it would stop short of it by less than a step
+        set kept {}
+        set joined {}
+        foreach join $joins {
+            lassign $join net jx0 jy0 jx1 jy1 ty0 ty1
+            set index 0
+            foreach piece $pieces {
+                lassign $piece pnet px0 py0 px1 py1
+                if {$pnet eq $net && $py0 == $ty0 && $px0 <= $jx0 && $px1 >= $jx1} {
+                    if {$jx0 - $px0 < $step} { set jx0 $px0 }
+                    if {$px1 - $jx1 < $step} { set jx1 $px1 }
+                    lappend kept [list $net $jx0 $jy0 $jx1 $jy1]
+                    dict set joined $index 1
+                    break
                 }
+                incr index
             }
         }
-        foreach new $pieces {
-            lassign $new net nx0 ny0 nx1 ny1
-            odb::dbSBox_create [dict get $swires $net] $m8 $nx0 $ny0 $nx1 $ny1 STRIPE
-            dict incr counts straps
+        # the vias of each piece; a piece with no via, join or strap end is left out
+        set placed {}
+        set index 0
+        foreach piece $pieces {
+            lassign $piece net nx0 ny0 nx1 ny1 reaches
+            set vias {}
             foreach strap9 $m9 {
                 lassign $strap9 mnet mx0 my0 mx1 my1
                 if {$mnet ne $net || $mx0 < $nx0 || $mx1 > $nx1} continue
@@ -203,12 +215,36 @@ proc completion_m8_straps {} {
                     lassign $cut cx0 cy0 cx1 cy1
                     if {$cx1 > $mx0 && $cx0 < $mx1 && $cy1 + $cut_space > $cy - [um 0.02] && $cy0 - $cut_space < $cy + [um 0.02]} { set clear 0 }
                 }
-                if {!$clear} continue
-                odb::dbSBox_create [dict get $swires $net] $via [expr {($mx0 + $mx1) / 2}] [expr {($ny0 + $ny1) / 2}] STRIPE
+                if {$clear} { lappend vias [list [expr {($mx0 + $mx1) / 2}] $cy] }
+            }
+            if {$reaches || [llength $vias] > 0 || [dict exists $joined $index]} {
+                lappend placed [list $net $nx0 $ny0 $nx1 $ny1 $vias]
+            }
+            incr index
+        }
+        set pieces [lmap piece $placed { lrange $piece 0 4 }]
+        # every new shape keeps the spacing to the other net's shapes, old and new
+        set others [concat $shapes $pieces $kept]
+        foreach new [concat $pieces $kept] {
+            lassign $new net nx0 ny0 nx1 ny1
+            foreach other $others {
+                lassign $other onet ox0 oy0 ox1 oy1
+                if {$onet eq $net} continue
+                if {$ox1 + $space > $nx0 && $ox0 - $space < $nx1 && $oy1 + $space > $ny0 && $oy0 - $space < $ny1} {
+                    error "power: M8 strap of $net at ([microns $nx0], [microns $ny0]) comes within spacing of $onet at ([microns $ox0], [microns $oy0])"
+                }
+            }
+        }
+        foreach new $placed {
+            lassign $new net nx0 ny0 nx1 ny1 vias
+            odb::dbSBox_create [dict get $swires $net] $m8 $nx0 $ny0 $nx1 $ny1 STRIPE
+            dict incr counts straps
+            foreach point $vias {
+                odb::dbSBox_create [dict get $swires $net] $via {*}$point STRIPE
                 dict incr counts vias
             }
         }
-        foreach new $joins {
+        foreach new $kept {
             lassign $new net nx0 ny0 nx1 ny1
             odb::dbSBox_create [dict get $swires $net] $m8 $nx0 $ny0 $nx1 $ny1 STRIPE
             dict incr counts joins
