@@ -137,10 +137,13 @@ the sign-off command runs under ``make signoff``.
        processor's grid adds its own drop, so a cell sees more than 3%.
      - M9 is the kit's top metal, so the drop is analysed from bump sites on
        the M9 straps at a 50 um pitch for each rail, covering the whole on-die
-       path. At least one M9 pair crosses every 64x64 macro.
-     - the ir check of ``make signoff`` with its feed points at the bump sites
-       (``make bumps``), which misses at 5.55% on VDD and 5.24% on VSS and
-       is listed as a miss
+       path. At least one M9 pair crosses every 64x64 macro, and M8 straps
+       cross the completion-queue macros at the west edge.
+     - the ir check of ``make signoff`` at SS with its feed points at the bump
+       sites (``make bumps``): 1.83% on VDD and 2.27% on VSS in the whole
+       sign-off run of commit 0a959dd, after M8 straps were carried across
+       the completion-queue macros, where release 2.0's grid read 3.30% on
+       VSS
    * - B2
      - minor
      - The plan claimed over 550 ps inside the port budgets. The port register
@@ -503,11 +506,21 @@ sign-off command still misses stands in its list of open items.
 Surviving mutants
 -----------------
 
-Release 2.0's sign-off run (commit 44debe2) drew its mutants from the RTL
-that now carries the issue order, caught 27 of 30 and 18 of 20, and left 6,
-13 and 17 among all mutants and 101 among the control mutants, the
-survivors of release 1.2. The answers below were given on release 1.2's RTL
-and bench, which release 2.0's equal, and stand for them.
+Release 2.1's mutant checks draw from the RTL with the tracker's mends. In
+the CI run of commit d102e71 they caught 27 of 30 and 17 of 20 and left 6,
+13 and 17 among all mutants and 99, 102 and 104 among the control mutants.
+102 is the line-write case of ``d2_urgent_wait`` (``amo_tracker.sv:334``,
+101 of release 1.2 below) and 104 is ``d2_enqueue`` stuck at 1
+(``amo_tracker.sv:731``, 101 below); the answers given for them on release
+1.2's RTL and bench stand. 99 inverts ``rerequest_reserve`` in the update of
+``own_kind`` for entry 14 alone: the repeated-ownership-request case ran
+from two entries and missed it, and it now runs from every entry and fails
+on it (``ownership request kind 3 ... which no waiting request has``), as
+the mutant written into a copy of the RTL showed. The CI run and the whole
+sign-off run of commit 0a959dd caught 27 of 30 and 18 of 20, 99 among
+them, and left 6, 13, 17, 102 and 104. Release 2.0's sign-off
+run (commit 44debe2) caught 27 of 30 and 18 of 20 and left 6, 13, 17 and
+101.
 
 The mutant check of the sign-off run of commit 28ea962 caught 27 of 30 and
 18 of 20 in control logic. Each survivor was then written by hand into a

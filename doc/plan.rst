@@ -1004,8 +1004,12 @@ Power grid and IR drop
 The grid uses the M1 and M2 rails, horizontal straps on M8 and vertical straps
 on M9, with via stacks down to the rails and to the macros' M4 supply pins.
 At least one VDD and VSS pair of M9 straps crosses every 64x64 macro, whose
-width is 8.36 um. Signals route on M1 to M7 only. The M9 straps are the block's
-supply pins.
+width is 8.36 um. The M8 straps stop at the macros' edges, except over the
+three completion-queue macros at the west edge, the farthest from the VSS
+bumps: there each strap crosses the macro on its own track, cut around the
+other net's via stacks and joined to its own, so that the macros' current
+reaches M8 above them. Signals route on M1 to M7 only. The M9 straps are the
+block's supply pins.
 
 M9 is the kit's top metal, so within the block's footprint the processor's
 grid is the block's own M9, fed from bumps above it. Static IR drop is
