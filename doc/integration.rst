@@ -9,96 +9,97 @@ south-east edge. Ports, formats and protocols are defined in the interface
 of sundowner_amo). These notes give what the chip team needs to place, connect,
 power and time the block.
 
-Figures that come from the layout are those of release 2.0, the routed
-database that a clean checkout of commit 44debe2 builds (tracker depth 24),
+Figures that come from the layout are those of release 2.1, the routed
+database that a clean checkout of commit d102e71 builds (tracker depth 24),
 and of the views that ``make views`` built from it in the same checkout,
-where every read-back passed. The sign-off verdict of release 2.0 is given
-in the section Sign-off. Where a section gives figures of release 1.1 or 1.2
+where every read-back passed. The sign-off verdict of release 2.1 is given
+in the section Sign-off. Where a section gives figures of an earlier release
 instead, it names that release. Each table names the run that gave it.
 Figures that rest on the macros' typical-only views are estimates.
 
-Release 2.0
+Release 2.1
 -----------
 
-Release 2.0 is implemented again from synthesis, with the issue order that
-bounds the owned-line latency (plan, section Dispatch pacing and latency) in
-the RTL and its registers on the scan chains. The outline, pins, macro
-placement and power grid are held (runs, record Release 2.0). Release 1.2
-was a functional ECO that copied the same issue order into the routed
-database of release 1.1, and release 2.0 supersedes it. The views of
-release 1.2 were built again by ``make views`` in a clean checkout of commit
-81dcff9, and every read-back passed there too. For the top:
+Release 2.1 mends three faults of the tracker that the ports showed (design
+review, T1 to T3) and is implemented again from synthesis with the outline,
+pins, macro placement and core_clk trunk of release 2.0 (runs, record
+Release 2.1). For the top:
 
-* Pins are unchanged, and so are the outline and the pin order. The LEF of
-  release 2.0 equals that of release 1.2 byte for byte, and
-  ``make lef-compare`` against release 1.2's LEF, run in the clean checkout
-  of commit 44debe2, gives::
-
-      lef_compare: pass, size 226.26 by 113.13, 1417 pins with 1837 shapes equal, supplies VDD VSS included
-
-* The macro placements and the special nets of the power grid are identical
-  in the two routed DEF files. The core_clk trunk follows the same plan, but
-  its 13 buffers were legalized up to 4.2 um away from their release 1.2
-  places, and the trim on the routed database sized several of them
-  differently (``clock_trunk_linebuf_1`` is a BUFx4f in release 1.2 and a
-  BUFx16f in release 2.0).
+* At the fabric ports the block now keeps these rules of the interface. A
+  line that an operation has changed is given up only with its data, also
+  when a SNOOP_ACK crossed its give-up. A snoop is looked up once, when it
+  reaches the tracker, and no ownership request leaves while the SNOOP_ACK
+  of a line not held waits for the writeback channel, so a request for that
+  line follows its answer. A line asked for again after a snoop took it
+  carries its head waiter's kind in ``fab_own_op``.
+* ``ring_station`` must not change while ``ring_rst_n`` or ``core_rst_n``
+  is high, since the completion unit writes it into every completion header
+  in the core domain.
+* Pins, outline and pin order are unchanged. The LEF of release 2.1 equals
+  that of release 2.0 byte for byte (SHA-256 38e5502a in both).
+* The core's M8 straps cross the completion queue's three macros, and those
+  macros take via stacks of the strap's whole width (section Supply). The
+  rest of the grid and the macro placement are those of release 2.0.
 * The timing models move at every port that the read-back compares. The
-  model's figures of release 1.2, then of release 2.0 (ps):
+  model's figures of release 2.0, then of release 2.1 (ps):
 
   ================ ================================ ====== ====== ====== ======
   Port             Arc                              Slow   Slow   Fast   Fast
-                                                    1.2    2.0    1.2    2.0
+                                                    2.0    2.1    2.0    2.1
   ================ ================================ ====== ====== ====== ======
-  fab_own_valid    clock-to-output from core_clk    549.3  575.3  314.8  327.3
-  fab_own_valid    shortest output from core_clk    470.7  491.4  272.1  278.4
-  fab_wb_data[0]   clock-to-output from core_clk    482.1  506.1  272.7  287.1
-  fab_wb_data[0]   shortest output from core_clk    404.6  433.1  233.7  246.5
-  fab_own_ready    setup before core_clk            225.6  125.6  126.3   69.0
-  fab_own_ready    hold after core_clk              203.2  213.9  135.9  140.0
-  fab_fill_data[0] setup before core_clk            -93.0  -77.4  -55.0  -47.3
-  fab_fill_data[0] hold after core_clk              225.9  206.3  151.2  141.9
-  tl_cpl_valid     clock-to-output from link_clk    357.2  349.1  202.2  192.4
-  tl_cpl_valid     shortest output from link_clk    303.4  295.6  176.8  168.2
-  tl_req_credit    clock-to-output from link_clk    346.0  378.4  196.0  205.8
-  tl_req_credit    shortest output from link_clk    297.8  333.9  172.1  180.5
-  tl_req_valid     setup before link_clk             27.5   44.0   21.1   32.6
-  tl_req_valid     hold after link_clk              134.1  127.6   92.1   87.0
-  tl_req_data[0]   setup before link_clk            -37.8  -34.6  -27.6  -20.4
-  tl_req_data[0]   hold after link_clk              153.2  147.5  108.8   98.9
-  ring_out_valid   clock-to-output from ring_clk    224.4  273.4  120.6  145.6
-  ring_out_valid   shortest output from ring_clk    192.0  231.8  104.0  126.9
-  ring_in_valid    setup before ring_clk            331.5  331.1  313.2  310.5
-  ring_in_valid    hold after ring_clk               22.8   23.9   24.4   27.6
+  fab_own_valid    clock-to-output from core_clk    575.3  530.0  327.3  306.9
+  fab_own_valid    shortest output from core_clk    491.4  446.4  278.4  261.2
+  fab_wb_data[0]   clock-to-output from core_clk    506.1  517.9  287.1  297.8
+  fab_wb_data[0]   shortest output from core_clk    433.1  440.1  246.5  255.5
+  fab_own_ready    setup before core_clk            125.6   95.4   69.0   54.9
+  fab_own_ready    hold after core_clk              213.9  232.4  140.0  158.7
+  fab_fill_data[0] setup before core_clk            -77.4  -92.5  -47.3  -61.8
+  fab_fill_data[0] hold after core_clk              206.3  225.5  141.9  159.8
+  tl_cpl_valid     clock-to-output from link_clk    349.1  312.6  192.4  175.5
+  tl_cpl_valid     shortest output from link_clk    295.6  266.3  168.2  153.5
+  tl_req_credit    clock-to-output from link_clk    378.4  316.2  205.8  173.1
+  tl_req_credit    shortest output from link_clk    333.9  269.9  180.5  151.7
+  tl_req_valid     setup before link_clk             44.0   24.4   32.6   22.5
+  tl_req_valid     hold after link_clk              127.6  141.3   87.0   90.7
+  tl_req_data[0]   setup before link_clk            -34.6  -14.6  -20.4   -9.4
+  tl_req_data[0]   hold after link_clk              147.5  121.8   98.9   86.9
+  ring_out_valid   clock-to-output from ring_clk    273.4  227.7  145.6  121.6
+  ring_out_valid   shortest output from ring_clk    231.8  192.8  126.9  106.3
+  ring_in_valid    setup before ring_clk            331.1  329.0  310.5  310.5
+  ring_in_valid    hold after ring_clk               23.9   26.2   27.6   27.4
   ================ ================================ ====== ====== ====== ======
 
-  At the slow corner the setup of ``fab_own_ready`` falls by 100.0 ps, the
-  clock-to-output of ``ring_out_valid`` grows by 49.0 ps and that of
-  ``tl_req_credit`` by 32.4 ps, and the fabric outputs leave 20.7 to
-  28.5 ps later. The top's budgets must be checked again against the views
-  of release 2.0.
+  At the slow corner the hold of ``fab_fill_data[0]`` grows by 19.2 ps and
+  that of ``fab_own_ready`` by 18.5 ps, while the clock-to-output of
+  ``fab_own_valid`` falls by 45.3 ps and that of ``tl_req_credit`` by
+  62.2 ps. The top's budgets must be checked again against the views of
+  release 2.1.
 
 * Clock arrival at the sinks of each clock pin, slow corner (ps):
 
   ========= ============= ============= ===================== =====================
-  Clock     Sinks 1.2     Sinks 2.0     Earliest, mean,       Earliest, mean,
-                                        latest 1.2            latest 2.0
+  Clock     Sinks 2.0     Sinks 2.1     Earliest, mean,       Earliest, mean,
+                                        latest 2.0            latest 2.1
   ========= ============= ============= ===================== =====================
-  core_clk  10,072        10,072        260.9, 318.0, 332.4   249.6, 307.6, 324.0
-  link_clk  703           703           189.6, 233.6, 240.3   182.8, 226.6, 233.8
-  ring_clk  279           279           47.7, 120.2, 148.7    52.2, 126.5, 151.0
+  core_clk  10,072        10,082        249.6, 307.6, 324.0   272.7, 329.4, 337.8
+  link_clk  703           703           182.8, 226.6, 233.8   165.7, 208.6, 213.6
+  ring_clk  279           279           52.2, 126.5, 151.0    51.3, 120.2, 148.2
   ========= ============= ============= ===================== =====================
 
-  The sink counts are equal. The 29 registers that release 1.2's ECO added
-  were on no scan chain there and are on the chains in release 2.0. At the
-  fast corner core_clk's latest arrival moves from 208.0 to 202.6 ps.
+  The ten more core_clk sinks are the tracker's answer count and the
+  writeback table bits of the snoop. core_clk arrives about 22 ps later,
+  because the trunk's branch to the tracker's gate came to 61.7 um and took
+  a repeater, which the trunk adds every 60 um, and the other regions were
+  balanced to it. At the fast corner core_clk's latest arrival moves from
+  202.6 to 214.1 ps.
 
 Outline
 -------
 
 The block is a rectangle of 226.26 by 113.13 um (core 224.1 by 111.0 um) at
 tracker depth 24, with the south edge long. The outline has been fixed since
-RTL freeze. In release 2.0 it holds 11 SRAM macros and 61,221 standard cells
-after routing (fillers and taps not counted), of which 3,762 are hold delay
+RTL freeze. In release 2.1 it holds 11 SRAM macros and 60,447 standard cells
+after routing (fillers and taps not counted), of which 2,791 are hold delay
 cells. The two 64x256 line-buffer macros are stacked at the east edge, and
 the nine 64x64 macros stand in the west half. ``TRACKER_DEPTH`` is 24, and
 the ID register reports it.
@@ -158,15 +159,15 @@ cannot be read or disagrees with another:
 * The model's longest and shortest clock-to-output, setup and hold at ten
   ports are compared with the routed block's own timing at the same corner
   (table below). A difference above 5 ps fails. On the database of release
-  2.0 the largest is 0.2 ps.
+  2.1 the largest is 1.0 ps.
 * KLayout reads the GDS. Its outline must be the LEF's, and every pin label
   must stand on its LEF pin, with a pin shape under every LEF pin shape.
 * The netlist, the slow SPEF and each mode's SDC are read alone in the layout
   tool with the kit's cells. No constraint may name an object that the
   netlist lacks, and the worst setup and hold slack at the slow corner must
   come within 1 ps of the routed database's under the same SDC. On the
-  database of release 2.0 both agree within 0.1 ps in each mode, at
-  +83.3 ps of setup and +30.7 ps of hold in ``func``.
+  database of release 2.1 both agree within 0.1 ps in each mode, at
+  +75.8 ps of setup and +25.4 ps of hold in ``func``.
 
 The SDC views set the port budgets from the clock arrival at named port
 registers inside the block, and therefore serve timing of the netlist. A top
@@ -218,7 +219,7 @@ Eight R0 copies placed on a pitch of a whole multiple of 50 um (250 um
 across, for instance) all keep the analysed feed. The last column compares
 the straps of a copy at these offsets with those of an R0 copy, both taken
 against the bump pattern. The strap positions above come from the LEF that
-``make views`` writes from the database of release 2.0, and they will change
+``make views`` writes from the database of release 2.1, and they will change
 if the grid changes. The offsets depend only on the outline and the bump
 pattern.
 
@@ -267,7 +268,7 @@ Pin                What the neighbour sees
                    register, timed as a clock-gating setup check
 ================== =========================================================
 
-The sign-off timing of releases 1.1 and 1.2 met the port budget on each of
+The sign-off timing of releases 1.1 to 2.1 met the port budget on each of
 these paths, so the neighbour times the pins as ordinary registered inputs.
 The ready pins decide the pin register's load at the transfer edge, which a
 full-rate valid/ready channel needs. The Liberty view carries the setup of
@@ -275,25 +276,25 @@ each of them.
 
 The read-back gives these figures at the pins, counted from the clock edge
 at the block's clock pin, with the clock's uncertainty included. They are
-the routed block's own figures in the read-back of release 2.0's database. A
+the routed block's own figures in the read-back of release 2.1's database. A
 setup may be negative and a hold positive, because the capture flop is
 clocked after the pin. The Liberty models give the same figures within
-0.2 ps.
+1.0 ps.
 
 ====================== ========= ======================== ========================
 Pin                    Direction Slow: setup or longest   Fast: hold or shortest
                                  clock-to-output          clock-to-output
 ====================== ========= ======================== ========================
-``fab_own_valid``      out       575.3 ps                 278.4 ps
-``fab_wb_data[0]``     out       505.9 ps                 246.5 ps
-``fab_own_ready``      in        125.6 ps                 140.0 ps
-``fab_fill_data[0]``   in        -77.4 ps                 141.9 ps
-``tl_cpl_valid``       out       348.9 ps                 168.4 ps
-``tl_req_credit``      out       378.2 ps                 180.6 ps
-``tl_req_valid``       in        43.9 ps                  87.0 ps
-``tl_req_data[0]``     in        -34.6 ps                 98.9 ps
-``ring_out_valid``     out       273.3 ps                 127.0 ps
-``ring_in_valid``      in        331.1 ps                 27.6 ps
+``fab_own_valid``      out       530.2 ps                 262.0 ps
+``fab_wb_data[0]``     out       517.9 ps                 255.5 ps
+``fab_own_ready``      in        95.4 ps                  158.7 ps
+``fab_fill_data[0]``   in        -92.5 ps                 159.8 ps
+``tl_cpl_valid``       out       312.5 ps                 153.5 ps
+``tl_req_credit``      out       316.1 ps                 151.7 ps
+``tl_req_valid``       in        24.4 ps                  90.7 ps
+``tl_req_data[0]``     in        -14.6 ps                 86.9 ps
+``ring_out_valid``     out       227.5 ps                 106.3 ps
+``ring_in_valid``      in        329.0 ps                 27.4 ps
 ====================== ========= ======================== ========================
 
 A top that uses the Liberty views must propagate its clocks, because the
@@ -311,6 +312,9 @@ VDD and VSS are the block's vertical M9 straps, which are its supply pins. M8
 carries the horizontal straps inside the block, and signals use M2 to M7
 (M1 only inside the cells and in the vias down to their pins).
 The M9 straps cover 87% of the layer over the whole block, macros included.
+M8 straps stop at the macros' edges, except over the three completion-queue
+macros at the west edge, the farthest from the VSS bumps, which they cross
+on their own tracks, cut around the other net's via stacks.
 
 M9 is the kit's top metal, so within the block's footprint the processor's
 grid is the block's own M9, fed from bumps that land on the straps. The
@@ -318,31 +322,30 @@ block's limit of 3% on each rail therefore covers the whole on-die path from
 bump to cell, and the drop of the bumps, the package and the processor's
 grid outside the footprint must be budgeted at the processor level on top of
 it. The processor must feed the straps at the pattern of the section above or
-finer. The analysis uses the workload's activity, 2.0 mW for each 64x256
-macro and 1.2 mW for each 64x64 macro.
+finer. The analysis runs at SS, 0.63 V, with the workload's activity, 2.0 mW
+for each 64x256 macro and 1.2 mW for each 64x64 macro.
 
 ===================================== ================== =========================
-Analysis                              VDD                VSS
+Analysis at SS, 0.63 V                VDD                VSS
 ===================================== ================== =========================
-sign-off ir, macro power from their   1.49% (10.4 mV)    2.68% (18.8 mV)
+sign-off ir, macro power from their   1.83% (11.5 mV)    2.27% (14.3 mV)
 Liberty and the specification
-the project's drop check, macros at   1.68% (11.8 mV)    2.96% (20.7 mV)
+the project's drop check, macros at   2.07% (13.0 mV)    2.58% (16.2 mV)
 exactly 2.0 and 1.2 mW
 limit                                 3%                 3%
 ===================================== ================== =========================
 
-The sign-off figures are those of the ir step of the whole sign-off run of
-commit 04c564f. The worst VDD point is a 64x64 macro of the ingress queues,
-near (87, 43) um, and the worst VSS point a 64x64 macro of the completion
-queue at the west edge, near (5, 46) um. The project's drop check reads higher because it
-takes the platform's wire resistance per unit length, where the sign-off
-analysis takes the kit's resistance per square. In the project's checks
-after that run, on the activity of its routed netlist, it passed with
-2.96% on VSS.
+Both rows come from the clean-checkout sign-off run of release 2.1 and the
+project's checks after it (runs, record Release 2.1). The worst points of
+the sign-off analysis are 64x64 macros of the ingress queues: for VDD near
+(87, 43) um and for VSS near (58, 43) um. The project's drop check reads
+differently because it takes the platform's wire resistance, with M8 and M9
+from the extraction rules, where the sign-off analysis takes the kit's
+resistance per square.
 
-The block's share of the drop is therefore 1.49% on VDD and 2.68% on VSS.
-Where the processor holds the whole on-die path to 3% a rail, 1.51% on VDD
-and 0.32% on VSS are left for its grid outside the footprint.
+The block's share of the drop is therefore 1.83% on VDD and 2.27% on VSS.
+Where the processor holds the whole on-die path to 3% a rail, 1.17% on VDD
+and 0.73% on VSS are left for its grid outside the footprint.
 
 Clocks
 ------
@@ -362,44 +365,46 @@ every signal between them. In ``shift`` all three pins run at 100 MHz.
 
 To balance its own tree against the block, the top takes the arrival at the
 block's sinks after each clock pin. These figures come from the views step
-on the database of release 2.0, rising edge with 5% OCV and extracted wires,
+on the database of release 2.1, rising edge with 5% OCV and extracted wires,
 with no driving cell at the pin:
 
 ========= ===== ============================ ============================ ============================
 Clock     Sinks Slow: earliest, mean, latest Typical                      Fast
 ========= ===== ============================ ============================ ============================
-core_clk  10072 249.6, 307.6, 324.0 ps       188.5, 233.3, 246.4 ps       153.7, 192.0, 202.6 ps
-link_clk  703   182.8, 226.6, 233.8 ps       134.6, 167.4, 174.8 ps       107.8, 134.7, 141.4 ps
-ring_clk  279   52.2, 126.5, 151.0 ps        41.1, 96.6, 115.0 ps         34.7, 79.9, 95.0 ps
+core_clk  10082 272.7, 329.4, 337.8 ps       206.8, 250.3, 257.5 ps       169.3, 206.5, 214.1 ps
+link_clk  703   165.7, 208.6, 213.6 ps       122.6, 154.1, 162.1 ps       98.2, 124.5, 133.2 ps
+ring_clk  279   51.3, 120.2, 148.2 ps        39.4, 90.0, 111.0 ps         32.6, 73.2, 90.4 ps
 ========= ===== ============================ ============================ ============================
 
 The sinks are the clock pins of flops and macros, a two-clock macro counting
 under both of its clocks. Each Liberty view also carries the clock tree delay
 of its clock pins (for core_clk, rising, at the first input slew of the table,
-262.7 to 304.8 ps at the slow corner and 161.8 to 191.9 ps at the fast one).
+287.1 to 321.7 ps at the slow corner and 178.2 to 203.9 ps at the fast one).
 
 The region table, which is the figure held against the limits, is measured
 with the driving buffer of the functional constraints (BUFx4) at the pin. It
-is the table that ``make views`` writes from the database of release 2.0:
+is the table that ``make views`` writes from the database of release 2.1:
 
 ========= ======== ===== =========== ========= ========
 Clock     Region   Sinks Earliest ps Latest ps Skew ps
 ========= ======== ===== =========== ========= ========
-core_clk  INGRESS  313   267.7       317.4     49.7
-core_clk  TRACKER  6020  263.9       327.7     63.8
-core_clk  LINEBUF  3332  256.2       320.4     64.2
-core_clk  CPL      94    275.5       331.7     56.3
-core_clk  ungated  313   255.9       314.2     58.3
-core_clk  all      10072 255.9       331.7     75.8
-link_clk  all      703   202.4       256.6     54.1
+core_clk  INGRESS  313   292.3       346.2     53.9
+core_clk  TRACKER  6029  287.2       348.0     60.8
+core_clk  LINEBUF  3333  281.2       348.1     66.9
+core_clk  CPL      94    280.7       342.8     62.1
+core_clk  ungated  313   281.4       341.9     60.5
+core_clk  all      10082 280.7       348.1     67.3
+link_clk  all      703   183.7       234.5     50.8
 ========= ======== ===== =========== ========= ========
 
-Both clocks meet both limits. core_clk reaches 331.7 ps of insertion
-against 350 ps and 75.8 ps of skew against 80 ps, leaving 18.3 ps and
-4.2 ps. link_clk reaches 256.6 ps and 54.1 ps. The branches are trimmed on the
-routed database (runs, records Clock trim on the routed database and Release
-2.0). With no driving cell at the pin, the core_clk sinks of the slow column
-above spread over 74.4 ps.
+Both clocks meet both limits. core_clk reaches 348.1 ps of insertion
+against 350 ps and 67.3 ps of skew against 80 ps, leaving 1.9 ps and
+12.7 ps. The trunk's branch to the tracker's gate takes a repeater (section
+Release 2.1), and the other regions are balanced to it. link_clk reaches
+234.5 ps and 50.8 ps. The branches are trimmed on the routed database (runs,
+records Clock trim on the routed database and Release 2.1). With no driving
+cell at the pin, the core_clk sinks of the slow column above spread over
+65.1 ps.
 
 core_clk feeds four regional clock gates below a planned trunk, and 96.9% of
 its flops sit behind a gate (``check-gating`` on the routed netlist of
@@ -409,25 +414,27 @@ Power
 -----
 
 Power is taken from the testbench's workload run (``+test=workload``) on the
-routed netlist of commit 04c564f, at the typical corner with extracted wires,
-in the project's checks after the whole sign-off run. The run completes 1,458 requests, and the testbench marks its
-full-load window (2,920 to 5,505 ns) and its idle window (6,182 to 8,182 ns).
+routed netlist of release 2.1, at SS, 0.63 V, with extracted wires, in the
+project's checks after the whole sign-off run (runs, record Release 2.1).
+The run completes 1,458 requests, and the testbench marks its full-load
+window (2,944 to 5,299 ns) and its idle window (5,972 to 7,972 ns).
 
 =============================== ============= ==========
-Window                          Standard      Macros
+Window at SS                    Standard      Macros
                                 cells
 =============================== ============= ==========
-full load                       23.04 mW      ..
-idle                            2.14 mW       ..
-idle against full load          9.3%
+full load                       20.47 mW      49.42 mW
+idle                            2.88 mW       25.63 mW
+idle against full load          14.0%
 =============================== ============= ==========
 
 These are the figures of ``check-power`` on that netlist, whose limit of 15%
-applies to the standard cells. The macro columns were not taken on this netlist. The sign-off
-command's own power check on the same workload gives 63.3 mW for the whole
-block (runs, record Closure: DRC, clock skew and the own checks), and
-51.9 mW of it in the macros in the run of release 1.0. The macro figures are the internal power of the macros' typical-only
-Liberty views and are estimates. The drop analysis replaces them with the specification's 14.8 mW.
+applies to the standard cells. The sign-off command's own power check on
+the same workload at SS gives
+62.02 mW for the whole block, 51.71 mW of it in the macros. The macro
+figures are the internal power of the macros' typical-only Liberty views and
+are estimates. The drop analysis replaces them with the specification's
+14.8 mW.
 
 Resets
 ------
@@ -504,13 +511,13 @@ Scan
 ``scan_en``, ``scan_in[23:0]`` and ``scan_out[23:0]`` are on the north edge.
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, each chain lies in one
 clock domain, and no chain holds more than 500 flops. The lengths are those of
-the scan report of release 2.0's database:
+the scan report of release 2.1's database:
 
 ========= ======================= ==============
 Clock     Chains                  Flops a chain
 ========= ======================= ==============
 link_clk  0, 1                    344
-core_clk  2 to 10, 12 to 23 (21)  478 or 479
+core_clk  2 to 10, 12 to 23 (21)  479 or 480
 ring_clk  11                      273
 ========= ======================= ==============
 
@@ -522,31 +529,28 @@ then. The flops inside the reset synchronizers are on no chain.
 Sign-off
 --------
 
-Release 2.0 is not signed off. Its whole sign-off run, from a clean
-checkout of commit 44debe2, passed 24 checks and all ten goals, with setup
-+94.6 ps at SS and hold +10.9 ps at FF, but the timing audit of the func
-mode at SS had not finished after its time-out, so the checks clocks, sdc,
-constrained and exceptions have no verdict (runs, record Release 2.0). The
-project's own checks all passed on that database: the owned-line latency is
-10 cycles, and the drop 1.69% on VDD and 2.98% on VSS. Until the audit
-passes, the top should take release 2.0's views as candidates and keep
-release 1.2's, which are signed off, as the reference.
+Release 2.1 is not signed off. Its whole sign-off run, from a clean checkout
+of commit 0a959dd, ended ``SIGNOFF OPEN sundowner_amo (not signed off): 27
+passed; open: goals`` (runs, record Release 2.1). Every check passed, the
+timing audit of both modes included, with setup +89.6 ps at SS and hold +8.3
+ps at FF, and so did nine of the ten goals; the goal ``cold_rate_pct`` (84.5
+against at least 85) is open and stands in ``signoff/pending``, and the
+release run was not run. The project's own checks all passed on that
+database: the owned-line latency is 10 cycles, the drop at SS 2.07% on VDD
+and 2.58% on VSS, and the idle cell power 14.0% of full load at SS. Releases
+2.0, 1.2 and 1.1 carry the tracker faults that release 2.1 mends (design
+review, section Tracker faults found after release 2.0), so their views
+should no longer be used.
 
-Release 1.1 is signed off at commit 04c564f and release 1.2 at commit
-0ea29de: for each, a whole sign-off run ended SIGNOFF PASS and the project's
-own checks passed after it. A ``--release`` run, which allows no open item,
-passed on each database too (for release 1.2 at commit 81dcff9, runs, record
-Release 1.2 sign-off, section Release run). The DRC deck runs on 56 of the
-die's 276 windows. Two other draws of 56 passed alone on each database, and
-rule V0.M1.AUX.3 passes over the whole die in the project's own check.
-Measured from the design's events, the owned-line latency of release 1.1 is
-11 cycles against the bound of 10, and that of release 1.2 is 10 (the
-interface and the plan give the conditions under which the bound holds).
+The DRC deck runs on 56 of the die's 276 windows, and rule V0.M1.AUX.3
+passes over the whole die in the project's own check. Measured from the
+design's events, the owned-line latency is 10 cycles against the bound of
+10 (the interface and the plan give the conditions under which the bound
+holds).
 
-The worst hold slack inside the block is +7.6 ps at the fast corner in
-release 1.2 (+5.3 ps in release 1.1), from the block's own sign-off run with
-its port budgets. A top that times the block flat, with its netlist and
-parasitics, can read hold inside it a few picoseconds worse, because the
+The worst hold slack inside the block is +8.3 ps at the fast corner in
+release 2.1, from the block's own sign-off run with its port budgets. A top
+that times the block flat, with its netlist and parasitics, can read hold inside it a few picoseconds worse, because the
 top's own clock arrival and slews at the pins replace the budgets. That
 margin is left for it, and flat hold timing at the top is not judged here.
 

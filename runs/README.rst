@@ -36,6 +36,10 @@ scan_order_ed6a3bd        24    route     +70      +320     +4519    0     +11.0
 clock_balance_a5bee1d     24    route     +25      +318     +4522    0     +7.3     ..       ..      ..
 setup_goal_44debe2        24    route     +83      +319     +4520    0     +10.8    1        0       14,085
 release_2_0_44debe2       24    sign-off  +95      ..       ..       0     +10.9    ..       0       14,085
+release_2_1_ir0           24    route     +79      ..       ..       0     ..       ..       ..      14,132
+release_2_1_ir1           24    route     +76      ..       ..       0     ..       ..       ..      14,143
+release_2_1_0a959dd       24    route     +76      +359     +4532    0     +7.7     1        0       14,143
+release_2_1_0a959dd       24    sign-off  +90      ..       ..       0     +8.3     ..       0       14,143
 ========================= ===== ========= ======== ======== ======== ===== ======== ======== ======= ========
 
 Rows from the clock tree on are timed with propagated clocks, hold at the
