@@ -213,10 +213,10 @@ The one open item is the goal ``bench_cold_rate_pct``, which stands in
 release run was not run. The run's 26 figures, which the sign-off command
 wrote to ``runs/signoff.csv``, are committed as it wrote them.
 
-The project's own checks ran on the same database while the sign-off's
-timing audit ran, in a second clone of commit 0a959dd with the routed files
-copied from the first (``make checks`` with the variables that ``make
-signoff`` passes)::
+The project's own checks, which ``make signoff`` runs after the sign-off
+command, passed on the same database in the same checkout, and gave the
+same lines in a second clone of commit 0a959dd with the routed files copied
+from the first, where they had run while the sign-off's timing audit ran::
 
     scan_shift: pass, 24 chains, 11026 flops, each out after its length
     reset_x: pass, 8 control outputs known in 3800 samples after 4 resets of 100 ns, tl_ready up after each
