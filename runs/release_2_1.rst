@@ -232,11 +232,10 @@ from the first, where they had run while the sign-off's timing audit ran::
 
 Every register but the 18 flops of the nine reset synchronizers is on a
 chain (11,026 of 11,044), and the shift simulation passes through every
-chain. ``make check-selftest`` ran on the routed database of commit
-d102e71's grid in a working copy, whose netlist and routing equal this
-one's; each of the project's checks failed on its bad input, as it must (the drop check, for
-instance, with ``ir_drop: FAIL, VDD 51.47% (324.3 mV), VSS 39.15% (246.6 mV),
-limit 3%`` from a single bump).
+chain. ``make check-selftest`` ran in the second clone on the same
+database, and each of the project's checks failed on its bad input, as it
+must (the drop check, for instance, with ``ir_drop: FAIL, VDD 51.47%
+(324.3 mV), VSS 39.15% (246.6 mV), limit 3%`` from a single bump).
 
 The class table that ``make check-hold-repair`` writes for the same
 database counts 2,791 delay cells by the load that their chain ends on: 134
