@@ -1177,14 +1177,14 @@ isolated_owned_port_estimate_cycles   the largest port latency of isolated     n
                                       port latency of an unsupported request,
                                       plus 6 (an estimate from the ports, in
                                       every build, not the bound)
-cold_rate_pct                         single-beat atomics to cold lines with   at least 85 84.5,
-                                                                                           missed
-                                      dirty victims completed a cycle, times
-                                      the fabric model's round trip of 120
-                                      core cycles, over ``TRACKER_DEPTH``, in
-                                      percent, over the last four times
-                                      ``TRACKER_DEPTH`` of five times
-                                      ``TRACKER_DEPTH`` requests
+cold_rate_pct                         single-beat atomics (8-byte fetch-adds   at least 85 84.5,
+                                      at offset 0, alternating halves) to                  missed
+                                      cold lines with dirty victims completed
+                                      a cycle, times the fabric model's round
+                                      trip of 120 core cycles, over
+                                      ``TRACKER_DEPTH``, in percent, over the
+                                      last four times ``TRACKER_DEPTH`` of
+                                      five times ``TRACKER_DEPTH`` requests
 cold_stream_rate_pct                  the same over the whole cold stream,     none        78.0
                                       from the first ownership request
 ===================================== ======================================== =========== ========
@@ -1194,6 +1194,7 @@ latency in the full-load phase.
 
 The fabric model's round trip runs from the transfer of an ownership request to
 the transfer of its first fill beat. The second beat follows in the next cycle.
+Beats that fall due together are sent in the order of their ownership requests.
 
 The project's own scripts measure what the sign-off command does not. Each is
 a make target and is seen to fail on a bad input under ``make
