@@ -1178,13 +1178,14 @@ isolated_owned_port_estimate_cycles   the largest port latency of isolated     n
                                       plus 6 (an estimate from the ports, in
                                       every build, not the bound)
 cold_rate_pct                         single-beat atomics (8-byte fetch-adds   at least 85 84.5,
-                                      at offset 0, alternating halves) to                  missed
-                                      cold lines with dirty victims completed
-                                      a cycle, times the fabric model's round
-                                      trip of 120 core cycles, over
-                                      ``TRACKER_DEPTH``, in percent, over the
-                                      last four times ``TRACKER_DEPTH`` of
-                                      five times ``TRACKER_DEPTH`` requests
+                                      at offset 0, alternating halves, the                 missed
+                                      lower first) to cold lines with dirty
+                                      victims completed a cycle, times the
+                                      fabric model's round trip of 120 core
+                                      cycles, over ``TRACKER_DEPTH``, in
+                                      percent, over the last four times
+                                      ``TRACKER_DEPTH`` of five times
+                                      ``TRACKER_DEPTH`` requests
 cold_stream_rate_pct                  the same over the whole cold stream,     none        78.0
                                       from the first ownership request
 ===================================== ======================================== =========== ========
