@@ -372,6 +372,7 @@ module sundowner_amo_tb;
   `include "late_snoop_ack.svh"
   `include "snoop_wait_match.svh"
   `include "rerequest_kind.svh"
+  `include "evict_wait.svh"
 
   // tl_ready waits for the ring's copy of the registers, which the ring side of a crossing
   // sends only after its own reset has released, no earlier than the fifth ring_clk edge
@@ -466,10 +467,16 @@ module sundowner_amo_tb;
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
       "reset_all": test_reset_all();
-      "cex": test_cex();
+      // the cex run also takes the requests behind evictions, on lines of their own
+      "cex": begin
+        test_cex();
+        line_base = line_base + 46'h0100_0000_0000;
+        test_evict_wait();
+      end
       "late_snoop_ack": test_late_snoop_ack();
       "snoop_wait_match": test_snoop_wait_match();
       "rerequest_kind": test_rerequest_kind();
+      "evict_wait": test_evict_wait();
       "half_stress": test_half_stress();
       default: model.fail($sformatf("no test named %s", test_name));
     endcase
