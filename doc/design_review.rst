@@ -477,8 +477,12 @@ R1       Handled. The match bit stays set through EVICTING and clears only
          when the entry becomes FREE. Since the writeback table was added an
          evicted entry becomes FREE before its last beat, so D2 also keeps a
          bit for its line in the table and waits on it. The table is not
-         model-checked, and the slow writeback churn of
-         ``+test=fabric_stress`` and ``+test=cex`` cover it.
+         model-checked. The slow writeback churn of ``+test=fabric_stress``
+         and ``+test=cex`` covers it, and ``+test=cex`` also runs the cases
+         of ``+test=evict_wait``: with the writeback channel stopped and
+         later evictions behind the one at the pins, a request to every held
+         line, where no line may be asked for before its eviction's last
+         beat.
 R2       Handled. Each of the nine reset chains passes two plain flops before
          any logic uses it. ``+test=reset_link`` sweeps the reset over every
          cycle of a request's crossing and passes.
@@ -626,6 +630,22 @@ line-write case of ``d2_urgent_wait`` stuck at 0        phase queues up to four 
                                                         timing, so no equivalence proof can hold, and the
                                                         sign-off command still counts it as a survivor
 ======================================================= ==================================================
+
+The writeback table's line register written in every slot but the one
+pushed (``amo_tracker.sv:230``, the condition inverted) holds, in every
+slot, the line of the writeback sequencer's latest message. It shows only
+where a request meets its line in the table behind a later message. In
+counterexample 3 of ``+test=cex`` the evicted line is the latest message,
+so the request to it still waits, and the writeback churn of the other runs
+passes on the mutant. The cases of ``+test=evict_wait``, which
+``+test=cex`` runs, catch it: written into a copy of the RTL, the mutant
+sends ownership requests for the two lines in the table while the channel
+stands, and the fabric model fails on each (``second ownership request for
+line ..., already held``), as does the case's own check, in each of its two
+trials (runs, record Requests behind stopped evictions). Both read only the
+ports, so the mutant is caught without the probe. On the RTL as it stands
+the twelve runs pass in the bench, and ``+test=cex`` also passes in the
+four-state simulator.
 
 The sign-off command does not count the probe's catches: its mutant runs
 use flattened netlists that keep none of the names that the probe reads.

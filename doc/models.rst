@@ -167,7 +167,8 @@ Neither model holds the writeback table or eviction from BUSY. In the RTL an
 evicted entry becomes FREE once its data has been read, while its line waits
 in the table for the last beat, and an entry with no waiters can be evicted in
 the W0 cycle of its last operation. Neither is model-checked, and both rest on
-the testbench (``+test=fabric_stress``, ``+test=cex``).
+the testbench (``+test=fabric_stress``, ``+test=cex``, and in ``+test=cex``
+the requests behind evictions that stand on the stopped writeback channel).
 
 Properties
 ~~~~~~~~~~
